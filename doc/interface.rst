@@ -1,0 +1,281 @@
+Interface
+=========
+
+The top module is ``raisin_dec``. It has one parameter, ``HB2_TAPS`` (47), which
+the hardened blocks keep at its default.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - south, middle
+     - main clock, the modulator clock divided by four
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ``clk_adc`` domain, active low
+   * - ``mod_valid``
+     - in
+     - 1
+     - ``clk_adc``
+     - south
+     - the word on ``mod_coarse`` and ``mod_fine`` is valid
+   * - ``mod_coarse``
+     - in
+     - 20
+     - ``clk_adc``
+     - south
+     - four 5-bit coarse codes, sample ``i`` in bits ``5i+4:5i``
+   * - ``mod_fine``
+     - in
+     - 24
+     - ``clk_adc``
+     - south
+     - four 6-bit fine codes, sample ``i`` in bits ``6i+5:6i``
+   * - ``mod_dither``
+     - out
+     - 4
+     - ``clk_adc``
+     - south
+     - dither bit for each sample of the word the front end converts next
+   * - ``ddc_valid``
+     - out
+     - 1
+     - ``clk_adc``
+     - north
+     - ``ddc_data`` holds a sample
+   * - ``ddc_data``
+     - out
+     - 16
+     - ``clk_adc``
+     - north
+     - output sample, two's complement
+   * - ``ddc_ready``
+     - in
+     - 1
+     - ``clk_adc``
+     - north
+     - the down-converter takes the sample at this edge
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     - register bus clock
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - west
+     - reset of the ``pclk`` domain and the configuration, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - west
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 8
+     - ``pclk``
+     - west
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - west
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - west
+     - read data, registered
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - west
+     - access phase ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - west
+     - the address is not in the map
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - test mode: reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable, also opens every clock gate
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - west
+     - chain inputs, chains 0 to 7 on ``clk_adc``, chain 8 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - west
+     - chain outputs; tied low in the RTL and connected when the chains are stitched
+
+Timing at the ports
+-------------------
+
+Every output comes from a register. The only gate after it is the AND with the
+domain's registered reset flag on ``ddc_valid``, ``mod_dither`` and
+``apb_pready``. Every input reaches its first register through at most its
+interface's own decode: the APB address decode into the read-data register, and
+the ``ddc_ready`` select of the output buffer. No path runs from one port to
+another in functional mode.
+
+.. list-table:: Budgets outside the block, as a share of the clock period
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+   * - ``mod_``
+     - 40%
+     - 40%
+   * - ``ddc_``
+     - 45%
+     - 45%
+   * - ``apb_``
+     - 50% of ``pclk``
+     - 50% of ``pclk``
+
+The budgets count from the mean clock arrival at the block's registers.
+
+APB access
+----------
+
+The slave registers its read data and raises ``apb_pready`` on the first
+``pclk`` cycle in which ``apb_psel`` is high and no response is pending,
+whatever ``apb_penable`` is. A write takes effect at that same edge. A normal
+access (setup phase, then access phase) therefore has no wait state. An access
+whose setup phase came while the ``pclk`` domain was still in reset gets one
+wait state, and an access that starts in the first cycle after reset ends is
+answered normally. ``apb_pready`` is high for exactly one cycle per access.
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
+ignore writes. An address outside the map, or one with ``apb_paddr[1:0]``
+nonzero, answers with ``apb_pslverr = 1``, reads 0 and ignores writes. Writes to
+read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ID
+     - 31:0
+     - RO
+     - 0x5244_0100
+     - block identifier
+   * - 0x04
+     - STEP
+     - 4:0
+     - RW
+     - 10
+     - LMS step ``k``: each update moves a coefficient by the window sum times 2^-k
+   * - 0x08
+     - DUMP
+     - 15:0
+     - RW
+     - 4095
+     - window length minus one; a write below 255 stores 255
+   * - 0x0C
+     - DELAY
+     - 3:0
+     - RW
+     - 4
+     - dither alignment delay, set to the front end's round trip
+   * - 0x10
+     - FREEZE
+     - 0
+     - RW
+     - 0
+     - 1 stops the coefficient update
+   * - 0x14
+     - GAIN
+     - 17:0
+     - RO
+     - 0x1_0000
+     - mirror of ``g``; a read copies the coupling mirror into the holding register
+   * - 0x18
+     - COUPLING
+     - 31:0
+     - RO
+     - 0
+     - the holding register: ``c`` at the last GAIN read, sign-extended to 32 bits
+   * - 0x1C
+     - STATUS
+     - 0
+     - RW1C
+     - 0
+     - OVERFLOW: a sample was dropped at the output buffer
+
+STEP, DUMP, DELAY and FREEZE read back what the ``pclk`` bank holds, which is
+what will be active after the next dump boundary once the transfer is done.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration write near a dump boundary
+     - the bank applies at that boundary if the burst ended ``4 * Tpclk + 16 * Tadc`` before it, at the next one if it ended after it, and either in between
+   * - configuration write meeting a coefficient update
+     - the update at a window's end uses the STEP and FREEZE that were active during that window; the write applies from a later boundary
+   * - GAIN or COUPLING read meeting a coefficient transfer
+     - the read returns the mirror before or after that transfer, never a mix; COUPLING returns the value captured by the last GAIN read
+   * - set of OVERFLOW meeting a write-1 clear in the same cycle
+     - the set wins and the bit reads 1
+   * - output buffer full, a new sample and a transfer at the same edge
+     - the transfer goes out first and the new sample is taken
+   * - output buffer full, a new sample and no transfer
+     - the new sample is dropped and OVERFLOW is set
+   * - ``rst_adc_n`` alone
+     - datapath, coefficients and output buffer cleared; configuration kept; ``ddc_valid`` and ``mod_dither`` fall at the second ``clk_adc`` edge after ``rst_adc_n`` falls; the first word is taken at release edge 3
+   * - ``presetn`` alone
+     - registers to reset values, OVERFLOW cleared; the ``clk_adc`` loaded bank returns to reset values two ``clk_adc`` edges after ``presetn`` falls and becomes active at the next boundary; ``apb_pready`` falls at the second ``pclk`` edge; the datapath runs on
+   * - writes while ``clk_adc`` is in reset
+     - the bank is loaded and becomes active at once, and applies from word ``n = 0``
+   * - APB access in the first cycle after ``presetn`` is released
+     - answered with no wait state if its setup edge is the first active edge, with one wait state if the setup phase fell in reset

@@ -1,0 +1,322 @@
+Raisin-DEC specification
+========================
+
+Raisin-DEC is the digital back end of a noise-coupled, two-step SAR-assisted
+sigma-delta modulator. It takes four modulator samples per clock, corrects each
+for residue gain, inter-sample coupling and dither, learns those corrections in
+the background, and decimates the result by 16 into a 16-bit stream. The same
+RTL is hardened on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz. In both
+products the block's main clock ``clk_adc`` is the modulator clock divided by
+four, made outside the block.
+
+This document is the reference for the RTL, the Python model and the
+testbench. Ports and registers are tabled in :doc:`interface`, the floorplan
+and hardening choices in :doc:`implementation`, and chip-level use in
+:doc:`integration`.
+
+Clocks, resets and time
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ASAP7
+     - IHP SG13G2
+     - use
+   * - ``clk_adc``
+     - 1.2 GHz (0.8333 ns)
+     - 180 MHz (5.5555 ns)
+     - datapath, decimator, configuration copy
+   * - ``pclk``
+     - 200 MHz (5 ns)
+     - 50 MHz (20 ns)
+     - APB registers, asynchronous to ``clk_adc``
+   * - both, shift mode
+     - 100 MHz (10 ns)
+     - 25 MHz (40 ns)
+     - scan shift
+
+Each domain has its own active-low reset, ``rst_adc_n`` and ``presetn``. Each
+reset passes through a two-flop synchronizer of plain flip-flops in its own
+domain, so the domain's logic enters and leaves reset on clock edges. Every
+register behind it has a synchronous reset. A reset must be held low for at
+least three rising edges of its running clock.
+
+We count ``clk_adc`` rising edges as follows. When ``rst_adc_n`` rises between
+two edges, the next edge is release edge 1, and the synchronizer output
+deasserts at release edge 2. Release edge 3 is the first edge at which the
+datapath is active. We call it word edge ``n = 0``, and every later edge
+``n = 1, 2, ...``. Word ``W[n]`` is the modulator word registered at edge
+``n``. Assertion is counted the same way: the logic is in reset from the second
+edge after ``rst_adc_n`` falls.
+
+The ``pclk`` domain works the same way with ``presetn``. The adc-side copy of
+the configuration belongs to the register bus. It is reset by ``presetn``
+passed through two plain ``clk_adc`` flip-flops, so its reset asserts and
+releases on ``clk_adc`` edges, two edges after ``presetn`` changes.
+
+While its domain is in reset, a port gives nothing: ``ddc_valid``,
+``mod_dither`` and ``apb_pready`` are 0, modulator words are ignored and no APB
+write takes effect. Each of the three outputs is its register ANDed with the
+registered "out of reset" flag of its domain, so it changes only after a rising
+edge of its own clock.
+
+In ``test_mode`` each reset synchronizer output follows its reset port
+directly, so the tester controls reset.
+
+Modulator interface
+-------------------
+
+Four samples arrive per clock. Sample ``i`` of a word (``i = 0`` is the oldest)
+is ``coarse_i = mod_coarse[5i+4:5i]``, unsigned 0 to 31, and
+``fine_i = mod_fine[6i+5:6i]``, two's complement -32 to 31. ``mod_valid``
+qualifies the whole word. A word with ``mod_valid = 0`` is a gap: it
+contributes nothing to the correlators or the decimator, and the stream simply
+has fewer samples.
+
+Dither source
+~~~~~~~~~~~~~
+
+The dither is a PRBS of polynomial x^23 + x^18 + 1, four bits a clock. Its
+23-bit state ``s`` is all ones after reset. At every active edge ``n`` the
+source makes the word ``p[n]``, one bit after another for ``i = 0..3``::
+
+    b      = s[22] ^ s[17]
+    s      = {s[21:0], b}
+    p[n][i] = b
+
+and ``mod_dither`` shows ``p[n]`` after edge ``n``. The source advances every
+clock, gap or not, because the front end injects dither into every sample. While
+the ``clk_adc`` domain is in reset ``mod_dither`` is 0. For the alignment below,
+``p[n] = 0`` for ``n < 0``.
+
+Alignment
+~~~~~~~~~
+
+The front end's round trip ``RT`` is the number of edges from the edge after
+which ``mod_dither`` shows ``p[m]`` to the edge that registers the word whose
+samples carry that dither, so that word is ``W[m + RT]``. The block uses for
+word ``W[n]`` the dither ``d = p[n - DELAY]``, taken from a 16-word delay line.
+The alignment is right when ``DELAY = RT``, and ``RT`` may be 0 to 15.
+
+The dither bit of a sample is used by the combiner and again, five edges later,
+by the gain correlator. The port-to-correlator latency is therefore five
+edges, so a dither word is read by the correlator ``RT + 5`` edges after it
+left the block, at most 20.
+
+Combiner
+--------
+
+For each sample of a valid word the combiner forms, in integers::
+
+    P  = g * fine                      (18-bit unsigned times 6-bit signed)
+    Q  = c * fine_prev                 (16-bit signed times 6-bit signed)
+    S  = P - 2 * Q                     (units of 2^-16 fine LSB)
+    y  = (coarse - 16) * 4096 + (S >>> 8) - (2 * d - 1) * 2048
+
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``y``
+is a 20-bit two's-complement number with 8 fraction bits, in fine-code LSBs. Its
+range for any input is -108,544 to +104,448, well inside 20 bits.
+
+``g`` is the gain coefficient, unsigned Q2.16 (1.0 is 65,536). ``c`` is the
+coupling coefficient, signed Q1.15. ``fine_prev`` for sample ``i > 0`` is
+``fine_(i-1)`` of the same word. For sample 0 it is ``fine_3`` of the last
+valid word, or 0 if no valid word has arrived since reset.
+
+The combined sample leaves the lane at edge ``n + 3``. Each lane holds a local
+copy of ``g`` and ``c``. Word ``W[n]`` uses the copies as they stand after edge
+``n``.
+
+Correlators and accumulators
+----------------------------
+
+Each correlator works on ``y16 = y >>> 4`` (16 bits, 4 fraction bits). For a
+valid word the two terms are::
+
+    T_gain = sum over i of (d_i ? y16_i : -y16_i)
+    T_coup = sum over i of fine_prev_i * y16_i
+
+and both are 0 for a gap. The terms reach the correlator input five edges after
+the port register and are added into 40-bit accumulators. The sums never
+overflow, so no saturation sits in the loop.
+
+Dump windows
+~~~~~~~~~~~~
+
+The word edges are cut into consecutive windows. Window 0 starts at ``n = 0``.
+A window that starts at edge ``b`` takes its length ``DUMP + 1`` from the active
+configuration at ``b`` (see below), and the next window starts at
+``b + DUMP + 1``. These starts are the dump boundaries. The window sums
+
+``C_gain[j]`` and ``C_coup[j]`` are the sums of ``T_gain`` and ``T_coup`` over
+the words ``W[n]`` of window ``j``.
+
+LMS update
+~~~~~~~~~~
+
+The LMS unit keeps each coefficient with 31 extra fraction bits, so that the
+bits shifted out by a large step are not lost. ``G`` is 49 bits unsigned
+(``g`` in its top 18 bits) and ``K`` is 47 bits signed (``c`` in its top 16
+bits). After reset ``G = 2^47`` (``g`` = 1.0) and ``K = 0``.
+
+At the end of window ``j``, with ``STEP = k`` and ``FREEZE`` taken from the
+configuration that was active for window ``j``::
+
+    if FREEZE == 0:
+        G = clamp(G - C_gain[j] * 2^(31 - k), 0, 2^49 - 1)
+        K = clamp(K + C_coup[j] * 2^(31 - k), -2^46, 2^46 - 1)
+    g = G >> 31
+    c = K >>> 31
+
+The products are exact, because ``k`` is 0 to 31. The new ``g`` and ``c`` are
+written into all four lanes' copies in the same clock. If window ``j`` ends at
+boundary ``e`` (the start of window ``j + 1``), the words ``W[n]`` with
+``n >= e + 12`` use the new values and earlier words the old ones. This
+latency of 12 edges covers the five-edge correlator input, the accumulator, the
+completion of its upper half and the update, and it holds whatever ``DUMP``
+is, since a window is at least 256 edges long. ``FREEZE`` stops the update,
+and the correlators keep dumping.
+
+Truncating ``G`` to ``g`` leaves a bias below one LSB of ``g`` (2^-16), where a
+plain ``g - (C_gain >>> k)`` would settle at the point where the mean shifted
+term is half an LSB. With DUMP = 65,535 and STEP = 19, that is an error of about
+0.8% in gain.
+
+Decimator
+---------
+
+The decimator sees only valid words. Valid words are counted from reset as
+``m = 0, 1, 2, ...``, and the samples as ``x[4m + i] = y_i`` of word ``m``.
+Every history is zero after reset.
+
+Sinc4 by 4
+~~~~~~~~~~
+
+One output per valid word, from the 13 taps
+``h4 = [1, 4, 10, 20, 31, 40, 44, 40, 31, 20, 10, 4, 1]`` (sum 256)::
+
+    s[m] = (sum over k = 0..12 of h4[k] * x[4m + 3 - k]) >>> 6
+
+``s`` is 22 bits signed, with 10 fraction bits in fine-code LSBs.
+
+Half-band 1 by 2
+~~~~~~~~~~~~~~~~
+
+23 taps ``h1[0..22]``, 18-bit signed integers (value times 2^17). One output for
+every second input, made when ``s[2j + 1]`` arrives::
+
+    u[j] = (sum over k = 0..22 of h1[k] * s[2j + 1 - k]) >>> 17
+
+``u`` is 22 bits signed.
+
+Half-band 2 by 2
+~~~~~~~~~~~~~~~~
+
+``HB2_TAPS`` taps ``h2``, 18-bit signed integers. ``HB2_TAPS`` is 47; 39 to 59
+in steps of four are allowed, with the throughput unchanged. One output for
+every second input, made when ``u[2q + 1]`` arrives::
+
+    v[q]   = sum over k of h2[k] * u[2q + 1 - k]
+    out[q] = clamp((v[q] + 2^19) >>> 20, -32768, 32767)
+
+That is rounding to nearest with ties toward plus infinity, then saturation.
+Output ``q`` is completed by valid word ``m = 4q + 3``. At DC the chain has a
+gain of 128 output LSBs per fine-code LSB, so a modulator full scale of
++-256 fine LSBs spans the output range.
+
+Half-band coefficients
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both filters are symmetric half-bands of odd length ``4t - 1``. The centre tap
+is exactly 2^16 (one half), the taps at an even nonzero distance from the
+centre are zero, and the side taps sum to exactly 2^16, so the DC gain is
+exactly one. The model designs them and writes them into the RTL's coefficient
+package. :doc:`implementation` gives the design targets and the achieved
+response.
+
+Output link
+-----------
+
+``out[q]`` enters the output buffer at edge ``n + 26``, where ``n`` is the word
+edge of the valid word that completes it. The buffer holds two samples: the
+output register, which drives ``ddc_data`` and ``ddc_valid``, and one skid
+register behind it. A transfer happens at each rising edge where
+``ddc_valid`` and ``ddc_ready`` are both 1. At each edge the buffer first
+counts the transfer out and then takes the new sample, so a sample that arrives
+when the buffer is full is still taken if a transfer happens at the same edge.
+Otherwise a sample that arrives at a full buffer is dropped, the samples
+already held are kept, and the OVERFLOW status bit is set. Samples leave in
+order.
+
+With words every clock and ``ddc_ready`` high, one sample leaves every four
+clocks (300 MS/s on ASAP7, 45 MS/s on IHP). The sustained-workload run reports
+``FIGURE clocks_per_sample N``: the clock count from its first output transfer
+to its last, divided by the number of transfers less one. The target is at
+most 4.0.
+
+Configuration
+-------------
+
+The register bus holds STEP, DUMP, DELAY and FREEZE in ``pclk``. The
+``clk_adc`` side keeps two copies: the loaded bank, which the handshake fills,
+and the active bank, which the datapath uses.
+
+- Any write to one of the four registers marks the ``pclk`` bank as changed.
+  When the handshake is idle and the bank has changed, the whole bank is copied
+  into a held transfer register and a request toggles. The ``clk_adc`` side
+  sees the toggle through a two-flop synchronizer, loads the held bank into
+  its loaded bank, and toggles its acknowledge back.
+- A loaded bank becomes active at the next dump boundary. While the
+  ``clk_adc`` domain is in reset, the active bank follows the loaded bank on
+  every clock, so settings written during a ``clk_adc`` reset, or waiting when
+  it starts, apply from word ``n = 0``.
+- A write burst takes effect at a given boundary if its last access phase ends
+  at least ``4 * Tpclk + 16 * Tadc`` before that boundary, and at the next
+  boundary if it ends after it. In between the outcome is one of the two. The
+  testbench keeps every write out of that window.
+
+Coefficients cross back by free-running transfers of the same kind, each
+started as soon as the last is acknowledged, so the ``pclk`` mirror of ``g``
+and ``c`` is current within two round trips, and reads never wait for
+``clk_adc``. A GAIN read returns the mirrored ``g`` and copies the mirrored
+``c`` into a holding register, which a COUPLING read returns, so a GAIN then
+COUPLING pair is never torn.
+
+Resets of one domain alone
+--------------------------
+
+A ``clk_adc`` reset alone clears the datapath, the dither source, the delay
+line, the dump counter, the accumulators, every filter history and the output
+buffer, and returns ``G`` and ``K`` to their reset values. It keeps the
+configuration, both the ``pclk`` bank and the ``clk_adc`` copies. After it the
+stream starts again from word ``n = 0`` with zero histories, exactly as after
+power-up.
+
+A ``presetn`` reset alone returns the ``pclk`` registers to their reset values,
+clears OVERFLOW and the holding register, and returns the ``clk_adc`` loaded
+bank to the reset values at the second ``clk_adc`` edge after ``presetn``
+falls. The datapath keeps running. The reset values become active at the next
+dump boundary, like any loaded bank, so a ``presetn`` reset must also keep out
+of the write window before a boundary.
+
+An APB access whose setup phase falls while ``presetn`` is still synchronizing
+its release gets one wait state (see :doc:`interface`).
+
+Overflow status
+---------------
+
+OVERFLOW is a sticky bit in ``pclk``. A drop on the ``clk_adc`` side raises a
+request that is held until the ``pclk`` side acknowledges it, which sets the
+bit. Writing 1 clears it. When a set and a clear meet in the same ``pclk``
+cycle, the set wins, so a drop is never lost.
+
+Verification
+------------
+
+The reference model in ``model/`` is cycle-accurate in ``clk_adc`` edges for
+everything that this document ties to an edge: the dither words, the windows,
+the coefficient switch-over, the configuration taking effect and the output
+buffer. It writes the stimulus and the expected streams into ``tests/cases``.
+The testbench compares every output sample and every ``mod_dither`` word bit for
+bit, and register reads as :doc:`interface` states.

@@ -1,0 +1,63 @@
+# Raisin-DEC on ASAP7: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 92000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[timing.clock]]
+name = ["clk_adc"]
+modes = ["func"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = ["mod_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["ddc_*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[goal]]
+figure = "bench_clocks_per_sample"
+max = 4.0

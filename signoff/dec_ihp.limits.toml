@@ -1,0 +1,63 @@
+# Raisin-DEC on IHP SG13G2: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[timing.clock]]
+name = ["clk_adc"]
+modes = ["func"]
+period_ns = 5.5555
+uncertainty_ns = [0.05, 0.17]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.17]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.17]
+
+[[timing.port]]
+name = ["mod_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["ddc_*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[goal]]
+figure = "bench_clocks_per_sample"
+max = 4.0
