@@ -40,7 +40,9 @@ Clocks, resets and time
 Each domain has its own active-low reset, ``rst_adc_n`` and ``presetn``. Each
 reset passes through a two-flop synchronizer of plain flip-flops in its own
 domain, so the domain's logic enters and leaves reset on clock edges. Every
-register behind it has a synchronous reset. A reset must be held low for at
+register that holds state (histories, accumulators, coefficients, valid bits,
+counters and flags) has a synchronous reset. Pipeline data registers that are
+always loaded before they are used have none. A reset must be held low for at
 least three rising edges of its running clock.
 
 We count ``clk_adc`` rising edges as follows. When ``rst_adc_n`` rises between
