@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by people
+who had no part in it and got only the requirements and the plan. Each finding
+below is a case that fails on the plan as it stood, worked through step by
+step. The fix is now part of :doc:`specification` and :doc:`interface`, and the
+last column names the run or check that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 10-clock ``rst_adc_n`` pulse in traffic. The half-band histories are
+       clock-gated and shift only on an input, so the synchronous clear never
+       sees an edge and about 25 outputs differ from a zero history.
+     - high
+     - Every clock gate whose registers are reset is open while its domain is
+       in reset, and a reset is held for at least three edges.
+     - bench run ``adc_reset``; gate-level runs from random starts
+   * - R2
+     - The register bus, handshakes, correlators and LMS (17% of the cells)
+       west of pins that start at 10% of the length give 99% local
+       utilization on ASAP7.
+     - high
+     - Each unit's share of the length comes from its synthesized area, the
+       correlators sit in the lane band, and no region is planned above 65%.
+     - placement run records; floorplan check in CI
+   * - R3
+     - ``presetn`` rises just before a ``pclk`` edge. An access whose setup
+       phase passed while the slave was still in reset never gets
+       ``apb_pready``, or reads 0.
+     - high
+     - The slave answers on the first cycle with ``apb_psel`` high and no
+       response pending, whatever ``apb_penable`` is.
+     - bench run ``apb_reset``
+   * - R4
+     - ``presetn`` falls just after an access phase starts, and ``apb_pready``
+       is still 1 from its flop, so the master retires a write that the
+       reset discards. ``ddc_valid`` and ``mod_dither`` behave the same way.
+     - high
+     - The three outputs are ANDed with their domain's registered reset flag.
+       See also S3, which moved that flag onto clock edges.
+     - bench runs ``adc_reset`` and ``apb_reset``, which check the port
+       before the next edge
+   * - R5
+     - Two writes leave the request toggle at 0, then ``rst_adc_n`` alone
+       resets the adc copy to its defaults and sees no toggle, so DELAY reads
+       back 7 while 0 is used.
+     - high
+     - The adc-side copy and the receiving side of the handshake are reset
+       only by ``presetn``, so a ``clk_adc`` reset keeps the configuration.
+     - bench run ``adc_reset`` after an even number of writes
+   * - R6
+     - A DELAY write lands on the second or third ``clk_adc`` edge after its
+       ``pclk`` edge, depending on phase, and two samples lose 16 LSB each,
+       so the output can't be predicted.
+     - medium
+     - A loaded bank becomes active at the next dump boundary, with a stated
+       window before the boundary that writes must avoid.
+     - bench run ``config``
+   * - R7
+     - A write-1 clear of OVERFLOW kept in ``clk_adc`` crosses there and back,
+       so the next read returns 1, and a drop during the crossing is lost.
+     - medium
+     - The sticky bit lives in ``pclk``, set by a held request and cleared
+       locally. A set wins over a clear in the same cycle.
+     - bench run ``backpressure``
+   * - R8
+     - With DUMP at 256 on ASAP7 the mirror changes every 213 ns, so about 9%
+       of back-to-back GAIN and COUPLING reads mix two updates.
+     - low
+     - A GAIN read copies the coupling mirror into a holding register that
+       the COUPLING address returns.
+     - bench run ``lms``
+   * - R9
+     - A zero-wait APB read needs the address decoded ahead of the read-data
+       register, which the rule "every port straight to a flip-flop" forbade.
+     - low
+     - An input may pass its own interface's decode before its first
+       register. Outputs come from registers, and no path runs from port to
+       port.
+     - sign-off timing against the port budgets; early check in CI
+   * - R10
+     - 1,000 outputs exactly four clocks apart read 4.004 or 3.996 depending
+       on what is counted, and a run that drops an output can read 4.000.
+     - low
+     - The figure is the clock count from the first to the last output
+       divided by the outputs less one.
+     - bench run ``workload`` and the sign-off goal on its figure
+   * - R11
+     - At 1 to 2 W/mm2, a block at its own 2% limit, in series with the chip
+       grid, puts the rails above 2%.
+     - low
+     - None in the limits, because the block is flat and the requirement is
+       the block's own. :doc:`integration` says that the chip grid's drop
+       comes on top.
+     - sign-off static IR check, with the drop in the run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - DUMP 65,535 and STEP 19 give a loop gain of 2^-10. The arithmetic
+       shift rounds every update down by half an LSB on average, so the loop
+       rests where the mean term is half an LSB, a gain error of about 0.8%
+       instead of the 0.07% that noise alone would leave. Bit-exact tests
+       can't see it because the model used the same formula.
+     - high
+     - The LMS unit keeps both coefficients with 31 extra fraction bits, so
+       no shifted-out bit is lost. The lanes get the top bits.
+     - model test on the settled gain error; bench run ``lms``
+   * - S2
+     - ``presetn`` alone falls just before a ``clk_adc`` edge in traffic. With
+       an asynchronously asserted synchronizer, the adc-side configuration
+       bank sees a data change with no setup time, so DELAY can come out as a
+       mix of old and reset bits while the datapath keeps running.
+     - high
+     - Every reset synchronizer is two plain flip-flops, so assertion and
+       release both happen on clock edges. The adc-side bank is reset by
+       ``presetn`` through such a synchronizer in ``clk_adc``, and its reset
+       values become active at the next dump boundary.
+     - bench run ``apb_reset``; sign-off crossing check
+   * - S3
+     - ``rst_adc_n`` alone falls at a time that moves the gated ``ddc_valid``
+       inside the down-converter's setup window. The receiver is not in
+       reset and can move a pointer without its data. A ``set_max_delay``
+       bounds the delay but not its phase.
+     - high
+     - The port gates use the registered reset flag of their own clock, so
+       ``ddc_valid``, ``mod_dither`` and ``apb_pready`` change only after an
+       edge of that clock, and the gates are timed as ordinary paths.
+     - bench runs ``adc_reset`` and ``apb_reset``; sign-off timing
+   * - S4
+     - Software holds ``rst_adc_n`` low, writes DELAY, and releases the reset.
+       If the bank waits for a dump boundary, the first window of up to
+       65,536 clocks uses the old DELAY and the first LMS step learns from
+       wrong dither.
+     - medium
+     - While the ``clk_adc`` domain is in reset the active bank follows the
+       loaded bank on every clock, so the first window uses the new settings.
+     - bench run ``adc_reset`` with a write during the reset
