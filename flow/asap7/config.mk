@@ -1,0 +1,55 @@
+# ASAP7 settings for the layout flow
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export DESIGN_JSON = designs/dec_asap7.json
+
+# Libraries
+# Synthesis and closure mix the RVT, LVT and SLVT libraries.
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+asap7_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+export SLOW_LIB_FILES = $(call asap7_libs,SS)
+export FAST_LIB_FILES = $(call asap7_libs,FF)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis
+# Only the rising-edge flops with a scan twin (DFFHQN, later SDFH) are allowed.
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+export TIE_HIGH = TIEHIx1_ASAP7_75t_R H
+export TIE_LOW = TIELOx1_ASAP7_75t_R L
+
+# Floorplan
+export SITE = asap7sc7p5t
+export CORE_MARGIN = 2.16
+export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export ROUTING_LAYERS = M2-M7
+
+# Grid
+export RAIL_LAYER = M1
+export RAIL_WIDTH = 0.018
+export RAIL_STRAP_LAYER = M7
+export RAIL_STRAP_WIDTH = 0.544
+export RAIL_STRAP_PITCH = 10.8
+export MESH_LAYER_HORIZONTAL = M8
+export MESH_LAYER_VERTICAL = M9
+export MESH_WIDTH = 1.6
+export MESH_PITCH_HORIZONTAL = 10.8
+export MESH_PITCH_VERTICAL = 10.8
+export MESH_CUT_PITCH = 0.114 0.114
+export SUPPLY_PIN_LAYER = M9
+
+# Scan
+export SCAN_SWAP_FROM = ^DFFHQN(x[123]_ASAP7_75t_.*)$$
+export SCAN_SWAP_TO = SDFH\1
+export SCAN_ENABLE_PIN = SE
+
+# Placement
+export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+export PLACE_DENSITY = 0.70

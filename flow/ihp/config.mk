@@ -1,0 +1,50 @@
+# IHP SG13G2 settings for the layout flow
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export DESIGN_JSON = designs/dec_ihp.json
+
+# Libraries
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Synthesis
+# Scan flops, latches and clock gates stay out; the RTL places its own gates.
+export SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export TIE_HIGH = sg13g2_tiehi L_HI
+export TIE_LOW = sg13g2_tielo L_LO
+
+# Floorplan
+# The kit needs no tap cells.
+export SITE = CoreSite
+export CORE_MARGIN = 7.56
+export TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
+export TAP_CELL =
+export TAP_DISTANCE =
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export ROUTING_LAYERS = Metal2-Metal5
+
+# Grid
+export RAIL_LAYER = Metal1
+export RAIL_WIDTH = 0.44
+export RAIL_STRAP_LAYER =
+export RAIL_STRAP_WIDTH =
+export RAIL_STRAP_PITCH =
+export MESH_LAYER_HORIZONTAL = TopMetal2
+export MESH_LAYER_VERTICAL = TopMetal1
+export MESH_WIDTH = 2.2
+export MESH_PITCH_HORIZONTAL = 37.8
+export MESH_PITCH_VERTICAL = 37.8
+export MESH_CUT_PITCH =
+export SUPPLY_PIN_LAYER = TopMetal2
+
+# Scan
+export SCAN_SWAP_FROM = ^sg13g2_(dfrbpq?_[12])$$
+export SCAN_SWAP_TO = sg13g2_s\1
+export SCAN_ENABLE_PIN = SCE
+
+# Placement
+export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,145 @@
+# Libraries, design and constraints for one stage
+
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $::env(STAGE_IN)
+    link_design $::env(TOP)
+} else {
+    read_db $::env(STAGE_IN)
+}
+
+# Constraints, none of them naming what the design lacks
+with_output_to_variable messages {
+    read_sdc $::env(SDC_FILE)
+}
+puts -nonewline $messages
+if {[regexp {not found|does nothing} $messages]} {
+    error "the constraints name objects that the design lacks"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+
+set block [ord::get_db_block]
+if {[llength [$block getTrackGrids]]} {
+    set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
+
+proc save_stage {} {
+    write_db $::env(STAGE_OUT).odb
+    write_def $::env(STAGE_OUT).def
+}
+
+# Every supply pin of every cell on a supply net
+proc check_supplies {} {
+    global block
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+                incr open
+                if {$open <= 10} {
+                    puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not on a supply net"
+    }
+}
+
+# check_setup clean, but for the scan inputs that wait for the chains
+proc check_constraints {} {
+    global block
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                set name "[$inst getName]/[[$iterm getMTerm] getName]"
+                dict set open [string map {\\ {}} $name] 1
+            }
+        }
+    }
+    with_output_to_variable report {
+        check_setup -verbose
+    }
+    set faults {}
+    set section ""
+    foreach line [split $report \n] {
+        if {[regexp {^Warning: (.*)} $line -> section]} {
+            continue
+        }
+        set object [string trim $line]
+        if {$section eq "" || ![string match " *" $line] || $object eq ""
+            || ([string match "*unconstrained*" $section] && [dict exists $open $object])} {
+            continue
+        }
+        lappend faults "$section: $object"
+    }
+    puts "check_setup: [dict size $open] open scan inputs, [llength $faults] faults"
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 19] \n]
+        error "the constraints leave [llength $faults] objects unchecked"
+    }
+}
+
+# Cells that the repairs add join no region, so they would be legalized
+# outside the fences, far from the logic they serve. Each joins the region
+# that most of its neighbours are in; nets of many pins (resets, scan_en)
+# are no guide and are left out.
+proc adopt_new_cells {} {
+    global block
+    set adopted 0
+    foreach pass {1 2} {
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+                continue
+            }
+            set votes {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set group [[$other getInst] getGroup]
+                    if {$group ne "NULL"} {
+                        dict incr votes $group
+                    }
+                }
+            }
+            set best ""
+            set most 0
+            set total 0
+            dict for {group count} $votes {
+                incr total $count
+                if {$count > $most} {
+                    set best $group
+                    set most $count
+                }
+            }
+            if {$most * 2 > $total} {
+                $best addInst $inst
+                incr adopted
+            }
+        }
+    }
+    puts "regions: $adopted new cells adopted"
+}
