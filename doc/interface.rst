@@ -177,7 +177,10 @@ APB access
 The slave registers its read data and raises ``apb_pready`` on the first
 ``pclk`` cycle in which ``apb_psel`` is high and no response is pending,
 whatever ``apb_penable`` is. A write takes effect at that same edge. A normal
-access (setup phase, then access phase) therefore has no wait state. An access
+access (setup phase, then access phase) therefore has no wait state. If
+``presetn`` takes effect between that edge and the access phase, the answer is
+masked and the register is reset, and the access is answered again after the
+release, so such a write lands once after the reset. An access
 whose setup phase came while the ``pclk`` domain was still in reset gets one
 wait state, and an access that starts in the first cycle after reset ends is
 answered normally. ``apb_pready`` is high for exactly one cycle per access.

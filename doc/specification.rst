@@ -119,7 +119,7 @@ For each sample of a valid word the combiner forms, in integers::
 
 ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``y``
 is a 20-bit two's-complement number with 8 fraction bits, in fine-code LSBs. Its
-range for any input is -108,544 to +104,448, well inside 20 bits.
+range for any input is -108,544 to +103,423, well inside 20 bits.
 
 ``g`` is the gain coefficient, unsigned Q2.16 (1.0 is 65,536). ``c`` is the
 coupling coefficient, signed Q1.15. ``fine_prev`` for sample ``i > 0`` is
@@ -281,7 +281,14 @@ and the active bank, which the datapath uses.
 Coefficients cross back by free-running transfers of the same kind, each
 started as soon as the last is acknowledged, so the ``pclk`` mirror of ``g``
 and ``c`` is current within two round trips, and reads never wait for
-``clk_adc``. A GAIN read returns the mirrored ``g`` and copies the mirrored
+``clk_adc``. After a ``presetn`` reset the mirror reads the reset values
+(1.0 and 0) until its first transfer lands, at most three ``pclk`` edges after
+the release.
+
+The handshakes rely on ``clk_adc`` being faster than ``pclk``, as it is in both
+products (a ratio of 6 on ASAP7 and 3.6 on IHP). Every handshake register is
+reset by ``presetn``, on each side through its own synchronizer, so a
+``clk_adc`` reset alone never cuts a transfer in half. A GAIN read returns the mirrored ``g`` and copies the mirrored
 ``c`` into a holding register, which a COUPLING read returns, so a GAIN then
 COUPLING pair is never torn.
 
@@ -310,8 +317,10 @@ Overflow status
 
 OVERFLOW is a sticky bit in ``pclk``. A drop on the ``clk_adc`` side raises a
 request that is held until the ``pclk`` side acknowledges it, which sets the
-bit. Writing 1 clears it. When a set and a clear meet in the same ``pclk``
-cycle, the set wins, so a drop is never lost.
+bit within ``8 * Tpclk + 16 * Tadc`` of the drop. Drops that come while a
+request is pending merge into it. Writing 1 clears the bit. When a set and a
+clear meet in the same ``pclk`` cycle, the set wins, so a drop is never lost.
+A drop while ``presetn`` is asserted is cleared with the bit.
 
 Verification
 ------------

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Usage: scripts/run_tests.sh   (the test command named in the README)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/tests
+rm -rf "$results"
+mkdir -p "$results"
+passed=0
+failed=0
+
+# Each step logs to build/tests/NAME.log and leaves NAME.status
+step() {
+    local name=$1
+    shift
+    if "$@" > "$results/$name.log" 2>&1; then
+        echo pass > "$results/$name.status"
+    else
+        echo fail > "$results/$name.status"
+    fi
+}
+
+# Both kits side by side, four threads each
+kit_steps() {
+    local kit=$1
+    step "flow_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 detail_place
+    step "layout_check_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 check
+    step "equivalence_$kit" make -f mk/checks.mk KIT="$kit" placed-equivalence
+    step "early_$kit" signoff run "signoff/dec_$kit.toml" --early "build/$kit/detail_place.def" --out "build/tests/early_$kit"
+    step "function_$kit" signoff run "signoff/dec_$kit.toml" --only lock,design,bench,mutants,coverage --out "build/tests/function_$kit"
+}
+
+step model make -f mk/model.mk model-test
+kit_steps asap7 &
+kit_steps ihp &
+wait
+
+for status in "$results"/*.status; do
+    name=$(basename "$status" .status)
+    verdict=$(cat "$status")
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "---- $name (last lines of build/tests/$name.log)"
+        tail -n 25 "$results/$name.log"
+    fi
+    echo "$verdict $name"
+done
+grep -h -E '^(PASS|FAIL|SIGNOFF|figures:)' "$results"/*.log | sort | uniq -c | sed 's/^/  /'
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
