@@ -176,8 +176,23 @@ def lms():
     case.set_front_end(0, 1.04, 0.045)
     case.set_signal(0, case.cycles, tone(case.cycles, 0.0, 0.0, noise=1.0, seed=12))
     configure_in_reset(case, [(model.ADDRESS_DUMP, 255), (model.ADDRESS_STEP, 5)])
-    for cycle in range(400, case.cycles - 100, 290):
+    pair_cycles = range(400, case.cycles - 100, 290)
+    for cycle in pair_cycles:
         case.gain_pair(cycle)
+
+    # A write to GAIN must leave the holding register alone. We put one between
+    # two pairs, after c has moved and the mirror has had 130 cycles to follow,
+    # and read COUPLING after it.
+    lines = case.run().coefficients
+    for cycle in pair_cycles:
+        _, _, coupling = model.coefficient_at(lines, cycle)
+        change = next(line[0] for line in lines if line[0] > cycle and line[2] != coupling)
+        if coupling != 0 and change + 150 < cycle + pair_cycles.step:
+            case.write(change + 130, model.ADDRESS_GAIN, 0)
+            case.read(change + 130, model.ADDRESS_COUPLING)
+            break
+    else:
+        raise model.ModelError("lms: no gap between pairs for the GAIN write")
 
     # finer step once the loops have settled
     boundary = [b for b in case.boundaries() if b > 8000][0]
@@ -365,6 +380,16 @@ def adc_reset():
     case.read(release + 1, model.ADDRESS_STEP)
     case.gain_pair(release + 150)
     case.gain_pair(release + 600)
+
+    # A reset of the minimum three edges leaves most of the delay line holding
+    # words from before it unless the reset clears it, so we align at DELAY 15
+    # where the first 15 words must see p[n < 0] = 0.
+    boundaries = case.boundaries()
+    case.write(boundaries[9] + 8, model.ADDRESS_DELAY, 15)
+    case.read(boundaries[9] + 8, model.ADDRESS_DELAY)
+    case.set_round_trip(boundaries[10], 15)
+    short_reset = boundaries[11] + 80
+    case.hold_reset(short_reset, short_reset + 3)
     return case
 
 
@@ -436,8 +461,78 @@ def tie_word(level):
     return coarse, fine
 
 
+def level_samples(coarse_base, fine):
+    """y of codes whose coarse carries the dither, with g = 65535 and c = 0."""
+    return model.combine(coarse_base, fine, 0, 0, 65535, 0)
+
+
+def near_tie_bursts(count, level, phase, seed):
+    """Two-word bursts on a settled tie_word level after which some v lies one
+    or two LSBs below a rounding tie.
+
+    With every history at the level, a burst moves s, u and v by amounts that
+    do not depend on the level, so we draw bursts in bulk and keep the ones
+    that hit. The first burst word is valid word `phase` modulo 4. Returns
+    (coarse bases, fine codes) for each of the two words of every burst.
+    """
+    level_base, level_fine = tie_word(level)
+    level_y = np.array([level_samples(b, f) for b, f in zip(level_base, level_fine)])
+    total = int(level_y.sum())
+    h4 = model.H4
+    h1 = model.coefficients("hb1", 23)
+    h2 = model.coefficients("hb2", 47)
+
+    # tap matrices from burst samples to s, s to u and u to v, by word after the burst
+    s_words = range(5)
+    u_words = [w for w in range(5 + len(h1)) if (w + phase) % 2 == 1]
+    v_words = [w for w in range(u_words[-1] + 2 * len(h2)) if (w + phase) % 4 == 3]
+    to_s = np.array([[h4[4 * w + 3 - p] if 0 <= 4 * w + 3 - p < len(h4) else 0 for p in range(8)]
+                     for w in s_words])
+    to_u = np.array([[h1[w - r] if 0 <= w - r < len(h1) else 0 for r in s_words] for w in u_words])
+    to_v = np.array([[h2[(w - r) // 2] if 0 <= w - r < 2 * len(h2) else 0 for r in u_words]
+                     for w in v_words])
+
+    rng = np.random.default_rng(seed)
+    bursts = []
+    while len(bursts) < count:
+        bases = rng.integers(0, 31, (100_000, 8))
+        fines = rng.integers(-32, 32, (100_000, 8))
+        delta = level_samples(bases, fines) - np.tile(level_y, 2)
+        s = (delta @ to_s.T) >> 6
+        u = (s @ to_u.T) >> 17
+        v = (total << 17) + u @ to_v.T
+        below = (1 << 20) - (v + (1 << 19)) % (1 << 20)
+        out = (v + (1 << 19)) >> 20
+        hit = ((below <= 2) & (out > -32768) & (out < 32767)).any(axis=1)
+        for index in np.flatnonzero(hit)[: count - len(bursts)]:
+            bursts.append([(bases[index, 4 * w:4 * w + 4].tolist(), fines[index, 4 * w:4 * w + 4].tolist())
+                           for w in range(2)])
+
+    # each hit again through the model's own decimator
+    for burst in bursts:
+        decimator = model.Decimator(47)
+        decimator.x = (level_y.tolist() * 4)[-len(h4):]
+        decimator.s = [total] * len(h1)
+        decimator.u = [total] * len(h2)
+        decimator.s_count = phase
+        decimator.u_count = phase // 2
+        words = [level_samples(np.array(b), np.array(f)).tolist() for b, f in burst]
+        words += [level_y.tolist()] * (v_words[-1] - 1)
+        below = []
+        for samples in words:
+            if decimator.push(samples) is not None:
+                v = sum(h * value for h, value in zip(decimator.h2, reversed(decimator.u)))
+                below.append((1 << 20) - (v + (1 << 19)) % (1 << 20))
+        if min(below) > 2:
+            raise model.ModelError("a near-tie burst misses in the model's decimator")
+    return bursts
+
+
 def fullscale():
-    case = Case("fullscale", 4000, 9)
+    # The spacing lets every history settle between bursts, and as a multiple
+    # of four it gives every burst the same decimation phase.
+    bursts, spacing = 16, 128
+    case = Case("fullscale", 4000 + spacing * (bursts + 1), 9)
     case.start(reset_cycles=160)
     case.set_front_end(0, 0.95, 0.05)
     case.set_signal(0, case.cycles, tone(case.cycles, 0.0, 0.0, noise=1.0, seed=19))
@@ -460,12 +555,30 @@ def fullscale():
 
     # rounding ties, held until the filters settle
     dither = case.dither_for_words(model.RESET_BANK.delay)
+
+    def hold(cycle, coarse_base, fine):
+        coarse = [base + ((dither[cycle] >> i) & 1) for i, base in enumerate(coarse_base)]
+        case.words[cycle] = (coarse, fine)
+
     for level in (1, 0, -1, 2, -2, 500, -500, 1023, 1024, -988):
-        coarse_base, fine = tie_word(level)
+        word = tie_word(level)
         for cycle in range(start, start + 170):
-            coarse = [base + ((dither[cycle] >> i) & 1) for i, base in enumerate(coarse_base)]
-            case.words[cycle] = (coarse, fine)
+            hold(cycle, *word)
         start += 170
+
+    # Rounding just below a tie. Such an output rounds the other way for any
+    # error that raises v, as a tie does for any error that lowers it.
+    level = 37
+    level_word = tie_word(level)
+    for cycle in range(start, start + spacing * (bursts + 1)):
+        hold(cycle, *level_word)
+
+    # every word is valid, so the word count is the cycle less word edge 0
+    phase = (start + spacing - zero) % 4
+    for index, burst in enumerate(near_tie_bursts(bursts, level, phase, seed=39)):
+        for offset, burst_word in enumerate(burst):
+            hold(start + spacing * (index + 1) + offset, *burst_word)
+    start += spacing * (bursts + 1)
 
     # full-scale tone through the front end, into overload
     case.set_front_end(start, 1.0, 0.0)
