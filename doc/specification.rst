@@ -307,7 +307,9 @@ clears OVERFLOW and the holding register, and returns the ``clk_adc`` loaded
 bank to the reset values at the second ``clk_adc`` edge after ``presetn``
 falls. The datapath keeps running. The reset values become active at the next
 dump boundary, like any loaded bank, so a ``presetn`` reset must also keep out
-of the write window before a boundary.
+of the write window before a boundary. The second-edge timing is exact in the
+RTL and at gate level, but in silicon the synchronizer may take one edge more,
+which is why software keeps ``presetn`` out of that window.
 
 An APB access whose setup phase falls while ``presetn`` is still synchronizing
 its release gets one wait state (see :doc:`interface`).

@@ -39,6 +39,7 @@ class Case:
         self.words = {}
         self.garbage = set()
         self.events = []
+        self.exact_presetn = set()
         self.hb2_taps = 47
 
     # scenario building
@@ -145,10 +146,23 @@ class Case:
     def check_presetn_clearance(self, result):
         boundaries = [cycle for cycle, _ in result.adc.boundaries]
         for event in self.events:
-            if event.op in "LH" and event.cycle > 8:
+            if event.op in "LH" and event.cycle > 8 and event.cycle not in self.exact_presetn:
                 nearest = min(abs(event.cycle - boundary) for boundary in boundaries)
                 if nearest < PRESETN_CLEARANCE:
                     raise model.ModelError(f"{self.name}: presetn at {event.cycle} is {nearest} cycles from a boundary")
+
+
+def presetn_event_in(cycle):
+    """An L event whose presetn fall lands in clk_adc cycle `cycle` for both
+    kits, at least 0.1 of a period from either edge, or None."""
+    for event in range(cycle, cycle - 8, -1):
+        falls = []
+        for kit in model.KITS:
+            timeline = model.PclkTimeline(kit)
+            falls.append(timeline.fall(timeline.first_fall_after(event)))
+        if all(cycle + 0.1 <= fall <= cycle + 0.9 for fall in falls):
+            return event
+    return None
 
 
 def configure_in_reset(case, settings, cycle=24):
@@ -394,7 +408,7 @@ def adc_reset():
 
 
 def apb_reset():
-    case = Case("apb_reset", 6000, 8)
+    case = Case("apb_reset", 8000, 8)
     case.start(reset_cycles=160)
     case.set_front_end(0, 1.01, 0.02)
     case.set_signal(0, case.cycles, tone(case.cycles, 80.0, 0.0711, noise=1.0, seed=18))
@@ -436,6 +450,31 @@ def apb_reset():
     case.presetn(low + 40, 1)
     for offset in range(0, 12, 3):
         case.read(low + 40 + offset, model.ADDRESS_DELAY)
+
+    # DELAY 9 and a round trip of 9 from the next boundary
+    case.write(low + 200, model.ADDRESS_DELAY, 9)
+    start = [b for b in case.boundaries() if b > low][0]
+    case.set_round_trip(start, 9)
+
+    # presetn falls so that the synchronizer asserts at the edge before a
+    # boundary, which must take DELAY 4 from the reset bank. The window length
+    # puts the fall in a cycle that both kits share.
+    for dump in range(255, 1024):
+        boundary = start + dump + 1
+        event = presetn_event_in(boundary - 3)
+        if event is not None:
+            break
+    else:
+        raise model.ModelError("apb_reset: no presetn fall shared by both kits")
+    case.write(low + 200, model.ADDRESS_DUMP, dump)
+    # Inside the keep-out window on purpose: this tests the exact RTL edge
+    # that the specification states.
+    case.exact_presetn.add(event)
+    case.presetn(event, 0)
+    case.set_round_trip(boundary, 4)
+    release = boundary + PRESETN_CLEARANCE
+    case.presetn(release, 1)
+    case.read(release + 40, model.ADDRESS_DELAY)
     return case
 
 
