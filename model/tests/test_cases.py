@@ -50,7 +50,12 @@ def test_header_and_start(name):
     assert all(row[0] == "0" for row in stimulus[:8])
     events = data_lines(gen_cases.CASES / f"{name}.apb")
     assert events[0][:2] == ["0", "L"]
-    assert events[1][1] == "H" and 0 < int(events[1][0]) < 8
+    assert events[1][1] == "H"
+    # presetn starts low and must see three pclk rising edges on both kits
+    for kit in model.KITS:
+        timeline = model.PclkTimeline(kit)
+        release = timeline.fall(timeline.first_fall_after(int(events[1][0])))
+        assert timeline.first_rise_after(release) >= 3
 
 
 def test_cycle_budget():
