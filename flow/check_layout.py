@@ -2,6 +2,7 @@
 """Holds a placed DEF to the floorplan and scan targets of Raisin-DEC."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -98,6 +99,8 @@ def main():
     parser.add_argument("--plain-flops", required=True,
                         help="regular expression of the flops that scan flops replace")
     parser.add_argument("--scan-enable-pin", required=True)
+    parser.add_argument("--synchronizers", default="",
+                        help="glob patterns of the synchronizer flops, which stay plain")
     args = parser.parse_args()
 
     faults = []
@@ -111,8 +114,10 @@ def main():
     core_height = core[3] - core[1]
 
     # Cells
+    # Taps and the few cells that the floorplan fixes don't make a placement.
     masters = {}
     places = {}
+    placed = False
     for tokens in statements(args.def_file, "COMPONENTS"):
         name, master = tokens[1], tokens[2]
         masters[name] = master
@@ -120,7 +125,7 @@ def main():
             if status in tokens:
                 at = tokens.index(status)
                 places[name] = (float(tokens[at + 2]) / units, float(tokens[at + 3]) / units)
-    placed = any(name in places for name, master in masters.items() if "TAP" not in master.upper())
+                placed |= status == "PLACED"
     unplaced = [name for name in masters if name not in places]
     if placed and unplaced:
         faults.append(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
@@ -243,7 +248,9 @@ def main():
             net = net_of[(instance, inputs[0])]
         return False
 
-    plain = [name for name, master in masters.items() if re.fullmatch(args.plain_flops, master)]
+    synchronizers = args.synchronizers.split()
+    plain = [name for name, master in masters.items() if re.fullmatch(args.plain_flops, master)
+             and not any(fnmatch.fnmatchcase(name, pattern) for pattern in synchronizers)]
     if plain:
         faults.append(f"{len(plain)} flops have no scan twin yet, such as {plain[0]}")
     scan_flops = [name for name in masters

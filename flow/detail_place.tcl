@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+# Port buffers
+# test_mode is held by case analysis in the flow, which buffer_ports skips.
+buffer_ports
+insert_buffer -buffer_cell $::env(PORT_BUFFER) -net test_mode -buffer_name test_mode_buffer
+
 estimate_parasitics -placement
 repair_design
 adopt_new_cells

@@ -176,6 +176,14 @@ foreach column {control band sinc4 halfband1 halfband2} {
 set output_x [expr {max([snap_site $output_x], $x)}]
 make_region output $output_x 0 [expr {$output_x + $output_width}] $core_height
 
+# The netlist's own top-level cells (reset muxes, port logic) stay free of
+# the regions, so that the placer puts them between the blocks they join.
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
+        odb::dbBoolProperty_create $inst top_level 1
+    }
+}
+
 # Pins
 proc port_names {patterns} {
     lmap port [get_ports $patterns] {get_full_name $port}
@@ -187,11 +195,14 @@ proc edge_span {x0 x1} {
     global margin
     format "%.3f-%.3f" [expr {$margin + $x0}] [expr {$margin + $x1}]
 }
+# clk_adc and rst_adc_n share the middle of the south edge, so the clock
+# spine and the reset tree both start halfway along the strip.
 set middle [expr {$core_width / 2}]
 set_io_pin_constraint -pin_names clk_adc -region bottom:[edge_span [expr {$middle - 1}] [expr {$middle + 1}]]
+set_io_pin_constraint -pin_names rst_adc_n -region bottom:[edge_span [expr {$middle + 1}] [expr {$middle + 3}]]
 
 set band_x [lindex [dict get $region_boxes lane0] 0]
-set_io_pin_constraint -pin_names {rst_adc_n mod_valid} -region bottom:[edge_span [expr {$band_x - $gap}] $band_x]
+set_io_pin_constraint -pin_names mod_valid -region bottom:[edge_span [expr {$band_x - $gap}] $band_x]
 
 # Each lane's eleven code bits and its dither bit sit together under the lane.
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -215,6 +226,40 @@ set_io_pin_constraint -pin_names $ddc_pins \
     -region top:[edge_span [expr {0.86 * $core_width}] [expr {0.94 * $core_width}]]
 
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+# Reset synchronizer
+# Its flops stand fixed in the first rows above rst_adc_n, so that the reset
+# reaches ddc_valid in the east and mod_dither under the lanes over half the
+# strip at most. Each joins the region that it stands in.
+set reset_pin [[lindex [[$block findBTerm rst_adc_n] getBPins] 0] getBBox]
+set reset_x [expr {([$reset_pin xMin] + [$reset_pin xMax]) / 2}]
+set site_dbu [$site getWidth]
+set core_rows [lsort -integer -index 0 [lmap row [$block getRows] {list [lindex [$row getOrigin] 1] $row}]]
+set row_index 1
+foreach pattern {adc_reset.meta* adc_reset.held*} {
+    set inst [sta::sta_to_db_inst [get_cells $pattern]]
+    set row [lindex $core_rows $row_index 1]
+    set y [lindex [$row getOrigin] 1]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[lindex [$row getOrigin] 0] + ($reset_x - [lindex [$row getOrigin] 0]) / $site_dbu * $site_dbu}]
+    # Step east past any tap cell in the way.
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {[$other isPlaced] && [$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+            set x [expr {$x + (([$box xMax] - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+        }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict for {name box} $region_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= round(($margin + $x0) * $dbu) && $x < round(($margin + $x1) * $dbu)} {
+            [$block findGroup $name] addInst $inst
+        }
+    }
+    incr row_index
+}
 
 check_constraints
 save_stage

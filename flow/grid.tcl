@@ -1,4 +1,4 @@
-# Power grid: rails on the lowest metal, stacked vias to a mesh on the two top layers
+# Power grid: followpin rails, stacked vias to a mesh on the two top layers
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -11,8 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 
 # Rails
-set rails $::env(RAIL_LAYER)
-add_pdn_stripe -grid core -layer $rails -width $::env(RAIL_WIDTH) -followpins
+# On ASAP7 the rails run on M1 and M2 together, as in the kit's own grid, so
+# that every V1 of the grid has its M2 end cap.
+foreach layer $::env(RAIL_LAYERS) {
+    add_pdn_stripe -grid core -layer $layer -width $::env(RAIL_WIDTH) -followpins
+}
+if {[llength $::env(RAIL_LAYERS)] > 1} {
+    add_pdn_connect -grid core -layers $::env(RAIL_LAYERS)
+}
+set rails [lindex $::env(RAIL_LAYERS) end]
 
 # Mesh
 set width $::env(MESH_WIDTH)
@@ -36,7 +43,8 @@ set strap_layer $::env(RAIL_STRAP_LAYER)
 if {$strap_layer ne ""} {
     set pitch $::env(RAIL_STRAP_PITCH)
     add_pdn_stripe -grid core -layer $strap_layer -width $::env(RAIL_STRAP_WIDTH) -pitch $pitch -offset [expr {$pitch / 8}]
-    add_pdn_connect -grid core -layers [list $rails $strap_layer]
+    # pdngen's own V6 arrays stand 34 nm apart, and the deck wants 45.
+    add_pdn_connect -grid core -layers [list $rails $strap_layer] -cut_pitch $::env(RAIL_STRAP_CUT_PITCH)
     add_pdn_connect -grid core -layers [list $strap_layer $horizontal]
 } else {
     add_pdn_connect -grid core -layers [list $rails $vertical]

@@ -22,19 +22,36 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 }
 
 # Constraints, none of them naming what the design lacks
-with_output_to_variable messages {
-    read_sdc $::env(SDC_FILE)
+# Behind the clock tree the port budgets count from the mean arrival at the
+# registers, so a stage reads them again once its wires are estimated.
+proc read_constraints {} {
+    if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+        set ::clock_tree_built 1
+    }
+    with_output_to_variable messages {
+        read_sdc $::env(SDC_FILE)
+    }
+    puts -nonewline $messages
+    if {[regexp {not found|does nothing} $messages]} {
+        error "the constraints name objects that the design lacks"
+    }
 }
-puts -nonewline $messages
-if {[regexp {not found|does nothing} $messages]} {
-    error "the constraints name objects that the design lacks"
-}
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
 
 set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]]} {
     set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc save_stage {} {
@@ -103,13 +120,14 @@ proc check_constraints {} {
 # Cells that the repairs add join no region, so they would be legalized
 # outside the fences, far from the logic they serve. Each joins the region
 # that most of its neighbours are in; nets of many pins (resets, scan_en)
-# are no guide and are left out.
+# are no guide and are left out. The netlist's top-level cells stay free.
 proc adopt_new_cells {} {
     global block
     set adopted 0
     foreach pass {1 2} {
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]
+                || [odb::dbBoolProperty_find $inst top_level] ne "NULL"} {
                 continue
             }
             set votes {}
@@ -142,4 +160,38 @@ proc adopt_new_cells {} {
         }
     }
     puts "regions: $adopted new cells adopted"
+}
+
+# Worst paths and totals at both corners, for the stage's reports
+proc report_timing_summary {stage} {
+    set reports $::env(REPORT_DIR)
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.txt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold.txt
+    set summary [open $reports/${stage}_summary.txt w]
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set scene [sta::find_scene $corner]
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $delay]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $delay]]
+            puts $summary [format "%-5s %-4s worst %10.4f total %12.4f" $corner $delay $worst $total]
+        }
+    }
+    close $summary
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.txt
+    puts [read [set file [open $reports/${stage}_summary.txt]]][close $file]
+}
+
+# Parasitics of the routed wires, for both corners
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc timing_met {} {
+    expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}
 }

@@ -7,14 +7,21 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # A flop keeps its name, nets and region; only the master changes. The scan
 # input stays open until the chains are stitched after global placement.
+# Synchronizer stages stay plain flops outside the chains, so that each first
+# stage feeds its second stage alone.
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set name [$inst getName]
+    if {[matches_any $name $::env(SCAN_EXCLUDE)]} {
+        incr kept [regexp -- $::env(SCAN_SWAP_FROM) [$master getName]]
+        continue
+    }
     set twin [$master getName]
     if {![regsub -- $::env(SCAN_SWAP_FROM) $twin $::env(SCAN_SWAP_TO) twin]} {
         continue
     }
-    set name [$inst getName]
     set group [$inst getGroup]
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -34,7 +41,7 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "scan: $swapped flops swapped"
+puts "scan: $swapped flops swapped, $kept synchronizer flops kept"
 
 global_connect
 check_supplies

@@ -1,7 +1,8 @@
 # Layout flow for one kit, from the project's root:
-#   make -f mk/flow.mk KIT=asap7 place
-# Each stage reads the database of the one before, so a stage can be run again
-# alone once its input exists.
+#   make -f mk/flow.mk KIT=asap7 final
+# Each stage reads the database of the one before. A stage runs again when the
+# content of its inputs changes (scripts, settings, constraints, the database
+# before it), whatever their dates.
 
 KIT ?= asap7
 THREADS ?= 4
@@ -14,15 +15,30 @@ export TOP = raisin_dec
 export SDC_FILE = constraints/raisin_dec.sdc
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-BUILD = build/$(KIT)
+# Synchronizer stages, which stay out of the scan chains
+export SCAN_EXCLUDE = adc_reset.* apb_reset.* cfg_reset.* crossings.*_sync.*
+
+BUILD ?= build/$(KIT)
 LOGS = $(BUILD)/logs
+INPUTS = $(BUILD)/inputs
 export REPORT_DIR = $(BUILD)/reports
 export SYNTH_DIR = $(BUILD)/synth$(if $(HB2_TAPS),_taps$(HB2_TAPS))
+export FINAL_DIR = $(BUILD)/final
 NETLIST = $(SYNTH_DIR)/$(TOP).v
+FINAL = $(FINAL_DIR)/$(TOP)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-STAGES = floorplan grid scan global_place detail_place
+TOOL_FILES = tools/tools.mk $(wildcard tools/hooks/*.tcl)
+LAYOUT_INPUTS = flow/load.tcl flow/$(KIT)/config.mk $(CONSTRAINTS) $(TOOL_FILES)
+SETTINGS = KIT=$(KIT) HB2_TAPS=$(HB2_TAPS) SCAN_EXCLUDE=$(SCAN_EXCLUDE)
 
-.PHONY: synth floorplan grid scan global-place detail-place place early-signoff layout-picture layout-check equivalence clean-layout
+# Leakage recovery runs where the kit has threshold flavours to trade.
+ROUTED = $(if $(VT_SUFFIXES),recover,eco)
+CORNERS = slow typical fast
+VIEWS = $(FINAL).lef $(FINAL).spef $(FINAL).sdc $(FINAL).v $(foreach corner,$(CORNERS),$(FINAL)_$(corner).lib)
+
+.PHONY: pictures synth floorplan grid scan global-place stitch detail-place place cts global-route \
+  detail-route eco recover fill final views gds layouts early-signoff layout-picture \
+  layout-check equivalence clean-layout global_place detail_place global_route detail_route check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -30,38 +46,125 @@ floorplan: $(BUILD)/floorplan.odb
 grid: $(BUILD)/grid.odb
 scan: $(BUILD)/scan.odb
 global-place: $(BUILD)/global_place.odb
+stitch: $(BUILD)/stitch.odb
 detail-place: $(BUILD)/detail_place.odb
 place: detail-place layout-check layout-picture
+cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/global_route.odb
+detail-route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
+POWER_REPORTS = $(REPORT_DIR)/power_eco_typical.txt $(REPORT_DIR)/power_recover_typical.txt
+recover: $(BUILD)/recover.odb $(POWER_REPORTS)
+fill: $(BUILD)/fill.odb
+views: $(VIEWS)
+gds: $(FINAL).gds
+final: $(FINAL).odb views gds $(BUILD)/final.png $(if $(VT_SUFFIXES),$(POWER_REPORTS))
 
-$(NETLIST): $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/$(KIT)/config.mk
+# The stage names as the databases spell them, and the check under its short name
+global_place: global-place
+detail_place: detail-place
+global_route: global-route
+detail_route: detail-route
+check: layout-check
+
+# Both kits, two jobs side by side
+layouts:
+	$(MAKE) -f mk/flow.mk KIT=asap7 final & \
+	$(MAKE) -f mk/flow.mk KIT=ihp final & \
+	wait
+
+# Input hashes
+# A hash file is rewritten only when the content of its inputs changed, and
+# each stage depends on its hash file alone.
+# Synthesis takes only its own settings from the kit's file.
+SYNTH_SETTINGS = $(SETTINGS) $(foreach name,SLOW_LIB_FILES TECH_LEF CELL_LEFS SYNTH_DONT_USE TIE_HIGH TIE_LOW,$(name)=$($(name)))
+$(INPUTS)/synth.sha256: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@python3 flow/hash_inputs.py $@ '$(SYNTH_SETTINGS)' $(filter-out FORCE,$^)
+
+$(NETLIST): $(INPUTS)/synth.sha256
 	@mkdir -p $(LOGS) $(SYNTH_DIR)
 	$(SYNTHESIS) > $(LOGS)/$(notdir $(SYNTH_DIR)).log 2>&1 || { tail -30 $(LOGS)/$(notdir $(SYNTH_DIR)).log; exit 1; }
 
-# One rule a stage: input database, script, output database and DEF
+# One rule a stage: name, input database, output database, more inputs, environment
 define stage
-$(BUILD)/$(1).odb: $(2) flow/$(1).tcl flow/load.tcl $(CONSTRAINTS) flow/$(KIT)/config.mk
-	@mkdir -p $(LOGS) $(REPORT_DIR)
-	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+$(INPUTS)/$(1).sha256: $(2) flow/$(1).tcl $(4) $(LAYOUT_INPUTS) FORCE
+	@mkdir -p $$(@D)
+	@python3 flow/hash_inputs.py $$@ '$(SETTINGS)' $$(filter-out FORCE,$$^)
+
+$(3): $(INPUTS)/$(1).sha256
+	@mkdir -p $(LOGS) $(REPORT_DIR) $$(@D)
+	$(5) STAGE_IN=$(2) STAGE_OUT=$$(basename $$@) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
-$(eval $(call stage,floorplan,$(NETLIST)))
-$(eval $(call stage,grid,$(BUILD)/floorplan.odb))
-$(eval $(call stage,scan,$(BUILD)/grid.odb))
-$(eval $(call stage,global_place,$(BUILD)/scan.odb))
-$(eval $(call stage,detail_place,$(BUILD)/global_place.odb))
+TREE = CLOCK_TREE_BUILT=1
+$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb))
+$(eval $(call stage,grid,$(BUILD)/floorplan.odb,$(BUILD)/grid.odb))
+$(eval $(call stage,scan,$(BUILD)/grid.odb,$(BUILD)/scan.odb))
+$(eval $(call stage,global_place,$(BUILD)/scan.odb,$(BUILD)/global_place.odb))
+$(eval $(call stage,stitch,$(BUILD)/global_place.odb,$(BUILD)/stitch.odb,flow/scan_chains.tcl))
+$(eval $(call stage,detail_place,$(BUILD)/stitch.odb,$(BUILD)/detail_place.odb))
+$(eval $(call stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.odb))
+$(eval $(call stage,global_route,$(BUILD)/cts.odb,$(BUILD)/global_route.odb,,$(TREE)))
+$(eval $(call stage,detail_route,$(BUILD)/global_route.odb,$(BUILD)/detail_route.odb,,$(TREE)))
+$(eval $(call stage,eco,$(BUILD)/detail_route.odb,$(BUILD)/eco.odb,,$(TREE)))
+$(eval $(call stage,recover,$(BUILD)/eco.odb,$(BUILD)/recover.odb,,$(TREE)))
+$(eval $(call stage,fill,$(BUILD)/$(ROUTED).odb,$(BUILD)/fill.odb,,$(TREE)))
+$(eval $(call stage,final,$(BUILD)/fill.odb,$(FINAL).odb,flow/scan_chains.tcl,$(TREE)))
+
+$(FINAL).def $(FINAL).v $(FINAL).lef $(FINAL).spef $(FINAL).sdc: $(FINAL).odb
+
+# Timing views, one session a corner, from the final constraints less the
+# port drivers
+$(FINAL)_views.sdc: $(FINAL).sdc
+	grep -v '^set_driving_cell' $< > $@
+
+define timing_view
+$(FINAL)_$(1).lib: $(FINAL).odb $(FINAL).spef $(FINAL)_views.sdc flow/timing_view.tcl
+	VIEW_LIB_FILES='$(2)' VIEW_CORNER=$(1) VIEW_DB=$(FINAL).odb VIEW_SDC=$(FINAL)_views.sdc \
+	VIEW_SPEF=$(FINAL).spef VIEW_OUT=$$@ $(LAYOUT) flow/timing_view.tcl > $(LOGS)/view_$(1).log 2>&1 \
+	  || { tail -30 $(LOGS)/view_$(1).log; exit 1; }
+endef
+$(eval $(call timing_view,slow,$(SLOW_LIB_FILES)))
+$(eval $(call timing_view,typical,$(TYPICAL_LIB_FILES)))
+$(eval $(call timing_view,fast,$(FAST_LIB_FILES)))
+
+# GDS, the cells' layouts merged under the routed DEF by the stock flow's
+# script. The technology file finds its LEFs relative to the DEF.
+$(FINAL_DIR)/klayout.lyt: $(FINAL).def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(FINAL_DIR) $(if $(GDS_LAYER_MAP),--map-files $(GDS_LAYER_MAP))
+
+$(FINAL).gds: $(FINAL).def $(FINAL_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL).def -rd in_files='$(CELL_GDS)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+
+# Leakage before and after recovery, typical and slow corners
+$(REPORT_DIR)/power_%_typical.txt: $(BUILD)/%.odb flow/power.tcl
+	POWER_DB=$< POWER_SPEF=$(BUILD)/$*.spef POWER_OUT=$(REPORT_DIR)/power_$* \
+	  $(LAYOUT) flow/power.tcl > $(LOGS)/power_$*.log 2>&1 || { tail -30 $(LOGS)/power_$*.log; exit 1; }
 
 # The floorplan with its scan flops keeps the planned budgets. Placement sizes
 # cells up and adds buffers, so the placed design may exceed them by ten points.
 CHECK_LAYOUT = python3 flow/check_layout.py --lef $(CELL_LEFS) \
   --top-signal-layer $(lastword $(subst -, ,$(ROUTING_LAYERS))) \
-  --plain-flops '$(SCAN_SWAP_FROM)' --scan-enable-pin $(SCAN_ENABLE_PIN)
+  --plain-flops '$(SCAN_SWAP_FROM)' --scan-enable-pin $(SCAN_ENABLE_PIN) \
+  --synchronizers '$(SCAN_EXCLUDE)'
 layout-check: $(BUILD)/detail_place.odb
 	$(CHECK_LAYOUT) --utilization 0.57 0.60 --region-utilization 0.65 $(BUILD)/scan.def
 	$(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/detail_place.def
 
 layout-picture: $(BUILD)/detail_place.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
-	IMAGE_IN=$(BUILD)/$*.def IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+	IMAGE_IN=$(BUILD)/$*.def IMAGE_OUT=$@ IMAGE_WIDTH=680 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+$(BUILD)/final.png: $(FINAL).odb flow/picture.tcl
+	IMAGE_IN=$(FINAL).def IMAGE_OUT=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
+
+# The pictures kept with the run records
+pictures: $(BUILD)/detail_place.png $(BUILD)/final.png
+	cp $(BUILD)/detail_place.png runs/$(KIT)_placed.png
+	cp $(BUILD)/final.png runs/$(KIT)_final.png
 
 early-signoff: $(BUILD)/detail_place.odb
 	signoff run signoff/dec_$(KIT).toml --early $(BUILD)/detail_place.def --out build/signoff_early/$(KIT)
@@ -70,4 +173,4 @@ equivalence: $(NETLIST)
 	$(EQUIVALENCE) $(NETLIST) $(SYNTH_DIR)/equivalence
 
 clean-layout:
-	rm -f $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb $(BUILD)/$(stage).def)
+	rm -rf $(INPUTS) $(FINAL_DIR) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef

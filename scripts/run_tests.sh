@@ -26,6 +26,7 @@ kit_steps() {
     step "flow_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 detail_place
     step "layout_check_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 check
     step "equivalence_$kit" make -f mk/checks.mk KIT="$kit" placed-equivalence
+    step "x_check_$kit" make -f mk/checks.mk KIT="$kit" x-check
     step "early_$kit" signoff run "signoff/dec_$kit.toml" --early "build/$kit/detail_place.def" --out "build/tests/early_$kit"
     step "function_$kit" signoff run "signoff/dec_$kit.toml" --only lock,design,bench,mutants,coverage --out "build/tests/function_$kit"
 }

@@ -25,6 +25,14 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Scan ports keep half of each period outside in functional mode too, as
+# in the shift mode above.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -42,6 +50,23 @@ scheme = "other"
 from = ["rst_adc_n", "presetn"]
 modes = ["shift"]
 reason = "in test mode the tester drives the resets past the synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossings.bank_request", "crossings.bank_acknowledge", "crossings.coef_request", "crossings.coef_acknowledge", "crossings.overflow_request", "crossings.overflow_acknowledge"]
+reason = "handshake toggles, each through a two-flop dec_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossings.bank_hold_step", "crossings.bank_hold_dump", "crossings.bank_hold_delay", "crossings.bank_hold_freeze"]
+to = ["crossings.bank_step", "crossings.bank_dump", "crossings.bank_delay", "crossings.bank_freeze"]
+reason = "configuration bank held still in pclk from the request toggle until its acknowledge returns; clk_adc loads it when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossings.coef_hold_g", "crossings.coef_hold_c"]
+to = ["crossings.mirror_g", "crossings.mirror_c"]
+reason = "coefficient pair held still in clk_adc from the request toggle until its acknowledge returns; the pclk mirror loads it when the synchronized request differs from its acknowledge"
 
 [power]
 mode = "func"

@@ -11,6 +11,7 @@ asap7_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib))
 export SLOW_LIB_FILES = $(call asap7_libs,SS)
+export TYPICAL_LIB_FILES = $(call asap7_libs,TT)
 export FAST_LIB_FILES = $(call asap7_libs,FF)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -32,10 +33,11 @@ export PIN_LAYER_VERTICAL = M5
 export ROUTING_LAYERS = M2-M7
 
 # Grid
-export RAIL_LAYER = M1
+export RAIL_LAYERS = M1 M2
 export RAIL_WIDTH = 0.018
 export RAIL_STRAP_LAYER = M7
 export RAIL_STRAP_WIDTH = 0.544
+export RAIL_STRAP_CUT_PITCH = 0.078 0.078
 export RAIL_STRAP_PITCH = 10.8
 export MESH_LAYER_HORIZONTAL = M8
 export MESH_LAYER_VERTICAL = M9
@@ -49,7 +51,34 @@ export SUPPLY_PIN_LAYER = M9
 export SCAN_SWAP_FROM = ^DFFHQN(x[123]_ASAP7_75t_.*)$$
 export SCAN_SWAP_TO = SDFH\1
 export SCAN_ENABLE_PIN = SE
+# The scan flop has only QN, so every stage of a chain inverts.
+export SCAN_IN_PIN = SI
+export SCAN_OUT_PIN = QN
 
 # Placement
 export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 export PLACE_DENSITY = 0.70
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Clock tree and repair, in ps
+export CTS_MAX_SKEW = 30
+export CTS_CLUSTER_SIZE = 20
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 5
+
+# Routing
+# The kit has no antenna rules.
+export ROUTING_ADJUSTMENTS = M2-M7 0.25
+export DIODE_CELL =
+export ANTENNA_MARGIN =
+
+# Leakage recovery, flavours from fast to slow
+export VT_SUFFIXES = _SL _L _R
+export RECOVERY_SETUP_MARGIN = 10
+
+# Fill and GDS
+# Decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_LAYER_MAP =
+export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

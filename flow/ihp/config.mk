@@ -5,6 +5,7 @@ export DESIGN_JSON = designs/dec_ihp.json
 
 # Libraries
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -27,10 +28,11 @@ export PIN_LAYER_VERTICAL = Metal2
 export ROUTING_LAYERS = Metal2-Metal5
 
 # Grid
-export RAIL_LAYER = Metal1
+export RAIL_LAYERS = Metal1
 export RAIL_WIDTH = 0.44
 export RAIL_STRAP_LAYER =
 export RAIL_STRAP_WIDTH =
+export RAIL_STRAP_CUT_PITCH =
 export RAIL_STRAP_PITCH =
 export MESH_LAYER_HORIZONTAL = TopMetal2
 export MESH_LAYER_VERTICAL = TopMetal1
@@ -44,7 +46,30 @@ export SUPPLY_PIN_LAYER = TopMetal2
 export SCAN_SWAP_FROM = ^sg13g2_(dfrbpq?_[12])$$
 export SCAN_SWAP_TO = sg13g2_s\1
 export SCAN_ENABLE_PIN = SCE
+export SCAN_IN_PIN = SCD
+export SCAN_OUT_PIN = Q
 
 # Placement
 export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
 export PLACE_DENSITY = 0.70
+export PORT_BUFFER = sg13g2_buf_2
+
+# Clock tree and repair, in ns
+# Liberty limits every fanout to 8, the tree's leaves too.
+export CTS_MAX_SKEW = 0.25
+export CTS_CLUSTER_SIZE = 8
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.03
+
+# Routing
+# Metal2 and Metal3 get the most room kept free, which shortens detailed routing.
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 20
+
+# Fill and GDS
+# Decap cells break rule M1.b, so the rows get plain fillers.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds

@@ -1,0 +1,37 @@
+# Global route, timing repair on the routes, and antenna repair
+
+source [file join [file dirname [info script]] load.tcl]
+
+foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set reports $::env(REPORT_DIR)
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+read_constraints
+report_timing_summary routed_estimate
+
+# Repair
+# Cells that the repair adds are routed in the same session.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+adopt_new_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Antennas
+if {$::env(DIODE_CELL) ne ""} {
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    check_antennas -report_file $reports/antennas_global.txt
+}
+check_placement -verbose
+check_supplies
+
+save_stage
+
+estimate_parasitics -global_routing
+read_constraints
+report_timing_summary global_route
