@@ -7,3 +7,6 @@ SIMULATION = poppy sim
 
 # laypnr's own report of what makes each late path late
 export PLACED_REPORT_HOOK = tools/hooks/placed_report.tcl
+
+# The clock tree call, with the skew bound that only laypnr takes
+export CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl

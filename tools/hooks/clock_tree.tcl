@@ -1,0 +1,3 @@
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# the port registers must stay near the mean arrival.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
