@@ -2,7 +2,7 @@
 KITS = asap7 ihp
 THREADS ?= 4
 
-.PHONY: test model-test cases coefs sim place final views signoff
+.PHONY: test model-test cases coefs sim place final signoff checks
 
 # What CI runs
 test:
@@ -16,3 +16,24 @@ sim:
 
 place:
 	for kit in $(KITS); do $(MAKE) -f mk/flow.mk KIT=$$kit THREADS=$(THREADS) place || exit 1; done
+
+final:
+	$(MAKE) -f mk/flow.mk THREADS=$(THREADS) layouts
+
+# Own checks on the final layouts
+checks:
+	for kit in $(KITS); do \
+	  $(MAKE) -f mk/checks.mk KIT=$$kit scan-sim x-check clock-report layout-report || exit 1; \
+	done
+
+# Every level from a clean checkout to GDS, then sign-off and the own checks.
+# One whole sign-off runs at a time.
+signoff: final
+	status=0; \
+	for kit in $(KITS); do \
+	  signoff run signoff/dec_$$kit.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+SIGNOFF_JOBS ?= 8

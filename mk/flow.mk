@@ -69,9 +69,11 @@ check: layout-check
 
 # Both kits, two jobs side by side
 layouts:
-	$(MAKE) -f mk/flow.mk KIT=asap7 final & \
-	$(MAKE) -f mk/flow.mk KIT=ihp final & \
-	wait
+	$(MAKE) -f mk/flow.mk KIT=asap7 final & asap7=$$!; \
+	$(MAKE) -f mk/flow.mk KIT=ihp final & ihp=$$!; \
+	wait $$asap7; asap7_status=$$?; \
+	wait $$ihp; ihp_status=$$?; \
+	test $$asap7_status -eq 0 -a $$ihp_status -eq 0
 
 # Input hashes
 # A hash file is rewritten only when the content of its inputs changed, and

@@ -68,5 +68,10 @@ from = ["crossings.coef_hold_g", "crossings.coef_hold_c"]
 to = ["crossings.mirror_g", "crossings.mirror_c"]
 reason = "coefficient pair held still in clk_adc from the request toggle until its acknowledge returns; the pclk mirror loads it when the synchronized request differs from its acknowledge"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register bus answers on the first selected cycle whatever apb_penable is, and no register has bits above 15"
+
 [power]
 mode = "func"
