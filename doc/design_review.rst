@@ -158,3 +158,35 @@ Second review
      - While the ``clk_adc`` domain is in reset the active bank follows the
        loaded bank on every clock, so the first window uses the new settings.
      - bench run ``adc_reset`` with a write during the reset
+
+Found during verification
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The coupling correlator multiplies ``fine_prev`` into ``y``. With a
+       slow in-band tone and little front-end noise, the residue follows the
+       signal, so the correlation is not zero at the right coefficient. In the
+       model the coupling settled at 0.49 against a true 0.03.
+     - medium
+     - None in this design, which keeps the planned correlator. The
+       integration notes tell software to calibrate on a busy input, or to
+       set FREEZE while the input is a slow tone. The model's convergence
+       cases use low-level white noise.
+     - model test ``test_lms``; bench runs ``lms``, ``config`` and ``align``
+   * - V2
+     - Every case held ``presetn`` low for four ``clk_adc`` cycles at power-up,
+       a single ``pclk`` edge, so the handshake registers could start unknown.
+       Gate-level runs from some random starts then failed by one or two LSB.
+     - medium
+     - The cases hold ``presetn`` low for at least three ``pclk`` edges on
+       both kits, and a model test checks it.
+     - gate-level runs from random starts (sign-off ``gatesim``)

@@ -42,6 +42,11 @@ Bring-up
    edge after release, and the gain and coupling estimates start to settle
    from their reset values (1.0 and 0).
 
+The coupling estimate is only right on a busy input. On a slow tone with
+little noise the residue follows the signal, and the coupling correlator
+drifts away from the true value, so software should set FREEZE while the
+input is such a tone and release it on normal traffic.
+
 A later change of DUMP, STEP, DELAY or FREEZE takes effect at a dump boundary,
 and software must allow up to ``4 * Tpclk + 16 * Tadc`` after its last write
 for that. GAIN and COUPLING show the current estimates, updated within two

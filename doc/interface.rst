@@ -169,7 +169,11 @@ another in functional mode.
      - 50% of ``pclk``
      - 50% of ``pclk``
 
-The budgets count from the mean clock arrival at the block's registers.
+The budgets count from the mean clock arrival at the block's registers. Every
+input is timed as driven by a ``BUFx4_ASAP7_75t_R`` (ASAP7) or an
+``sg13g2_buf_4`` (IHP), and every output with a load of 2 fF (ASAP7) or 5 fF
+(IHP), since the neighbours abut the block's edges. The scan and test pins
+keep half of each period outside in both modes.
 
 APB access
 ----------

@@ -68,3 +68,13 @@ Before and after
 
 The deck runs on half of the die's windows at a time, so the other half was
 not checked by these runs.
+
+Later finding
+-------------
+
+The random-start failures were not in the RTL. Every case held ``presetn``
+low for four ``clk_adc`` cycles at power-up, a single ``pclk`` edge, so the
+handshake registers could start unknown and the first samples used a random
+DELAY. With the cases holding ``presetn`` for at least three ``pclk`` edges
+(commit 6e572d6), the sign-off's own binaries pass from seeds 2 to 20 on both
+netlists, and the whole run 07 passes ``gatesim``.

@@ -87,3 +87,13 @@ The ``gatesim`` failure of the first run did not come back, because it
 depends on the random start state, not on the layout. It is still in the
 design: the synthesized netlist fails the same way from seeds 10 and 12 when
 the sign-off's own simulation binary is run by hand.
+
+Later finding
+-------------
+
+The random-start failures were not in the RTL. Every case held ``presetn``
+low for four ``clk_adc`` cycles at power-up, a single ``pclk`` edge, so the
+handshake registers could start unknown and the first samples used a random
+DELAY. With the cases holding ``presetn`` for at least three ``pclk`` edges
+(commit 6e572d6), the sign-off's own binaries pass from seeds 2 to 20 on both
+netlists, and the whole run 07 passes ``gatesim``.

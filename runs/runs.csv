@@ -1,8 +1,9 @@
-run,kit,change,reached,setup_slow_ns,hold_fast_ns,drc_markers,verdict,record
-0,asap7,first floorplan (before this work),detailed placement,-0.0038,,,not run,
-0,ihp,first floorplan (before this work),detailed placement,-0.238,,,not run,
-1,ihp,rst_adc_n and its synchronizer at the middle of the south edge; top-level cells kept out of the regions,GDS,0.447 (flow),0.033 (flow),,not run,Reset synchronizer at the middle of the strip
-1,asap7,same floorplan; scan chains; clock tree; routing; leakage recovery; views,GDS,0.0068,0.0080,7613,FAIL (6 checks),First whole sign-off on ASAP7
-2,asap7,M1 and M2 rails; 78 nm V6 pitch; crossing entries; scan port budgets; recovery floor 10 ps,GDS,0.0129,0.0087,0,FAIL (structure; pending),Whole sign-off on ASAP7 after the grid fix
-2,ihp,same flow as ASAP7 run 2,GDS,0.3905,0.0345,0,OPEN (structure),Whole sign-off on IHP SG13G2
-3,asap7,same layout as run 2 with the unread inputs pending,GDS,0.0129,0.0087,0,OPEN (structure),Whole sign-off on ASAP7 after the grid fix
+run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,global_route_overflow,drc_markers,core_area_um2,cell_area_um2,verdict,record
+0,asap7,first synthesis and floorplan,detailed placement,-0.0038,-0.0038,not timed,not routed,not run,6090,3531,not run,00_first_synthesis.rst
+0,ihp,first synthesis and floorplan,detailed placement,-0.238,-0.238,not timed,not routed,not run,990744,574782,not run,00_first_synthesis.rst
+1,ihp,rst_adc_n and its synchronizer at the middle of the south edge; top-level cells left out of the regions,GDS,0.447,0,0.033,not kept,not run,990744,,not run,01_reset_floorplan.rst
+1,asap7,same floorplan; scan chains; clock tree; route; recovery; views,GDS,0.0068,0,0.0080,not kept,7613,6090,,FAIL (6 checks),02_asap7_first_signoff.rst
+2,asap7,M1 and M2 rails; V6 cut pitch 78 nm; crossing entries; scan port budgets; recovery floor 10 ps,GDS,0.0129,0,0.0087,28,0,6090,3676,FAIL (structure only),04_asap7_signoff.rst
+2,ihp,same flow as asap7 run 2,GDS,0.391,0,0.035,1,0,990851,612211,OPEN (structure only),05_ihp_signoff.rst
+3,asap7,allow entry for the unread APB inputs; make signoff in a clean clone,GDS,0.0129,0,0.0087,28,0,6090,3676,SIGNOFF PASS,07_clean_signoff.rst
+3,ihp,same,GDS,0.391,0,0.035,1,0,990851,612211,SIGNOFF PASS,07_clean_signoff.rst
