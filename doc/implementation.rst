@@ -140,6 +140,34 @@ uncertainty, which is 475 ps on ASAP7 for the port register's setup and its
 wire. A ``ddc_`` output has 55% (433 ps) from the clock pin of the output
 register to the pin.
 
+The clock trees are built by the tree builder from each clock's pin. On
+ASAP7 the ``clk_adc`` root sits right above its pin at the middle of the south
+edge. On IHP its first-level branches stand in the channels between the
+regions, on or near the strip's centre line, at 330, 1,050 and 1,404 um. An
+experiment that put clock buffers inside the regions raised the IHP latency
+from 1.35 to 1.76 ns, so the channels stay. The port registers end within
+10.8 ps (ASAP7) and 83 ps (IHP) of the mean arrival, against sign-off's
+limits of 41.7 ps and 300 ps.
+
+.. list-table:: Clock trees at the slow corner, all flip-flops
+   :header-rows: 1
+
+   * - clock
+     - ASAP7 mean insertion
+     - ASAP7 skew
+     - IHP mean insertion
+     - IHP skew
+   * - ``clk_adc``
+     - 137 ps
+     - 34 ps
+     - 1.35 ns
+     - 237 ps
+   * - ``pclk``
+     - 64 ps
+     - 5 ps
+     - 410 ps
+     - 18 ps
+
 The two clocks are asynchronous. Each crossing passes a two-flop synchronizer
 or is data held stable while a synchronized toggle travels, so each direction
 carries a maximum delay of one ``clk_adc`` period, counted without clock

@@ -49,6 +49,9 @@ frozen since commit 3b3fc97; no sign-off finding has asked for an RTL change
 since then, and any later change needs a reason from a report, a review or a
 failing test.
 
+The block is flat on both kits, with no partitions, so the sign-off timing
+of each level is already the flat timing and no separate flat run is needed.
+
 Open and noticed:
 
 - The planned ASAP7 size of about 46,000 cells was not reached and was not
