@@ -59,7 +59,8 @@ Open and noticed:
   RTL gives 19,156 cells on ASAP7 against 29,507 on IHP. The locked limits
   state 92,000 and 60,000 cells as the planned sizes, twice the requirements'
   figures, which makes the size check looser than intended. The project keeps
-  the locked file unchanged.
+  the locked file unchanged and lists the point in `signoff/pending` under
+  its own key `planned_size`.
 - The coupling correlator is biased by a slow in-band tone (design review,
   finding V1). The integration notes tell software to freeze the update on
   such inputs.
