@@ -9,6 +9,12 @@ RTL is hardened on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz. In both
 products the block's main clock ``clk_adc`` is the modulator clock divided by
 four, made outside the block.
 
+With the planned half-band 2 of 47 taps the block comes to about 19,000 cells
+on ASAP7 and about 30,000 on IHP SG13G2 after synthesis. These are the planned
+sizes. The ASAP7 figure was first estimated at 46,000 and is corrected from
+the first synthesis at full size, because the kit's full-adder cells absorb
+most of the adder logic (:doc:`implementation`, Size).
+
 This document is the reference for the RTL, the Python model and the
 testbench. Ports and registers are tabled in :doc:`interface`, the floorplan
 and hardening choices in :doc:`implementation`, and chip-level use in

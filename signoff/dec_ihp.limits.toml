@@ -61,3 +61,14 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_clocks_per_sample"
 max = 4.0
+
+# Outline, fixed at RTL freeze: a 5:1 die at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1040000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.9
+max = 5.1
