@@ -94,7 +94,9 @@ def main():
                         metavar=("LEAST", "MOST"), help="overall cell utilization of the core")
     parser.add_argument("--region-utilization", type=float, default=0.70,
                         help="most that any region may hold")
-    parser.add_argument("--aspect", type=float, default=5.0, help="core width over height")
+    parser.add_argument("--aspect", type=float, default=5.0, help="die width over height")
+    parser.add_argument("--aspect-tolerance", type=float, default=0.02,
+                        help="largest relative error of the die's aspect ratio")
     parser.add_argument("--top-signal-layer", required=True, help="highest layer for signal pins and wires")
     parser.add_argument("--plain-flops", required=True,
                         help="regular expression of the flops that scan flops replace")
@@ -136,23 +138,29 @@ def main():
     least, most = args.utilization
     if not least <= utilization <= most:
         faults.append(f"utilization {100 * utilization:.1f}% lies outside {100 * least:.0f}-{100 * most:.0f}%")
-    aspect = core_width / core_height
-    if abs(aspect / args.aspect - 1) > 0.05:
-        faults.append(f"the core is {aspect:.2f} times as wide as high, not {args.aspect:g}")
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    aspect = die_width / die_height
+    print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f}")
+    if abs(aspect / args.aspect - 1) > args.aspect_tolerance:
+        faults.append(f"the die is {aspect:.3f} times as wide as high, not {args.aspect:g} "
+                      f"within {100 * args.aspect_tolerance:g}%")
 
     # Regions
     boxes = {}
     for tokens in statements(args.def_file, "REGIONS"):
         numbers = [float(token) / units for token in tokens if re.fullmatch(r"-?\d+", token)]
-        boxes[tokens[1]] = numbers[:4]
+        boxes[tokens[1]] = [numbers[index:index + 4] for index in range(0, len(numbers) - 3, 4)]
+
+    def inside(place, region):
+        return any(x0 <= place[0] < x1 and y0 <= place[1] < y1 for x0, y0, x1, y1 in boxes[region])
+
     for tokens in statements(args.def_file, "GROUPS"):
         members = tokens[2:tokens.index("+")] if "+" in tokens else tokens[2:]
         region = tokens[tokens.index("REGION") + 1]
-        x0, y0, x1, y1 = boxes[region]
         area = sum(sizes[masters[member]] for member in members)
-        local = area / ((x1 - x0) * (y1 - y0))
-        outside = [member for member in members if member in places
-                   and not (x0 <= places[member][0] < x1 and y0 <= places[member][1] < y1)]
+        local = area / sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes[region])
+        outside = [member for member in members if member in places and not inside(places[member], region)]
         print(f"region {region:12s} {len(members):6d} cells  {100 * local:5.1f}%")
         if local > args.region_utilization:
             faults.append(f"region {region} holds {100 * local:.1f}%, over {100 * args.region_utilization:.0f}%")
@@ -163,7 +171,7 @@ def main():
         if name not in boxes:
             faults.append(f"region {name} is missing")
     if "output" in boxes:
-        middle = ((boxes["output"][0] + boxes["output"][2]) / 2 - core[0]) / core_width
+        middle = ((boxes["output"][0][0] + boxes["output"][0][2]) / 2 - core[0]) / core_width
         if not 0.85 <= middle <= 0.95:
             faults.append(f"the output region stands at {100 * middle:.0f}% of the length, not 85-95%")
 
@@ -200,7 +208,7 @@ def main():
     for lane in range(4):
         if f"lane{lane}" not in boxes:
             continue
-        x0, _, x1, _ = boxes[f"lane{lane}"]
+        x0, _, x1, _ = boxes[f"lane{lane}"][0]
         span = ((x0 - core[0]) / core_width, (x1 - core[0]) / core_width)
         bits = [f"mod_coarse[{5 * lane + bit}]" for bit in range(5)]
         bits += [f"mod_fine[{6 * lane + bit}]" for bit in range(6)] + [f"mod_dither[{lane}]"]

@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+source [file join [file dirname [info script]] clock_structure.tcl]
+detailed_placement
 estimate_parasitics -placement
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
     source $::env(CLOCK_TREE_HOOK)
@@ -10,6 +12,7 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 }
 adopt_new_cells
 detailed_placement
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Port budgets count from the mean arrival, so the constraints are read again
 # with the tree in place.

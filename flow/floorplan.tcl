@@ -60,6 +60,9 @@ foreach {name patterns} $block_cells {
 set total_area [expr {double($total_area) / $dbu / $dbu}]
 
 # Die and core
+# The die is the outline that the chip places, so the die is 5:1. The core
+# lies inside it by the margin that the pins need, and its height is the
+# whole number of rows that brings the die nearest 5:1 with the core at 58%.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(SITE)]
     if {$site ne "NULL"} {
@@ -70,11 +73,19 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set utilization 0.58
 set aspect 5.0
-set core_area [expr {$total_area / $utilization}]
-set rows [expr {2 * int(ceil(sqrt($core_area / $aspect) / $row_height / 2))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
+set core_area [expr {$total_area / $utilization}]
+set best_error 1.0
+for {set rows 4} {$rows * $row_height < sqrt($core_area)} {incr rows} {
+    set height [expr {$rows * $row_height}]
+    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+    set error [expr {abs(($width + 2 * $margin) / ($height + 2 * $margin) / $aspect - 1)}]
+    if {$error < $best_error} {
+        set best_error $error
+        set core_height $height
+        set core_width $width
+    }
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $::env(SITE) \
@@ -82,20 +93,45 @@ initialize_floorplan -site $::env(SITE) \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(TRACKS_TCL)
 set_routing_layers -signal $::env(ROUTING_LAYERS)
-puts [format "floorplan: cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $total_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um (%.3f:1)" \
+    $total_area $core_width $core_height [expr {100 * $total_area / $core_width / $core_height}] \
+    $die_width $die_height [expr {$die_width / $die_height}]]
 
 if {$::env(TAP_CELL) ne ""} {
     tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 }
 
 # Regions
-# Each block is a fence sized for 65% local utilization. What the fences leave
-# free is spread as channels between them for the top-level logic.
-set region_utilization 0.65
-proc column_width {area height} {
-    global region_utilization site_width
-    expr {ceil($area / $region_utilization / $height / $site_width) * $site_width}
+# Each block gets a region whose area follows what it holds at the end of the
+# flow: its synthesized cells times the growth that the clock tree, hold and
+# repair buffers gave it in the last full run (REGION_GROWTH). The regions
+# fill the core but for narrow channels between the columns, so every region
+# ends at about the same local utilization. A block's cells must stay inside
+# its region, while other cells may stand anywhere: with fences closed to
+# them, the tree builder found room for its buffers only in the channels.
+set growth [dict create]
+foreach name [dict keys $areas] {
+    dict set growth $name $::env(REGION_GROWTH_DEFAULT)
+}
+foreach {name factor} $::env(REGION_GROWTH) {
+    if {![dict exists $areas $name]} {
+        error "REGION_GROWTH names $name, which is no block"
+    }
+    dict set growth $name $factor
+}
+set final_area 0
+dict for {name area} $areas {
+    set final_area [expr {$final_area + $area * [dict get $growth $name]}]
+}
+set channel [expr {round($::env(CHANNEL_WIDTH) / $site_width) * $site_width}]
+set fenced_area [expr {($core_width - 4 * $channel) * $core_height}]
+set final_utilization [expr {$final_area / $fenced_area}]
+puts [format "regions: %.1f%% planned at the end of the flow, channels %.3f um" \
+    [expr {100 * $final_utilization}] $channel]
+
+proc box_area {name} {
+    global areas growth final_utilization
+    expr {[dict get $areas $name] * [dict get $growth $name] / $final_utilization}
 }
 proc snap_row {y} {
     global row_height
@@ -105,79 +141,70 @@ proc snap_site {x} {
     global site_width
     expr {round($x / $site_width) * $site_width}
 }
-proc make_region {name x0 y0 x1 y1} {
+proc make_region {name boxes} {
     global block dbu members areas region_boxes margin
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round(($margin + $value) * $dbu)}}]
-    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set box_area 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region {*}[lmap value $box {expr {round(($margin + $value) * $dbu)}}]
+        set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst [dict get $members $name] {
         $group addInst $inst
     }
-    dict set region_boxes $name [list $x0 $y0 $x1 $y1]
-    set local [expr {[dict get $areas $name] / (($x1 - $x0) * ($y1 - $y0))}]
-    puts [format "region %-12s %8.2f %7.2f %8.2f %7.2f  %5.1f%%" $name $x0 $y0 $x1 $y1 [expr {100 * $local}]]
+    dict set region_boxes $name $boxes
+    puts [format "region %-12s %s  %5.1f%% planned" $name [lmap box $boxes {lmap value $box {format %.3f $value}}] \
+        [expr {100 * [dict get $areas $name] / $box_area}]]
 }
 
 # The band under the mod_ pins has three tiers: the port registers and the
 # dither source along the pins, the four lanes side by side, and the
-# correlators on top.
+# correlators on top. Tier heights follow their areas.
 set lanes_area 0
-set lane_area 0
 foreach lane {lane0 lane1 lane2 lane3} {
-    set lanes_area [expr {$lanes_area + [dict get $areas $lane]}]
-    set lane_area [expr {max($lane_area, [dict get $areas $lane])}]
+    set lanes_area [expr {$lanes_area + [box_area $lane]}]
 }
-set front_area [dict get $areas front]
-set correlators_area [dict get $areas correlators]
-set band_area [expr {$front_area + $lanes_area + $correlators_area}]
-set front_height [expr {max([snap_row [expr {$core_height * $front_area / $band_area}]], 2 * $row_height)}]
+set band_area [expr {[box_area front] + $lanes_area + [box_area correlators]}]
+set band_width [expr {ceil($band_area / $core_height / $site_width / 4) * $site_width * 4}]
+set lane_width [expr {$band_width / 4}]
+set front_height [expr {max([snap_row [expr {$core_height * [box_area front] / $band_area}]], 2 * $row_height)}]
 set lane_height [snap_row [expr {$core_height * $lanes_area / $band_area}]]
-set correlators_height [expr {$core_height - $front_height - $lane_height}]
-set band_width [expr {max([column_width $front_area $front_height], \
-    4 * [column_width $lane_area $lane_height], \
-    [column_width $correlators_area $correlators_height])}]
-set lane_width [expr {ceil($band_width / 4 / $site_width) * $site_width}]
-set widths [dict create \
-    control [column_width [dict get $areas control] $core_height] \
-    band [expr {4 * $lane_width}] \
-    sinc4 [column_width [dict get $areas sinc4] $core_height] \
-    halfband1 [column_width [dict get $areas halfband1] $core_height] \
-    halfband2 [column_width [dict get $areas halfband2] $core_height] \
-    output [column_width [dict get $areas output] $core_height]]
 
-# The output column ends under the east end of the ddc_ pins, at 95% of the
-# length, unless the filters need more room west of it.
-set used 0
-foreach column {control band sinc4 halfband1 halfband2} {
-    set used [expr {$used + [dict get $widths $column]}]
-}
-set output_width [dict get $widths output]
-set output_x [expr {max(0.95 * $core_width - $output_width, $used + 5 * $site_width)}]
-set gap [snap_site [expr {($output_x - $used) / 5}]]
+# The output block takes the north-east corner under the ddc_ pins, from 85%
+# of the length to the east end, and half-band 2 wraps under it to the east
+# edge, so that no band of the core is left without a use.
+set output_x [snap_site [expr {0.85 * $core_width}]]
+set output_height [expr {max([snap_row [expr {[box_area output] / ($core_width - $output_x)}]], 2 * $row_height)}]
+set output_y [expr {$core_height - $output_height}]
 
 set x 0
-foreach column {control band sinc4 halfband1 halfband2} {
-    set width [dict get $widths $column]
+foreach column {control band sinc4 halfband1} {
     if {$column eq "band"} {
-        make_region front $x 0 [expr {$x + $width}] $front_height
+        set width $band_width
         set y1 [expr {$front_height + $lane_height}]
+        make_region front [list [list $x 0 [expr {$x + $width}] $front_height]]
         for {set lane 0} {$lane < 4} {incr lane} {
             set x0 [expr {$x + $lane * $lane_width}]
-            make_region lane$lane $x0 $front_height [expr {$x0 + $lane_width}] $y1
+            make_region lane$lane [list [list $x0 $front_height [expr {$x0 + $lane_width}] $y1]]
         }
-        make_region correlators $x $y1 [expr {$x + $width}] $core_height
+        make_region correlators [list [list $x $y1 [expr {$x + $width}] $core_height]]
     } else {
-        make_region $column $x 0 [expr {$x + $width}] $core_height
+        set width [snap_site [expr {[box_area $column] / $core_height}]]
+        make_region $column [list [list $x 0 [expr {$x + $width}] $core_height]]
     }
-    set x [expr {$x + $width + $gap}]
+    set x [expr {$x + $width + $channel}]
 }
-set output_x [expr {max([snap_site $output_x], $x)}]
-make_region output $output_x 0 [expr {$output_x + $output_width}] $core_height
+if {$x >= $output_x} {
+    error "the columns west of half-band 2 end at $x um, past the output block at $output_x um"
+}
+make_region halfband2 [list [list $x 0 $core_width $output_y] [list $x $output_y $output_x $core_height]]
+make_region output [list [list $output_x $output_y $core_width $core_height]]
 
 # The netlist's own top-level cells (reset muxes, port logic) stay free of
-# the regions, so that the placer puts them between the blocks they join.
+# the regions, so that the placer puts them near the blocks they join.
 foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL" && ![$inst isFixed]} {
         odb::dbBoolProperty_create $inst top_level 1
@@ -201,8 +228,8 @@ set middle [expr {$core_width / 2}]
 set_io_pin_constraint -pin_names clk_adc -region bottom:[edge_span [expr {$middle - 1}] [expr {$middle + 1}]]
 set_io_pin_constraint -pin_names rst_adc_n -region bottom:[edge_span [expr {$middle + 1}] [expr {$middle + 3}]]
 
-set band_x [lindex [dict get $region_boxes lane0] 0]
-set_io_pin_constraint -pin_names mod_valid -region bottom:[edge_span [expr {$band_x - $gap}] $band_x]
+set band_x [lindex [dict get $region_boxes lane0] 0 0]
+set_io_pin_constraint -pin_names mod_valid -region bottom:[edge_span [expr {$band_x - $channel}] $band_x]
 
 # Each lane's eleven code bits and its dither bit sit together under the lane.
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -214,7 +241,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         lappend pins "mod_fine\[[expr {6 * $lane + $bit}]\]"
     }
     lappend pins "mod_dither\[$lane\]"
-    lassign [dict get $region_boxes lane$lane] x0 y0 x1 y1
+    lassign [lindex [dict get $region_boxes lane$lane] 0] x0 y0 x1 y1
     set_io_pin_constraint -pin_names $pins -region bottom:[edge_span $x0 $x1]
     set_io_pin_constraint -pin_names $pins -group -order
 }
@@ -252,10 +279,12 @@ foreach pattern {adc_reset.meta* adc_reset.held*} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    dict for {name box} $region_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= round(($margin + $x0) * $dbu) && $x < round(($margin + $x1) * $dbu)} {
-            [$block findGroup $name] addInst $inst
+    dict for {name boxes} $region_boxes {
+        foreach box $boxes {
+            lassign [lmap value $box {expr {round(($margin + $value) * $dbu)}}] x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                [$block findGroup $name] addInst $inst
+            }
         }
     }
     incr row_index

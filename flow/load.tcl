@@ -42,7 +42,7 @@ set_dont_use $::env(PNR_DONT_USE)
 
 set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]]} {
-    set_routing_layers -signal $::env(ROUTING_LAYERS)
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
 proc matches_any {name patterns} {

@@ -38,7 +38,7 @@ VIEWS = $(FINAL).lef $(FINAL).spef $(FINAL).sdc $(FINAL).v $(foreach corner,$(CO
 
 .PHONY: pictures synth floorplan grid scan global-place stitch detail-place place cts global-route \
   detail-route eco recover fill final views gds layouts early-signoff layout-picture \
-  layout-check equivalence clean-layout global_place detail_place global_route detail_route check FORCE
+  layout-check layout-check-bad region-table equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -58,7 +58,7 @@ recover: $(BUILD)/recover.odb $(POWER_REPORTS)
 fill: $(BUILD)/fill.odb
 views: $(VIEWS)
 gds: $(FINAL).gds
-final: $(FINAL).odb views gds $(BUILD)/final.png $(if $(VT_SUFFIXES),$(POWER_REPORTS))
+final: $(FINAL).odb views gds $(BUILD)/final.png $(REPORT_DIR)/regions.txt $(if $(VT_SUFFIXES),$(POWER_REPORTS))
 
 # The stage names as the databases spell them, and the check under its short name
 global_place: global-place
@@ -106,7 +106,7 @@ $(eval $(call stage,scan,$(BUILD)/grid.odb,$(BUILD)/scan.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan.odb,$(BUILD)/global_place.odb))
 $(eval $(call stage,stitch,$(BUILD)/global_place.odb,$(BUILD)/stitch.odb,flow/scan_chains.tcl))
 $(eval $(call stage,detail_place,$(BUILD)/stitch.odb,$(BUILD)/detail_place.odb))
-$(eval $(call stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.odb))
+$(eval $(call stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.odb,flow/clock_structure.tcl flow/clock_balance.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts.odb,$(BUILD)/global_route.odb,,$(TREE)))
 $(eval $(call stage,detail_route,$(BUILD)/global_route.odb,$(BUILD)/detail_route.odb,,$(TREE)))
 $(eval $(call stage,eco,$(BUILD)/detail_route.odb,$(BUILD)/eco.odb,,$(TREE)))
@@ -157,6 +157,26 @@ layout-check: $(BUILD)/detail_place.odb
 	$(CHECK_LAYOUT) --utilization 0.57 0.60 --region-utilization 0.65 $(BUILD)/scan.def
 	$(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/detail_place.def
 
+# Planned and final local utilization of each region; no region may end
+# above 75%.
+region-table: $(REPORT_DIR)/regions.txt
+$(REPORT_DIR)/regions.txt: $(FINAL).odb scripts/region_table.py
+	python3 scripts/region_table.py $(BUILD)/scan.def $(FINAL).def --lef $(CELL_LEFS) --most 0.75 \
+	  --rst $(REPORT_DIR)/regions.rst > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+# The check must fail on a die of 4.5:1: the placed DEF with its die cut
+# short in x, everything else as placed.
+layout-check-bad: $(BUILD)/detail_place.odb
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  x0, y0, x1, y1 = map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()); \
+	  short = f"DIEAREA ( {x0} {y0} ) ( {x0 + int(4.5 * (y1 - y0))} {y1} )"; \
+	  open(sys.argv[2], "w").write(re.sub(r"DIEAREA [^;]*", short + " ", text, count=1))' \
+	  $(BUILD)/detail_place.def $(BUILD)/bad_aspect.def
+	! $(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/bad_aspect.def > $(BUILD)/bad_aspect.log 2>&1
+	grep 'FAIL the die is 4.500 times as wide as high' $(BUILD)/bad_aspect.log
+
 layout-picture: $(BUILD)/detail_place.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	IMAGE_IN=$(BUILD)/$*.def IMAGE_OUT=$@ IMAGE_WIDTH=680 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
@@ -176,3 +196,9 @@ equivalence: $(NETLIST)
 
 clean-layout:
 	rm -rf $(INPUTS) $(FINAL_DIR) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef
+
+# Any script on a stage's database with the kit's settings, for a look:
+#   make -f mk/flow.mk KIT=asap7 script SCRIPT=my.tcl STAGE=cts
+script:
+	$(if $(filter detail_route eco recover fill final global_route,$(STAGE)),$(TREE)) \
+	STAGE_IN=$(BUILD)/$(STAGE).odb STAGE_OUT=$(or $(OUT),$(BUILD)/scratch) $(LAYOUT) $(SCRIPT)

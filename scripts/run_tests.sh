@@ -25,6 +25,7 @@ kit_steps() {
     local kit=$1
     step "flow_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 detail_place
     step "layout_check_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 check
+    step "layout_check_bad_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 layout-check-bad
     step "equivalence_$kit" make -f mk/checks.mk KIT="$kit" placed-equivalence
     step "x_check_$kit" make -f mk/checks.mk KIT="$kit" x-check
     step "early_$kit" signoff run "signoff/dec_$kit.toml" --early "build/$kit/detail_place.def" --out "build/tests/early_$kit"

@@ -24,7 +24,7 @@ export TIE_LOW = TIELOx1_ASAP7_75t_R L
 
 # Floorplan
 export SITE = asap7sc7p5t
-export CORE_MARGIN = 2.16
+export CORE_MARGIN = 1.08
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
@@ -55,11 +55,26 @@ export SCAN_ENABLE_PIN = SE
 export SCAN_IN_PIN = SI
 export SCAN_OUT_PIN = QN
 
+# Regions
+# Growth of each region from synthesis to the routed layout, as measured in
+# the last full run (scripts/region_table.py); blocks not named take the default.
+export REGION_GROWTH = front 1.25 output 1.11
+export REGION_GROWTH_DEFAULT = 1.03
+export CHANNEL_WIDTH = 1.296
+
 # Placement
 export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 export PLACE_DENSITY = 0.70
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# Clock structure: trunk, spine and region taps, then leaf trees
+export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_R
+export CLOCK_GATE_CLOCK_PIN = CLK
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_STEP = 20
+export CLOCK_LAYERS = M5-M7
 # Clock tree and repair, in ps
 export CTS_MAX_SKEW = 30
 export CTS_CLUSTER_SIZE = 20

@@ -19,7 +19,7 @@ export TIE_LOW = sg13g2_tielo L_LO
 # Floorplan
 # The kit needs no tap cells.
 export SITE = CoreSite
-export CORE_MARGIN = 7.56
+export CORE_MARGIN = 3.78
 export TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
 export TAP_CELL =
 export TAP_DISTANCE =
@@ -49,11 +49,26 @@ export SCAN_ENABLE_PIN = SCE
 export SCAN_IN_PIN = SCD
 export SCAN_OUT_PIN = Q
 
+# Regions
+# Growth of each region from synthesis to the routed layout, as measured in
+# the last full run (scripts/region_table.py); blocks not named take the default.
+export REGION_GROWTH = front 1.15
+export REGION_GROWTH_DEFAULT = 1.05
+export CHANNEL_WIDTH = 14.4
+
 # Placement
 export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
 export PLACE_DENSITY = 0.70
 export PORT_BUFFER = sg13g2_buf_2
 
+# Clock structure: trunk, spine and region taps, then leaf trees
+export CLOCK_SPINE_BUFFER = sg13g2_buf_16
+export CLOCK_TAP_BUFFER = sg13g2_buf_8
+export CLOCK_GATE_CLOCK_PIN = CLK
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export CLOCK_DELAY_STEP = 0.15
+export CLOCK_LAYERS = Metal4-Metal5
 # Clock tree and repair, in ns
 # Liberty limits every fanout to 8, the tree's leaves too.
 export CTS_MAX_SKEW = 0.25
