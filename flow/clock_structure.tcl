@@ -23,15 +23,10 @@ proc pin_of {master direction} {
     error "[$master getName] has no $direction pin"
 }
 
-# New cells stand on the nearest row, so that legalization moves them little.
-proc add_buffer {name master_name x y net_in net_out group} {
+# A moved or new cell stands on the nearest row, centred on the point, so
+# that legalization moves it little.
+proc place_on_row {inst x y} {
     global block
-    set master [find_master $master_name]
-    set inst [odb::dbInst_create $block $master $name]
-    [$inst findITerm [pin_of $master INPUT]] connect $net_in
-    [$inst findITerm [pin_of $master OUTPUT]] connect $net_out
-    [$inst findITerm VDD] connect [$block findNet VDD]
-    [$inst findITerm VSS] connect [$block findNet VSS]
     set best ""
     foreach row [$block getRows] {
         set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
@@ -42,15 +37,55 @@ proc add_buffer {name master_name x y net_in net_out group} {
     }
     set site [[$best getSite] getWidth]
     set x0 [lindex [$best getOrigin] 0]
-    set x [expr {$x0 + (($x - [$master getWidth] / 2 - $x0) / $site) * $site}]
+    set x [expr {$x0 + (($x - [[$inst getMaster] getWidth] / 2 - $x0) / $site) * $site}]
     $inst setOrient [$best getOrient]
     $inst setLocation $x [lindex [$best getOrigin] 1]
     $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {name master_name x y net_in net_out group} {
+    global block
+    set master [find_master $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm [pin_of $master INPUT]] connect $net_in
+    [$inst findITerm [pin_of $master OUTPUT]] connect $net_out
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    place_on_row $inst $x $y
     if {$group ne ""} {
         $group addInst $inst
     }
     return $inst
 }
+
+# Clock gates
+# The placer puts a clock gate beside the logic of its enable, which can be
+# hundreds of microns from the registers it gates. Each gate moves to the
+# centre of its registers, so that its tree starts where its sinks are.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+        continue
+    }
+    set gated [[$inst findITerm $::env(CLOCK_GATE_OUTPUT_PIN)] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "clock gate [$inst getName] gates no register"
+    }
+    place_on_row $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+}
+puts "clock gates: $moved moved to the centre of their registers"
 
 # Region boxes; a region of several boxes takes its tap in the largest.
 set regions {}
@@ -98,18 +133,20 @@ foreach iterm [$clock_net getITerms] {
     dict lappend sinks $name $iterm
 }
 
-# Trunk: the port's own net runs from the pin up to the two spine drivers on
-# the centre line, one for each half of the strip.
-set trunk $clock_net
+# Trunk and spine: two drivers stand at the pin, one for each half of the
+# strip. Each drives a net that runs up the middle to the centre line and
+# along it to the taps of its half, so the port itself drives only the two
+# driver inputs next to it.
 set spine_west [odb::dbNet_create $block clk_adc_spine_west]
 set spine_east [odb::dbNet_create $block clk_adc_spine_east]
 foreach net [list $spine_west $spine_east] {
     $net setSigType CLOCK
 }
-add_buffer clock_spine_west $::env(CLOCK_SPINE_BUFFER) [expr {$pin_x - 2 * $dbu}] $centre_y \
-    $trunk $spine_west ""
-add_buffer clock_spine_east $::env(CLOCK_SPINE_BUFFER) [expr {$pin_x + 2 * $dbu}] $centre_y \
-    $trunk $spine_east ""
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+add_buffer clock_spine_west $::env(CLOCK_SPINE_BUFFER) [expr {$pin_x - 2 * $dbu}] $pin_y \
+    $clock_net $spine_west ""
+add_buffer clock_spine_east $::env(CLOCK_SPINE_BUFFER) [expr {$pin_x + 2 * $dbu}] $pin_y \
+    $clock_net $spine_east ""
 
 # Taps: each region's sinks move from the port's net to their tap's net.
 set tap_nets {}
@@ -133,10 +170,10 @@ dict for {name box} $regions {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# The trunk and the spine run on the upper signal layers, at twice the width
-# and spacing, to keep their resistance and coupling low.
+# The spine nets run on the upper signal layers, at twice the width and
+# spacing, to keep their resistance and coupling low.
 create_ndr -name clock_spine -width *2 -spacing *2
-foreach net [list $trunk $spine_west $spine_east] {
+foreach net [list $spine_west $spine_east] {
     assign_ndr -ndr clock_spine -net [$net getName]
 }
 

@@ -5,11 +5,14 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_structure.tcl]
 detailed_placement
 estimate_parasitics -placement
+set regions [lift_regions]
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
     source $::env(CLOCK_TREE_HOOK)
 } else {
     clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 }
+restore_regions $regions
+adopt_by_place
 adopt_new_cells
 detailed_placement
 source [file join [file dirname [info script]] clock_balance.tcl]

@@ -162,6 +162,72 @@ proc adopt_new_cells {} {
     puts "regions: $adopted new cells adopted"
 }
 
+# The tree builder takes every region as closed to its buffers and puts them
+# in the channels between regions, hundreds of microns from their sinks on
+# IHP. The regions are therefore lifted while the trees are built and put
+# back afterwards with the same boxes and members.
+proc lift_regions {} {
+    global block
+    set saved {}
+    foreach region [$block getRegions] {
+        set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        set members {}
+        foreach group [$region getGroups] {
+            lappend members {*}[$group getInsts]
+        }
+        lappend saved [list [$region getName] [$region getRegionType] $boxes $members]
+    }
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+    return $saved
+}
+proc restore_regions {saved} {
+    global block
+    foreach entry $saved {
+        lassign $entry name type boxes members
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+    }
+}
+
+# Clock tree cells join the region that they stand in, since the legalizer
+# finds room for a cell outside its group only in the channels.
+proc adopt_by_place {} {
+    global block
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]
+            || [odb::dbBoolProperty_find $inst top_level] ne "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    [lindex [$region getGroups] 0] addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} {
+                break
+            }
+        }
+    }
+    puts "regions: $adopted cells adopted where they stand"
+}
+
 # Worst paths and totals at both corners, for the stage's reports
 proc report_timing_summary {stage} {
     set reports $::env(REPORT_DIR)

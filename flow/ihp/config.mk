@@ -65,6 +65,7 @@ export PORT_BUFFER = sg13g2_buf_2
 export CLOCK_SPINE_BUFFER = sg13g2_buf_16
 export CLOCK_TAP_BUFFER = sg13g2_buf_8
 export CLOCK_GATE_CLOCK_PIN = CLK
+export CLOCK_GATE_OUTPUT_PIN = GCLK
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export CLOCK_DELAY_STEP = 0.15
