@@ -128,8 +128,9 @@ if {![llength $suffixes]} {
     }
 }
 
-# Leakage
-# The activity plays no part in leakage, so the default one serves.
+# Leakage at the default activity
+# The libraries of both kits give leakage per input state, so the activity
+# moves this figure. mk/power.mk reports it on the sustained workload.
 foreach corner {typical slow} {
     with_output_to_variable power {
         report_power -corner $corner
@@ -139,7 +140,7 @@ foreach corner {typical slow} {
         puts $power
         error "no total line in the power report of corner $corner"
     }
-    say [format "leakage %-8s %.4g mW" $corner [expr {1000.0 * $leakage}]]
+    say [format "leakage %-8s %.4g mW, default activity" $corner [expr {1000.0 * $leakage}]]
 }
 
 close $report
