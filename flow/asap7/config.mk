@@ -1,6 +1,7 @@
 # ASAP7 settings for the layout flow
 
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export KIT_NAME = ASAP7
 export DESIGN_JSON = designs/dec_asap7.json
 
 # Libraries
@@ -78,6 +79,9 @@ export CLOCK_DELAY_STEP = 30
 export CLOCK_LAYERS = M5-M7
 # Clock tree and repair, in ps
 export CTS_MAX_SKEW = 30
+# The tree takes LVT buffers. The builder's own choice was SLVT, whose 341
+# cells the leakage recovery never touches; LVT costs 13 ps of insertion.
+export CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_CLUSTER_SIZE = 20
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
