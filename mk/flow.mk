@@ -38,7 +38,7 @@ VIEWS = $(FINAL).lef $(FINAL).spef $(FINAL).sdc $(FINAL).v $(foreach corner,$(CO
 
 .PHONY: pictures synth floorplan grid scan global-place stitch detail-place place cts global-route \
   detail-route eco recover fill final views gds layouts early-signoff layout-picture \
-  layout-check layout-check-bad region-table equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
+  layout-check layout-check-bad region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -162,9 +162,14 @@ layout-check: $(BUILD)/detail_place.odb
 region-table: $(REPORT_DIR)/regions.txt
 $(REPORT_DIR)/regions.txt: $(FINAL).odb scripts/region_table.py
 	python3 scripts/region_table.py $(BUILD)/scan.def $(FINAL).def --lef $(CELL_LEFS) --most 0.75 \
-	  --rst $(REPORT_DIR)/regions.rst > $@.part || { cat $@.part; exit 1; }
+	  --rst $(REPORT_DIR)/regions.rst --title '$(KIT_NAME): local utilization by region' \
+	  > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
+
+# The region table of doc/implementation.rst
+region-doc: $(REPORT_DIR)/regions.txt
+	cp $(REPORT_DIR)/regions.rst doc/generated/regions_$(KIT).rst
 
 # The check must fail on a die of 4.5:1: the placed DEF with its die cut
 # short in x, everything else as placed.

@@ -56,6 +56,61 @@ foreach clock [get_clocks *] {
         $low [expr {$sum / [llength $late]}] $high [expr {$high - $low}] [lindex [lsort -real $early] 0]]
 }
 
+# Clock wire: every net from a clock port through buffers, inverters and
+# clock gates down to the register pins, routed length from the database.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc passes_clock {inst} {
+    set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+    if {$cell eq ""} {
+        return 0
+    }
+    expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]
+        || [get_property $cell is_clock_gate]}
+}
+puts $report [format "\n%-8s %-8s %6s %12s" corner clock nets wire_um]
+foreach port {clk_adc pclk} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    set length 0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "clock net [$net getName] has no routed wire"
+        }
+        set length [expr {$length + [$wire getLength]}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![passes_clock $inst]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend pending [$out getNet]
+                }
+            }
+        }
+    }
+    puts $report [format "%-8s %-8s %6d %12.1f" $corner $port [dict size $seen] [expr {double($length) / $dbu}]]
+}
+
+# Clock power: the clock network's group of the power report, at the
+# constraints' clock rates.
+with_output_to_variable power {
+    report_power -digits 4
+}
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
+    error "no clock line in the power report"
+}
+puts $report [format "\n%-8s clock power %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" $corner \
+    [expr {1e3 * $total}] [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}]]
+
 with_output_to_variable skew {
     report_clock_skew -digits 1
 }

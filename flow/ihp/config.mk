@@ -1,6 +1,7 @@
 # IHP SG13G2 settings for the layout flow
 
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_NAME = IHP SG13G2
 export DESIGN_JSON = designs/dec_ihp.json
 
 # Libraries
