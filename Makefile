@@ -20,10 +20,14 @@ place:
 final:
 	$(MAKE) -f mk/flow.mk THREADS=$(THREADS) layouts
 
-# Own checks on the final layouts
+# Own checks on the final layouts, the hand-off views read back, and the
+# power of the sustained workload
 checks:
 	for kit in $(KITS); do \
 	  $(MAKE) -f mk/checks.mk KIT=$$kit scan-sim x-check clock-report layout-report || exit 1; \
+	  $(MAKE) -f mk/flow.mk KIT=$$kit region-table || exit 1; \
+	  $(MAKE) -f mk/handoff.mk KIT=$$kit handoff-check handoff-check-bad || exit 1; \
+	  $(MAKE) -f mk/power.mk KIT=$$kit workload-power || exit 1; \
 	done
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks.
