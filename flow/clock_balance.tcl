@@ -43,6 +43,38 @@ proc delay_pin {root} {
 }
 
 delete_clock [get_clocks $::clock_tap_nets]
+
+# Tap fanout
+# The builder hangs a region's first level straight on the tap, which can
+# exceed the library's fanout limit (19 loads on an IHP tap, limit 8). Such a
+# tap gets a level of its own buffers, each driving loads that lie together
+# in x.
+if {$::env(CLOCK_MAX_FANOUT) ne ""} {
+    set limit $::env(CLOCK_MAX_FANOUT)
+    foreach name $::clock_tap_nets {
+        set loads {}
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [lindex [[$iterm getInst] getLocation] 0] \
+                    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {($limit + [llength $loads] - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {get_pins [lindex $load 1]}]
+            insert_buffer -buffer_cell $::env(CLOCK_TAP_BUFFER) -load_pins $pins \
+                -buffer_name clock_split -net_name ${name}_split
+        }
+        puts "clock tap fanout: $name had [llength $loads] loads, now $groups buffers"
+    }
+    adopt_by_place
+    detailed_placement
+}
 set tap_net_names {}
 foreach name $::clock_tap_nets {
     dict set tap_net_names $name 1

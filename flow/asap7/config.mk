@@ -75,6 +75,7 @@ export CLOCK_GATE_CLOCK_PIN = CLK
 export CLOCK_GATE_OUTPUT_PIN = GCLK
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_MAX_FANOUT = 
 export CLOCK_DELAY_STEP = 30
 export CLOCK_LAYERS = M5-M7
 # Clock tree and repair, in ps

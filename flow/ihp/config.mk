@@ -69,6 +69,7 @@ export CLOCK_GATE_CLOCK_PIN = CLK
 export CLOCK_GATE_OUTPUT_PIN = GCLK
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export CLOCK_MAX_FANOUT = 8
 export CLOCK_DELAY_STEP = 0.15
 export CLOCK_LAYERS = Metal4-Metal5
 # Clock tree and repair, in ns
