@@ -190,3 +190,47 @@ Found during verification
      - The cases hold ``presetn`` low for at least three ``pclk`` edges on
        both kits, and a model test checks it.
      - gate-level runs from random starts (sign-off ``gatesim``)
+
+Found on the first layouts
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The floorplan made the core 5:1 and added a 2.16 um margin around
+       it, so the ASAP7 die was 177.8 x 39.4 um (4.51:1) and the IHP die
+       2,237 x 461 um (4.85:1), while the outline that the chip places is
+       the die.
+     - medium
+     - The die is 5:1 within 2%, with the core at 58% inside a margin that
+       holds only the pins (1.08 um and 3.78 um).
+     - the locked goals ``die_area_um2`` and ``die_aspect``, and the
+       floorplan check in CI, seen failing on a 4.5:1 die
+   * - L2
+     - Regions sized for 65% at synthesis left the east 5% of the core
+       empty, while the port-register region ended at 81% once the clock
+       tree and hold buffers were in.
+     - medium
+     - Each region is sized from its area at the end of the last full run,
+       the regions fill the core but for narrow channels, and half-band 2
+       wraps under the output block to the east edge.
+     - the region table of each final layout (``make final`` fails above
+       75%), run 08
+   * - L3
+     - Each clock tree was one call of the tree builder from the pin. On IHP
+       ``clk_adc`` had 1.35 ns of insertion, 237 ps of skew and 171 mm of
+       clock wire from one root.
+     - low
+     - A spine from the pin along the centre line, a tap in every region, a
+       tree for each region from its tap, and a balance of the taps. The
+       tree builder first put its buffers in the channels only, which made
+       IHP worse (570 ps, 255 mm) until the regions were lifted while it
+       works.
+     - insertion, skew, clock wire and clock power before and after, run 08

@@ -4,8 +4,8 @@ Implementation
 The block is hardened flat from the same RTL on two kits. Only the clock-gate
 wrapper differs: ``rtl/kit/asap7`` instantiates ``ICGx1_ASAP7_75t_R`` and
 ``rtl/kit/ihp`` instantiates ``sg13g2_slgcp_1``. This page derives the outline,
-the floorplan and the clock plan from the synthesized netlist, and states the
-margins that the constraints use.
+the floorplan and the clock structure from the synthesized netlist, and
+states the margins that the constraints use.
 
 Size
 ----
@@ -47,8 +47,19 @@ these figures.
 Outline
 -------
 
-The core is a 5:1 strip at 58% starting utilization, computed from the cell
-area with every flip-flop counted at the size of its scan twin.
+The outline that the chip places is the die, so the die is the 5:1 strip.
+The core sits inside it by a margin that only has to hold the pins and give
+the router room to turn from them onto the core's tracks, since the power
+grid stays inside the core. That margin is 1.08 um on ASAP7 (four rows, where
+a pin reaches 0.04 um into the die) and 3.78 um on IHP (one row, for pins
+that reach 0.36 um in).
+
+The core area is the cell area with every flip-flop at its scan twin's size,
+divided by 0.58. The floorplan then picks the whole number of rows that brings
+the die nearest 5:1 and the width that gives exactly that area. On ASAP7, for
+example, 3,531 um2 of cells call for 6,088 um2 of core. 126 rows of 0.27 um
+give a core 34.02 um high, hence 179.01 um wide, and with the margin a die of
+181.17 x 36.18 um, which is 5.007:1.
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +73,31 @@ area with every flip-flop counted at the size of its scan twin.
    * - with scan flip-flops
      - 3,531 um2
      - 574,782 um2
-   * - core (width x height)
-     - 173.5 x 35.1 um
-     - 2,221.4 x 446.0 um
-   * - die
-     - 177.8 x 39.4 um
-     - 2,237.0 x 461.2 um
+   * - core (width x height), at 58.0%
+     - 179.01 x 34.02 um
+     - 2,241.12 x 442.26 um
+   * - margin
+     - 1.08 um
+     - 3.78 um
+   * - die (width x height)
+     - 181.17 x 36.18 um
+     - 2,248.68 x 449.82 um
+   * - die aspect
+     - 5.007
+     - 4.999
+   * - die area, against the goal
+     - 6,555 um2, at most 7,100
+     - 1,011,500 um2, at most 1,040,000
+
+The floorplan check in CI holds the die to 5:1 within 2%. It is seen to fail
+on a copy of the placed DEF whose die is cut to 4.5:1
+(``make -f mk/flow.mk layout-check-bad``).
 
 Floorplan
 ---------
 
-Data flows from west to east. Each unit has a placement region sized for 65%
-local utilization from its own synthesized area, and the regions are laid out
-in the order of the data path, so no region is planned above 65% (review
-finding R2).
+Data flows from west to east, and each unit has a placement region in the
+order of the data path.
 
 - The register bus, the crossings and the LMS unit form the west column.
 - The modulator band follows, under the ``mod_`` pins on the south edge. It
@@ -85,13 +107,35 @@ finding R2).
   top, since they read every lane.
 - The sinc4, half-band 1 and half-band 2 columns follow eastward, and their
   histories run along the strip.
-- The rounding and the output buffer sit at the east end under the ``ddc_``
-  pins on the north edge, at about 86% to 94% of the length.
+- The rounding and the output buffer take the north-east corner, under the
+  ``ddc_`` pins at 86% to 94% of the length, from 85% of the length to the
+  east end. Half-band 2 wraps under them to the east edge, so no part of the
+  core is left without a use.
 
-``pclk``, ``presetn``, the APB pins and the test pins are on the west edge.
-``clk_adc`` and ``rst_adc_n`` are at the middle of the south edge, so the clock
-spine runs along the strip's centre line and its longest branch is half the
-length.
+A region's area is sized for what it holds at the end of the flow, not at
+synthesis. The clock tree, hold repair and port buffers add most where the
+ports are: in the first layouts the port-register tier grew by 25% and the
+output block by 11%, while the filters grew by 2 to 4%. Each region therefore
+gets its synthesized area times its growth (``REGION_GROWTH`` in the kit's
+settings, measured in the last full run), and the regions share the core but
+for four channels of 1.3 um (ASAP7) and 14.4 um (IHP) between the columns.
+That plans every region near 60% and ends them all between 58% and 67%,
+under the 75% allowed at the final stage.
+
+A block's cells must stay in its region, while other cells (the netlist's own
+top-level logic, clock and repair buffers) may stand anywhere. With regions
+closed to other cells, the tree builder found room for its buffers only in
+the channels.
+
+The table is made by ``scripts/region_table.py`` (``make -f mk/flow.mk
+region-table``) from the scan-inserted floorplan and the final layout. It
+counts every cell standing in the region's box, fill aside, so the final
+figures include the clock, hold and repair buffers. ``make final`` fails if a
+region ends above 75%.
+
+.. include:: generated/regions_asap7.rst
+
+.. include:: generated/regions_ihp.rst
 
 Power grid
 ----------
@@ -140,33 +184,93 @@ uncertainty, which is 475 ps on ASAP7 for the port register's setup and its
 wire. A ``ddc_`` output has 55% (433 ps) from the clock pin of the output
 register to the pin.
 
-The clock trees are built by the tree builder from each clock's pin. On
-ASAP7 the ``clk_adc`` root sits right above its pin at the middle of the south
-edge. On IHP its first-level branches stand in the channels between the
-regions, on or near the strip's centre line, at 330, 1,050 and 1,404 um. An
-experiment that put clock buffers inside the regions raised the IHP latency
-from 1.35 to 1.76 ns, so the channels stay. The port registers end within
-10.8 ps (ASAP7) and 83 ps (IHP) of the mean arrival, against sign-off's
-limits of 41.7 ps and 300 ps.
+The ``clk_adc`` structure is designed from the strip's data flow by
+``flow/clock_structure.tcl``, which finds the pin, the regions and the sinks
+by query.
 
-.. list-table:: Clock trees at the slow corner, all flip-flops
+- Two spine drivers stand beside the ``clk_adc`` pin at the middle of the
+  south edge, one for each half of the strip. Each drives a net that runs up
+  the middle to the strip's centre line and along it, on the upper signal
+  layers (ASAP7 M5 to M7, IHP Metal4 and Metal5) at twice the width and
+  spacing. The longest spine branch is therefore half the length.
+- One tap buffer stands at the centre of each region's box and drives every
+  ``clk_adc`` sink of that region, its clock gates included. A register of
+  the netlist's top level goes to the nearest region.
+- Each clock gate is moved to the centre of the registers it gates, since
+  the placer left it beside its enable logic, up to 340 um away on IHP.
+- The tree builder makes one tree for each region from its tap, balancing the
+  gated branches against the rest. The regions are lifted while it works,
+  because it treats them as closed to its buffers, and on ASAP7 it builds
+  from LVT buffers.
+- A tap with more first-level loads than the library allows (8 on IHP) gets
+  a level of its own buffers, each for loads that lie together.
+- ``flow/clock_balance.tcl`` then evens out the regions. A small region gets
+  a shallow tree and comes out early, so delay buffers go ahead of each tap
+  whose registers' mean arrival lies a step or more (30 ps on ASAP7, 150 ps
+  on IHP) before the latest region's.
+
+``pclk`` keeps a plain tree from its pin on the west edge, because its 151
+registers all sit in the control region next to that pin.
+
+The figures below are from ``make -f mk/checks.mk clock-report`` on the
+routed layouts of run 07 (the tree builder's single tree from each pin) and
+run 08 (the structure), with the extracted parasitics. Insertion and skew are
+the mean and the spread of the late arrival at every flip-flop of
+``clk_adc``. The clock wire is the routed length of every net from the
+``clk_adc`` pin through buffers and gates to the registers, and the power is
+the clock network's share of the power report for both clocks, at the
+constraints' clock rates.
+
+.. list-table:: ``clk_adc``, tree builder's single tree (run 07) and designed structure (run 08)
    :header-rows: 1
 
-   * - clock
-     - ASAP7 mean insertion
-     - ASAP7 skew
-     - IHP mean insertion
-     - IHP skew
-   * - ``clk_adc``
-     - 137 ps
-     - 34 ps
-     - 1.35 ns
-     - 237 ps
-   * - ``pclk``
-     - 64 ps
-     - 5 ps
-     - 410 ps
-     - 18 ps
+   * - kit, corner
+     - insertion
+     - skew
+     - clock wire
+     - clock power
+   * - ASAP7 SS
+     - 137 / 203 ps
+     - 34 / 38 ps
+     - 8.4 / 6.6 mm
+     - 2.0 / 2.8 mW
+   * - ASAP7 TT
+     - 103 / 146 ps
+     - 27 / 31 ps
+     - same
+     - 2.4 / 3.5 mW
+   * - ASAP7 FF
+     - 85 / 115 ps
+     - 25 / 28 ps
+     - same
+     - 3.2 / 4.6 mW
+   * - IHP slow
+     - 1.35 / 1.35 ns
+     - 237 / 217 ps
+     - 171 / 100 mm
+     - 7.8 / 9.8 mW
+   * - IHP typical
+     - 861 / 865 ps
+     - 148 / 135 ps
+     - same
+     - 10.0 / 12.6 mW
+   * - IHP fast
+     - 574 / 585 ps
+     - 115 / 94 ps
+     - same
+     - 12.7 / 16.0 mW
+
+On IHP the structure cut the skew at every corner (217 against 237 ps at the
+slow corner) and the clock wire by 42%, at the same insertion. On ASAP7 it cut
+the clock wire by 21% but left the skew a little higher (38 against 34 ps at
+SS), because the tap balance works in steps of one delay buffer (30 ps), and
+it adds insertion: the spine driver and the tap are two stages that the
+single tree did without, and the tree is built from LVT buffers, which keep
+the leakage down (the builder's own choice of SLVT buffers cost 5.7 uW at TT).
+The clock network draws more power on both kits, mostly internal power of
+the larger tree buffers and of the delay buffers that the balance adds. The
+port registers end within sign-off's limit of the mean arrival (5% of the
+period).
 
 The two clocks are asynchronous. Each crossing passes a two-flop synchronizer
 or is data held stable while a synchronized toggle travels, so each direction

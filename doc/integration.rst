@@ -76,3 +76,242 @@ In test mode (``test_mode`` high) the reset synchronizers are bypassed, so the
 tester drives both resets directly. ``scan_en`` shifts nine chains, eight on
 ``clk_adc`` and one on ``pclk``, through ``scan_in`` and ``scan_out`` on the west
 edge, and opens every clock gate.
+
+Hand-off
+--------
+
+The chip gets the block as a set of views in ``build/<kit>/final/``, built
+from the routed layout by ``make final``. The file names are the same on both
+kits. Before they are handed over, ``make -f mk/handoff.mk KIT=<kit>
+handoff-check`` reads them back in a fresh run of the open tools (see below).
+Figures in this section are from run 09, the release run.
+
+.. list-table:: Views of each kit
+   :header-rows: 1
+
+   * - file
+     - target in ``mk/flow.mk``
+     - corner
+     - use
+   * - ``raisin_dec.gds``
+     - ``gds``
+     - none
+     - layout for the chip's GDS merge, DRC and LVS
+   * - ``raisin_dec.lef``
+     - ``views``
+     - none
+     - abstract for the chip's floorplan and router
+   * - ``raisin_dec_slow.lib``
+     - ``views``
+     - ASAP7 SS 0.63 V 100 C, IHP slow 1.08 V 125 C
+     - setup timing of the chip
+   * - ``raisin_dec_typical.lib``
+     - ``views``
+     - ASAP7 TT 0.70 V 25 C, IHP typical 1.20 V 25 C
+     - typical timing and power
+   * - ``raisin_dec_fast.lib``
+     - ``views``
+     - ASAP7 FF 0.77 V 0 C, IHP fast 1.32 V -40 C
+     - hold timing of the chip
+   * - ``raisin_dec.v``
+     - ``views``
+     - none
+     - final netlist without fill cells, for gate-level runs, equivalence and flat chip timing
+   * - ``raisin_dec.spef``
+     - ``views``
+     - one extraction for all corners
+     - parasitics of that netlist
+   * - ``raisin_dec.sdc``
+     - ``views``
+     - none
+     - the block's constraints as the layout wrote them, with port budgets and port drivers
+   * - ``raisin_dec_views.sdc``
+     - ``views``
+     - none
+     - the same without the port drivers, from which the Liberty views are made
+   * - ``raisin_dec.def``
+     - ``final``
+     - none
+     - routed design, read by the GDS merge and the pin table
+   * - ``scan_chains.tsv``
+     - ``final``
+     - none
+     - order of the nine scan chains for the tester
+
+Each Liberty view is a timing model of the whole block at one corner, written
+under the flow's own constraints, which run the functional clocks with
+``scan_en`` free and ``test_mode`` held at 0. So ``test_mode`` has no arc, the
+scan ports are timed at the functional clock periods, and ``apb_penable``,
+which the register bus never reads, has no arc either.
+
+The port budgets in the SDC count from the mean clock arrival at the block's
+registers. The Liberty views count from the clock pin instead, with the
+block's insertion delay already in their setup and hold constraints, so the
+chip times the block's ports against its own clock at that pin. Note that the
+clock-to-output and insertion delays of the views carry no on-chip variation
+derate, while the setup and hold constraints were taken with the block's 5%
+derate. The chip's own derate must therefore be applied to the block as to
+any other cell, which is also how we check the views.
+
+Power pins and obstructions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Supply pins, from the LEF
+   :header-rows: 1
+
+   * - kit
+     - pin
+     - layer
+     - stripes
+     - width
+     - placement
+   * - ASAP7
+     - ``VDD``
+     - M9
+     - 16
+     - 1.6 um
+     - vertical, 10.8 um pitch, x = 8.38 to 170.38 um, from y = 1.07 um for 34.04 um
+   * - ASAP7
+     - ``VSS``
+     - M9
+     - 17
+     - 1.6 um
+     - vertical, 10.8 um pitch, x = 2.98 to 175.78 um, same span
+   * - IHP
+     - ``VDD``
+     - TopMetal2
+     - 11
+     - 2.2 um
+     - horizontal, 37.8 um pitch, y = 31.03 to 409.03 um, from x = 3.84 um for 2,240.6 um
+   * - IHP
+     - ``VSS``
+     - TopMetal2
+     - 12
+     - 2.2 um
+     - horizontal, 37.8 um pitch, y = 12.13 to 427.93 um, same span
+
+Positions are the lower or left edges of the stripes, from the block's
+south-west corner. ``VDD`` and ``VSS`` alternate half a pitch apart.
+
+The LEF obstructs every routing layer over the block's own wires and the
+core. On ASAP7 these are M1 to M7 shape by shape, M8 with the six straps of
+the block's mesh and M9 with the supply stripes, and the threshold implant
+layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP), so the chip's technology
+LEF must define those, as the kit's does. On IHP they are Metal1 to Metal5
+shape by shape, TopMetal1 over the core, and TopMetal2 in one rectangle from
+y = 12.13 to 430.13 um. The chip's TopMetal2 grid therefore cannot cross the
+block between the stripes. It lands on the block's stripes at their pitch or
+stops at the block's edge.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's tree balances to the block's clock pins, and the block's own tree
+follows behind them. The Liberty views carry that tree as the clock pins'
+minimum and maximum clock tree paths. The table gives them at the sharpest
+input edge of the tables and without derate, and the chip's timer reads the
+same tables at its own slew.
+
+.. list-table:: Earliest to latest register, from the Liberty views
+   :header-rows: 1
+
+   * - kit
+     - corner
+     - ``clk_adc``
+     - ``pclk``
+   * - ASAP7
+     - slow
+     - 146 to 193 ps
+     - 55 to 63 ps
+   * - ASAP7
+     - typical
+     - 106 to 143 ps
+     - 42 to 48 ps
+   * - ASAP7
+     - fast
+     - 83 to 114 ps
+     - 35 to 39 ps
+   * - IHP
+     - slow
+     - 1,040 to 1,246 ps
+     - 389 to 432 ps
+   * - IHP
+     - typical
+     - 674 to 803 ps
+     - 254 to 277 ps
+   * - IHP
+     - fast
+     - 463 to 552 ps
+     - 178 to 190 ps
+
+The clock report (``make -f mk/checks.mk KIT=<kit> clock-report``) gives
+larger figures, because it times the final SDC with a driver of the
+specification's size on each clock pin and the 5% late derate. At the slow
+corner it has ``clk_adc`` reach its registers after 185 to 223 ps on ASAP7
+and 1,216 to 1,433 ps on IHP.
+
+Views against the flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``handoff-check`` reads the technology LEF, the block's LEF and one corner's
+Liberty into OpenROAD, wraps the block in a netlist that brings every pin to
+a port, and times it under the budgets of ``raisin_dec_views.sdc``. It first
+checks that every LEF pin is in the Liberty and in the netlist with the same
+direction, and that every port that the netlist times has its arc. It then
+compares the slack at each port, setup and hold, with the flat timing of the
+final netlist and SPEF in OpenSTA at the same corner. Last, it compares the
+GDS with the LEF in KLayout: the top cell's extent must match the LEF's size
+within a manufacturing grid step, each LEF pin shape must have a GDS pin
+shape on the same layer at the same place, and each pin a label of its name.
+``handoff-check-bad`` spoils copies of the LEF (one pin moved by 1 um) and of
+the slow Liberty (one hold arc removed, one setup arc eased) and expects the
+check to fail on each, naming the pin.
+
+The model may be pessimistic by up to the setup uncertainty (25 ps on ASAP7,
+170 ps on IHP), because it pairs the latest clock at the port registers with
+the earliest data. It may be optimistic by up to the hold uncertainty (8 ps
+on ASAP7, 50 ps on IHP), which covers the interpolation of its tables. Beyond
+either, the check fails.
+
+.. list-table:: Model minus flat slack, largest difference at each corner
+   :header-rows: 1
+
+   * - kit
+     - slow
+     - typical
+     - fast
+   * - ASAP7
+     - -19.1 ps, ``apb_paddr[2]`` hold
+     - -12.8 ps, ``apb_pwdata[5]`` hold
+     - -9.9 ps, ``apb_paddr[2]`` hold
+   * - IHP
+     - -34.2 ps, ``apb_paddr[4]`` hold
+     - -20.9 ps, ``apb_paddr[4]`` hold
+     - -14.6 ps, ``apb_paddr[4]`` hold
+
+The two resets are the exception. The block bounds them with a maximum delay
+that leaves the clock latency out, which a Liberty check cannot express,
+because it counts from the clock pin. Their setup arcs therefore show up to
+the latest insertion delay more slack than the block's own bound, and the
+check allows exactly that. A chip that keeps the block's latency-free bound
+must time the resets on the flat netlist.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pins sit on three edges and none on the east edge. The modulator pins
+are on the south edge, lane by lane, with ``clk_adc`` and ``rst_adc_n`` at its
+middle. The down-converter pins are on the north edge between 86% and 94% of
+its length, and the APB, test and scan pins on the west edge. The tables are
+generated from the final DEF by ``make -f mk/handoff.mk KIT=<kit>
+pin-table`` and give each bus as one row with the span of its bits. On the
+west edge the pin placer chooses the order, so the APB and scan buses come in
+mixed bit order, and the chip must take each bit's place from the LEF.
+
+ASAP7:
+
+.. include:: generated/pins_asap7.rst
+
+IHP SG13G2:
+
+.. include:: generated/pins_ihp.rst

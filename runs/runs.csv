@@ -7,3 +7,9 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 2,ihp,same flow as asap7 run 2,GDS,0.391,0,0.035,1,0,990851,612211,OPEN (structure only),05_ihp_signoff.rst
 3,asap7,allow entry for the unread APB inputs; make signoff in a clean clone,GDS,0.0129,0,0.0087,28,0,6090,3676,SIGNOFF PASS,07_clean_signoff.rst
 3,ihp,same,GDS,0.391,0,0.035,1,0,990851,612211,SIGNOFF PASS,07_clean_signoff.rst
+8,asap7,"5:1 die, regions sized from routed content; trial 3: clock spine and region taps, the tree builder's buffers left in the channels",GDS,0.0100,0,0.0060,6,not run,6090,,not signed off (flow figures),08_outline_clocks.rst
+8,ihp,"same as asap7 trial 3",GDS,0.3219,0,0.0514,2,not run,990951,,not signed off (flow figures),08_outline_clocks.rst
+8,asap7,"trial 4: regions lifted while the trees are built, clock gates at their registers' centre, spine drivers at the pin (SLVT tree)",GDS,0.0136,0,0.0071,5,0,6090,3690,SIGNOFF PASS,08_outline_clocks.rst
+8,ihp,"same as asap7 trial 4",GDS,0.3004,0,0.0633,1,not run,990951,,FAIL (electrical: tap fanout 19 and 16 over 8),08_outline_clocks.rst
+8,asap7,"trial 5: clock tree in LVT buffers",GDS,0.0139,0,0.0093,2,0,6090,3698,SIGNOFF PASS,08_outline_clocks.rst
+8,ihp,"trial 5: taps over the fanout limit get a level of buffers",GDS,0.2544,0,0.0628,1,0,990951,618790,SIGNOFF PASS,08_outline_clocks.rst
