@@ -76,6 +76,8 @@ export CLOCK_LAYERS = Metal4-Metal5
 # Liberty limits every fanout to 8, the tree's leaves too.
 export CTS_MAX_SKEW = 0.25
 export CTS_CLUSTER_SIZE = 8
+# The builder picks its own cells from the one flavour.
+export CTS_BUFFERS =
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.03
 
@@ -91,3 +93,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
 export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+# Leakage recovery
+# One threshold flavour, so no recovery stage. Set empty here, because make
+# runs both kits from one parent whose environment holds the ASAP7 values.
+export VT_SUFFIXES =
+export RECOVERY_SETUP_MARGIN =
