@@ -22,7 +22,8 @@ the output block, which now takes the north-east corner under the ``ddc_``
 pins. The first full run of this floorplan ended every region between 58%
 and 67%. The tables come from ``scripts/region_table.py`` on the final
 layouts of this run (planned: the floorplan with its scan flops; final: every
-cell in the region's box, fill aside).
+cell in the region's box, fill aside). The same script, asked for at most
+60% on the ASAP7 layout, lists the nine regions above that and exits 1.
 
 .. code-block:: text
 

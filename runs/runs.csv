@@ -13,3 +13,7 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 8,ihp,"same as asap7 trial 4",GDS,0.3004,0,0.0633,1,not run,990951,,FAIL (electrical: tap fanout 19 and 16 over 8),08_outline_clocks.rst
 8,asap7,"trial 5: clock tree in LVT buffers",GDS,0.0139,0,0.0093,2,0,6090,3698,SIGNOFF PASS,08_outline_clocks.rst
 8,ihp,"trial 5: taps over the fanout limit get a level of buffers",GDS,0.2544,0,0.0628,1,0,990951,618790,SIGNOFF PASS,08_outline_clocks.rst
+9,asap7,"release run: make signoff in a fresh clone of c222fbc beside the working checkout",GDS,0.0139,0,0.0093,2,0,6090,3698,SIGNOFF PASS (lock passing),09_release.rst
+9,ihp,same,GDS,0.2544,0,0.0628,1,0,990951,618790,SIGNOFF PASS (lock passing),09_release.rst
+10,asap7,"further DRC draws on the final layout (the release DEF), seeds 1 to 16",DRC only,,,,,0,6090,,PARTIAL (drc only; one window never drawn),10_drc_windows_antenna.rst
+10,ihp,"the kit's antenna deck as shipped, and a copy with real diodes only, on the release GDS",antenna decks only,,,,,0,990951,,kit deck clean; strict copy 1710 markers,10_drc_windows_antenna.rst

@@ -1,0 +1,74 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c222fbc. Its release run (run 09 in ``runs/``)
+cloned that commit beside the working checkout, so that the locked limits
+were compared, and ran ``make signoff``: both kits rebuilt from synthesis to
+GDS and the hand-off views, the sign-off command on each level, and the
+project's own checks. The RTL is the one frozen at commit 3b3fc97.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - main figures
+   * - ``dec_asap7``
+     - SIGNOFF PASS, 28 checks passed, ``lock`` and ``record`` among them
+     - setup +13.9 ps (SS), hold +9.3 ps (FF), die 181.17 x 36.18 um (5.007:1, 6,555 um2), IR drop 0.74%, 0 judged DRC markers
+   * - ``dec_ihp``
+     - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them
+     - setup +254 ps (slow), hold +63 ps (fast), die 2,248.68 x 449.82 um (4.999:1, 1,011,500 um2), IR drop 0.10%, DRC and LVS clean
+
+The project's own checks passed in the same run: scan shift through all nine
+chains on both kits, the four-state reset check, the clock and layout
+reports, the region table (no region above 75%), the read-back of the
+hand-off views with their bad copies, and the power of the sustained
+workload.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each kit hands over the GDS, the LEF abstract, the final netlist, Liberty
+views at the slow, typical and fast corners, the SPEF and the SDC, all built
+by ``make final`` into ``build/<kit>/final/``. :doc:`integration` (Hand-off)
+describes them, with the power pins, the obstructions, the clock insertion
+delays and the pin positions. The views were read back in the release run
+and matched the flat timing within the bounds given there.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The coupling correlator is biased by a slow in-band tone (design review,
+  finding V1). With such a tone and little front-end noise the residue
+  follows the signal, and in the model the coupling settled at 0.49 where
+  the true coefficient is 0.03. The design keeps the planned correlator, and
+  the integration notes tell software to set FREEZE while such a signal is
+  present.
+- One mutant survives in every draw of the mutation check: the ``pending``
+  flag of ``dec_lms.sv`` set on every cycle without a strobe. The loaded bank
+  changes only with a strobe, so no input that the specification allows can
+  show it. The sign-off command's own proof did not finish, so it stays
+  listed as a survivor.
+- The ASAP7 DRC deck judges 36 of the die's 76 windows in each run. Over
+  17 draws on the release layout every window was judged at least
+  once, with no judged marker, except the south-east corner window
+  (``x18y0``, 171.6 to 181.2 um by 0 to 9.0 um), which no draw picked. That
+  window is unchecked.
+- The kit's antenna deck, as shipped, is clean on the IHP release layout, as
+  is sign-off's antenna check. A stricter copy that counts only diode-marked
+  active as protection flags 1,710 markers (558 gates from Metal5 up, 10 on
+  Metal3 and 26 on Metal4, worst ratio 1,340). That copy overstates the risk
+  where the driver joins the net below the judged metal, and the flagged nets
+  were not sorted into real and apparent cases.
+- The Liberty views give the reset ports' setup arcs from the clock pin,
+  with the insertion delay included, while the block bounds them without the
+  clock latency. A chip that keeps that bound must time the resets on the
+  flat netlist. ``test_mode`` and the unread ``apb_penable`` have no arcs.
+- ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to every
+  cell pin and holds each cell's layout to its library's, but extracts no
+  device.
+- ``signoff/pending`` has no rows.

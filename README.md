@@ -8,73 +8,95 @@ the background, and decimates by 16 (sinc4, then two half-bands) into a 16-bit
 stream on a valid/ready link. Registers are on APB3. One flat SystemVerilog RTL
 is hardened twice: on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz.
 
-![ASAP7 layout, 177.8 x 39.4 um](runs/asap7_final.png)
+![ASAP7 layout, 181.2 x 36.2 um](runs/asap7_final.png)
+
+Release 1.0 is signed off at commit c222fbc. Its release run (run 09 in
+`runs/`) ran `make signoff` in a fresh clone beside the working checkout:
+both kits were rebuilt from the committed files to GDS and the hand-off
+views, the sign-off command gave SIGNOFF PASS on `dec_asap7` and `dec_ihp`
+with the locked limits compared, and the project's own checks passed. The
+release notes are in `doc/releases.rst`.
 
 ## Targets and results
 
-Figures come from commit 8e9f5e6, run 07 in `runs/` (`make signoff` in a
-clean clone: both kits rebuilt from the committed files, then the sign-off
-command and the project's own checks). Rows marked "own" are measured by the
-project's scripts, because the sign-off command does not measure them.
+Every figure comes from run 09 at commit c222fbc, unless the row names
+another run. Rows marked "own" are measured by the project's scripts, because
+the sign-off command does not measure them.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| `clk_adc`, setup at the slow corner, 5% OCV, uncertainty | 1.2 GHz | +12.9 ps (SS 0.63 V 100 C) | 180 MHz | +391 ps (1.08 V 125 C) |
-| hold at slow, typical and fast corners | met | +8.7 ps (FF) | met | +35 ps (fast) |
+| sign-off verdict, locked limits compared | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing |
+| `clk_adc`, setup at the slow corner, 5% OCV, uncertainty | 1.2 GHz | +13.9 ps (SS 0.63 V 100 C) | 180 MHz | +254 ps (1.08 V 125 C) |
+| hold at slow, typical and fast corners | met | +9.3 ps (FF) | met | +63 ps (fast) |
 | `pclk` | 200 MHz | met | 50 MHz | met |
-| scan shift, both clocks | 100 MHz | +4.31 ns setup | 25 MHz | +16.2 ns setup |
-| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 10.8 ps of the mean arrival | met | met, within 83 ps |
+| scan shift, both clocks | 100 MHz | +4.28 ns setup | 25 MHz | +16.7 ns setup |
+| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 18 ps of the mean arrival (limit 41.7 ps) | met | met, within 112 ps (limit 278 ps) |
 | throughput, clocks per output sample | at most 4.0 | 4.0 (300 MS/s) | at most 4.0 | 4.0 (45 MS/s) |
-| bit-exact to the model | every run | 10 of 10 runs on RTL, synthesized and final netlists from 3 random starts and all ones | every run | same |
-| outline | 5:1 strip, 58% at start | 177.8 x 39.4 um die, 173.5 x 35.1 um core (4.9:1), 58.3% at the floorplan, 60.7% final | 5:1 strip, 58% at start | 2237 x 461 um die, 2221 x 446 um core (5.0:1), 58.0% at the floorplan, 61.8% final |
+| bit-exact to the model | every run | 10 of 10 runs on RTL, synthesized and final netlists, from random starts and all ones | every run | same |
+| die, locked goals | 5:1 within 2%, at most 7,100 um2 | 181.17 x 36.18 um, 5.007:1, 6,555 um2 | 5:1 within 2%, at most 1,040,000 um2 | 2,248.68 x 449.82 um, 4.999:1, 1,011,500 um2 |
+| utilization of the core | 58% at start | 58.0% at the floorplan, 61.1% final | 58% at start | 58.0% at the floorplan, 62.4% final |
+| regions at the final stage (own) | at most 75% | 57.8% to 63.9% | at most 75% | 60.7% to 67.1% |
 | signal layers | M1 to M7 | no wire above M7 | Metal1 to Metal5 | no wire above Metal5 |
-| static IR drop per rail | at most 2% | 0.60% | at most 3% | 0.09% |
-| DRC and LVS | stock block's classes only / clean | 0 judged markers; metal traced to cell pins (no ASAP7 LVS deck) | clean, no waiver | 0 markers, LVS clean |
-| Vt mix (own) | SLVT at most 32%, RVT at least 30% | SLVT 2.1%, LVT 3.2%, RVT 94.7% | | |
-| leakage, sustained workload (own) | reported before and after recovery | 11.1 uW before, 8.58 uW after at TT; 91.7 and 74.0 uW at SS | | 7.5 uW typical, 33.8 uW slow |
-| cells | about 46,000 planned | 19,156 after synthesis, 20,662 placed (plan corrected, see below) | about 30,000 | 29,507 after synthesis, 34,066 placed |
+| static IR drop per rail | at most 2% | 0.74% | at most 3% | 0.10% |
+| DRC and LVS | stock block's classes only / clean | 0 judged markers; 75 of the 76 windows judged over 17 draws (run 10); metal traced to cell pins (no ASAP7 LVS deck) | clean, no waiver | 0 markers, LVS clean; the kit's antenna deck as shipped also clean (run 10) |
+| Vt mix, logic and clock-tree cells (own) | SLVT at most 32%, RVT at least 30% | SLVT 1.2%, LVT 5.0%, RVT 93.9% after recovery | one flavour | |
+| leakage, sustained workload (own) | reported before and after recovery | 10.67 uW before, 7.83 uW after at TT; 94.5 and 74.9 uW at SS | | 7.89 uW at typical, 26.4 uW at slow |
+| power, sustained workload (own) | | 12.5 mW at TT | | 54.5 mW at typical |
+| cells | about 19,000 planned | 19,156 after synthesis, 20,476 placed | about 30,000 | 29,507 after synthesis, 33,963 placed |
 | coverage, lines and branches | 90% | 99.6% and 98.3% | 90% | same RTL |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | | same RTL |
-| clock insertion and skew (own) | | `clk_adc` 137 ps mean, 34 ps skew at SS; `pclk` 64 ps, 5 ps | | `clk_adc` 1.35 ns mean, 237 ps skew at slow; `pclk` 410 ps, 18 ps |
-
+| mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | | same RTL |
+| `clk_adc` insertion, skew, clock wire (own) | | 203 ps mean, 38 ps at SS, 6.6 mm | | 1.35 ns mean, 217 ps at slow, 100 mm |
+| hand-off views against flat timing (own) | | largest difference -19.1 ps at SS | | -34.2 ps at slow |
 
 ## Status
 
 Closed: the specification and review tables (`doc/`), the model and its
 tests, the RTL at full size, the testbench with ten runs, constraints for both
 modes, the flow from synthesis to GDS and hand-off views on both kits, scan
-with nine chains, leakage recovery on ASAP7, and sign-off. The RTL has been
-frozen since commit 3b3fc97; no sign-off finding has asked for an RTL change
-since then, and any later change needs a reason from a report, a review or a
-failing test.
+with nine chains, leakage recovery on ASAP7, the 5:1 die, regions sized from
+their routed content, the designed `clk_adc` structure, the read-back of the
+hand-off views, the workload's power and Vt mix, and the release sign-off.
+The RTL has been frozen since commit 3b3fc97; no finding since then has asked
+for an RTL change.
 
 The block is flat on both kits, with no partitions, so the sign-off timing
 of each level is already the flat timing and no separate flat run is needed.
 
 Open and noticed:
 
-- The planned ASAP7 size of about 46,000 cells was not reached and was not
-  padded toward. Synthesis maps the adders onto full-adder cells, so the same
-  RTL gives 19,156 cells on ASAP7 against 29,507 on IHP. The locked limits
-  state 92,000 and 60,000 cells as the planned sizes, twice the requirements'
-  figures, which makes the size check looser than intended. The project keeps
-  the locked file unchanged and lists the point in `signoff/pending` under
-  its own key `planned_size`.
+- The designed `clk_adc` structure (run 08) cut the clock wire by 21%
+  (ASAP7) and 42% (IHP) and the IHP skew from 237 to 217 ps, but it costs
+  insertion on ASAP7 (203 against 137 ps at SS) and clock power on both kits
+  (2.8 against 2.0 mW on ASAP7 at SS, 9.8 against 7.8 mW on IHP). The tap
+  balance works in steps of one delay buffer, so the ASAP7 skew stays at 38
+  ps, and the worst ASAP7 path pays 35 ps of skew between two gated branches
+  of the sinc4 tree. Neither was worked on further.
+- ASAP7 DRC: the sign-off deck judges 36 of the die's 76 windows per run.
+  Over 17 draws (run 10) every window was judged at least once but
+  `x18y0`, the south-east corner window (171.6 to 181.2 um by 0 to 9.0 um),
+  which no draw picked; it stays unchecked. The windows judged had no judged
+  marker.
+- IHP antennas: sign-off's antenna check and the kit's own antenna deck pass
+  on the release layout. A stricter copy of the deck that counts only
+  diode-marked active flags 1,710 markers at about 560 gates (worst ratio
+  1,340 on Metal5), including 10 and 26 gates on Metal3 and Metal4. That
+  reading overstates the risk where the driver joins the net below the
+  judged metal; the nets were not separated and no diodes were added
+  (run 10).
 - The coupling correlator is biased by a slow in-band tone (design review,
   finding V1). The integration notes tell software to freeze the update on
   such inputs.
 - One mutant survives in every draw (`dec_lms.sv`, the `pending` flag set on
   every cycle without a strobe). The loaded bank changes only with a strobe,
-  so the flag is always set when it matters, and no input that the
-  specification allows can show the mutant. The sign-off tool's own proof did
-  not finish, so it stays listed as a survivor.
-- On ASAP7 the DRC deck judges 36 of 72 windows per run; two draws covered
-  about 65 of them. On IHP the stricter antenna deck from the machine notes
-  was not run. On ASAP7 the `front` region ends at 81% local utilization after
-  the clock tree and hold repair, above the 65% planned for it.
-- The clean-clone run has no locked files beside it, so its `lock` check is
-  not applicable; `signoff lock` passes in the working tree.
+  so no input that the specification allows can show the mutant. The
+  sign-off tool's own proof did not finish, so it stays listed as a survivor.
+- The Liberty views give the reset ports' setup arcs from the clock pin, so a
+  chip that keeps the block's latency-free reset bound must time the resets
+  on the flat netlist; `test_mode` and the unread `apb_penable` have no arcs
+  (`doc/integration.rst`, Hand-off).
+- The region growth factors are those measured in run 07; run 08's own
+  growth differs by up to four points and was not fed back.
+- `signoff/pending` has no rows.
 
 ## Using the repository
 
@@ -88,11 +110,14 @@ IHP SG13G2 kits are read where the machine installs them (`$FLOW_HOME`,
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the model's tests, both kits through detailed placement, equivalence of the placed netlist, the four-state reset check, the early sign-off and the function checks (bench, coverage, mutants) |
+| `make test` | the test command that CI runs (`.ci/run`): the model's tests, both kits through detailed placement with the floorplan check (and its failing 4.5:1 case), equivalence of the placed netlist, the four-state reset check, the early sign-off and the function checks (bench, coverage, mutants) |
 | `make sim` | the ten testbench runs on the RTL for both kits |
 | `make place` | both kits through detailed placement |
 | `make final` | both kits to GDS with the hand-off views |
 | `make signoff` | rebuilds both kits from a clean checkout, then runs `signoff` and the project's own checks on each |
+| `make checks` | the own checks on the final layouts: scan shift, four-state reset check, clock and layout reports, region table, hand-off read-back, workload power |
+| `make -f mk/drc.mk drc-draws SEEDS="1 2"` | further draws of the ASAP7 DRC windows, with the windows each one judged |
+| `make -f mk/drc.mk antenna-kit antenna-strict` | IHP's antenna deck as shipped, and a copy that counts real diodes only |
 | `make cases`, `make coefs` | regenerate the test cases and the half-band coefficient package from the model |
 
 `build/` holds everything that is generated. It can be a link to a cache
@@ -102,14 +127,14 @@ folder, and `make` rebuilds each stage when the content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, implementation, integration notes, verification plan, design review |
+| `doc/` | specification, interface, implementation, integration notes (with the hand-off views), verification plan, design review, release notes; `doc/generated/` holds tables written by scripts |
 | `rtl/` | the RTL, one module per file; `rtl/kit/<kit>/` holds the clock-gate wrapper of each kit |
 | `model/` | the cycle-accurate Python model, the half-band design and the case generator |
 | `tests/cases/` | stimulus and expected data written by the model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | timing constraints by clock and interface, both modes |
-| `flow/` | the layout scripts, one per stage, and each kit's settings |
-| `scripts/` | the project's own checks (scan shift, four-state reset check, clock and layout reports) |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `flow/` | the layout scripts, one per stage, the clock structure, and each kit's settings |
+| `scripts/` | the project's own checks and reports |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | the run table, run records and layout pictures |
 | `tools/` | everything that names the team's tools |
