@@ -64,6 +64,9 @@ if {$::env(CLOCK_MAX_FANOUT) ne ""} {
         }
         set loads [lsort -integer -index 0 $loads]
         set groups [expr {($limit + [llength $loads] - 1) / $limit}]
+        if {$groups > $limit} {
+            error "clock tap $name has [llength $loads] loads, more than one level of $limit buffers can take"
+        }
         set size [expr {([llength $loads] + $groups - 1) / $groups}]
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
             set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {get_pins [lindex $load 1]}]

@@ -170,9 +170,10 @@ dict for {name box} $regions {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# The spine nets run on the upper signal layers, at twice the width and
-# spacing, to keep their resistance and coupling low.
-create_ndr -name clock_spine -width *2 -spacing *2
+# The spine nets run on the upper signal layers at twice the spacing, and at
+# twice the width where the layers' width table allows it, to keep their
+# coupling and resistance low.
+create_ndr -name clock_spine -width *$::env(CLOCK_SPINE_WIDTH) -spacing *2
 foreach net [list $spine_west $spine_east] {
     assign_ndr -ndr clock_spine -net [$net getName]
 }

@@ -8,6 +8,8 @@ estimate_parasitics -placement
 set regions [lift_regions]
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
     source $::env(CLOCK_TREE_HOOK)
+} elseif {$::env(CTS_BUFFERS) ne ""} {
+    clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS)
 } else {
     clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 }

@@ -78,6 +78,11 @@ export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_MAX_FANOUT = 
 export CLOCK_DELAY_STEP = 30
 export CLOCK_LAYERS = M5-M7
+# The width tables of M4 to M7 hold no width between one and five times the
+# minimum. With a double-width rule the router drew both spine nets at the
+# default width and spacing along their whole length, so here the spine
+# doubles only the spacing.
+export CLOCK_SPINE_WIDTH = 1
 # Clock tree and repair, in ps
 export CTS_MAX_SKEW = 30
 # The tree takes LVT buffers. The builder's own choice was SLVT, whose 341

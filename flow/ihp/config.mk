@@ -72,6 +72,7 @@ export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export CLOCK_MAX_FANOUT = 8
 export CLOCK_DELAY_STEP = 0.15
 export CLOCK_LAYERS = Metal4-Metal5
+export CLOCK_SPINE_WIDTH = 2
 # Clock tree and repair, in ns
 # Liberty limits every fanout to 8, the tree's leaves too.
 export CTS_MAX_SKEW = 0.25
