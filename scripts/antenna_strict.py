@@ -9,7 +9,7 @@ import sys
 import time
 import xml.etree.ElementTree as ET
 
-parser = argparse.ArgumentParser(description="Runs IHP SG13G2's antenna deck with protection counted from real diodes only.")
+parser = argparse.ArgumentParser(description="Runs IHP SG13G2's antenna deck with each layer's protection judged on the net as built up to that layer.")
 parser.add_argument("gds")
 parser.add_argument("--work", required=True, help="folder for the edited deck, its log and its report")
 parser.add_argument("--top", default="raisin_dec")
@@ -34,16 +34,22 @@ for path in (args.gds, kit_deck, rules_json):
         stop(f"missing {path}")
 
 # Deck edits
-# The kit counts any source or drain area on the gate's net as a protection
-# diode, so every net that reaches its driver (through whatever metal) is held
-# to the diode limits. Only diode-marked active is counted here, and the
-# 0.16 um2 test on the net's diode area stays as it is. Note that the test
-# still sees the whole routed net, so a diode joined higher up protects too.
+# The kit decides protection once, from every source or drain area on the
+# finished net, so a driver that only a higher metal joins also protects the
+# gate while the lower metals are etched. Here each layer's ratio is taken
+# with the net as it stands at that layer, and is dropped only when that
+# partial net already reaches more than 0.16 um2 of source or drain. The
+# whole-net flag is cleared, so every gate is held to the limits without a
+# diode on the layers where it was unprotected.
 edits = [
-    ("diode = nactiv_con.join(pactiv_con)\n",
-     "diode = dantenna.join(dpantenna)\n"),
+    ("    { var => eval(layer.to_s) },\n",
+     "    { var => eval(layer.to_s), 'drain' => diode },\n"),
+    ("\"put('#{ratio_name}', area(#{var}) / area)\"",
+     "\"put('#{ratio_name}', area(drain) > 0.16 ? 0.0 : area(#{var}) / area)\""),
+    ("\"put('has_diode', area(d) > 0.16 ? 1 : 0)\"",
+     "\"put('has_diode', 0)\""),
     ("logger.info('Starting IHP-SG13G2 DRC rules.')\n",
-     "logger.info('Starting IHP-SG13G2 DRC rules, protection from diode-marked active only.')\n"),
+     "logger.info('Starting IHP-SG13G2 DRC rules, protection judged layer by layer.')\n"),
 ]
 if args.as_shipped:
     edits = []
