@@ -35,6 +35,9 @@ kit_steps() {
 step model make -f mk/model.mk model-test
 kit_steps asap7 &
 kit_steps ihp &
+step formal make -f mk/formal.mk mutant-proof
+step formal_bad make -f mk/formal.mk mutant-proof-bad
+step antenna_bad make -f mk/drc.mk antenna-strict-bad
 wait
 
 for status in "$results"/*.status; do
