@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time by people
+The plan was reviewed twice before the RTL was written, each time by reviewers
 who had no part in it and got only the requirements and the plan. Each finding
 below is a case that fails on the plan as it stood, worked through step by
 step. The fix is now part of :doc:`specification` and :doc:`interface`, and the
@@ -234,3 +234,90 @@ Found on the first layouts
        IHP worse (570 ps, 255 mm) until the regions were lifted while it
        works.
      - insertion, skew, clock wire and clock power before and after, run 08
+
+Review of the outline and clock change
+--------------------------------------
+
+The change that followed L1 to L3 (the 5:1 die, the regions sized from
+their routed content, and the designed ``clk_adc`` structure) was reviewed by
+one reviewer who had no part in it and got only the requirements,
+:doc:`specification`, :doc:`implementation` and the change itself (the
+difference of those documents and of the floorplan and clock scripts and
+settings). The review came after runs 08 and 09 had laid the change out, so
+each finding was checked against the release layouts. C2 was found while
+checking C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``CLOCK_LAYERS`` (ASAP7 M5 to M7, IHP Metal4 and Metal5) is read by
+       no script of the change, so the router may put the spine on any
+       signal layer.
+     - none
+     - Not a fault. ``flow/load.tcl``, which the change did not touch, gives
+       the router that range for clock nets, and the routed spine lies on
+       those layers but for its pin connections.
+     - the spine's wire by layer in the final DEF, run 11
+   * - C2
+     - On ASAP7 the spine's rule asked for twice the width, which the width
+       tables of M4 to M7 do not hold (0.032 um on M7 is followed by 0.16 um).
+       The router drew every segment of both spine nets at the default width
+       and spacing (``TAPER`` in the DEF), so the spine had no rule at all.
+     - low
+     - The ASAP7 spine doubles only the spacing. 236.9 of the 237.3 um of
+       spine wire now keep the rule, against none of 238.6 um before; the
+       rest are pin connections.
+     - run 11
+   * - C3
+     - The tap balance adds the whole number of delay buffers nearest a
+       region's lag, so a region 14.9 ps early gets none while one 15 ps
+       early ends 15 ps late. With the front region early and most of the
+       rest late, its port registers could stand 32 ps from the mean at SS,
+       derate included, against the 41.7 ps allowed, while the notes gave
+       no port-register figure.
+     - medium
+     - The notes state the rounding, and give the port registers' distance
+       from the mean arrival at each corner, as sign-off measures it
+       (at most 17.2 ps on ASAP7 and 111.9 ps on IHP in run 11).
+     - sign-off ``clocks``, every corner, run 11
+   * - C4
+     - The notes said the spine runs along the centre line and its longest
+       branch is half the strip. Nothing holds it to the centre line, and the
+       taps stand at the centres of their regions, so the branch to the
+       output tap is 109 um on ASAP7 (half the die is 90.6 um) and 1,374 um
+       on IHP (1,124 um).
+     - low
+     - The notes describe the spine as routed: from the drivers to each tap
+       by the router, within the clock layers.
+     - none needed, the balance absorbs the length
+   * - C5
+     - The notes said that the filters grew by 2 to 4% and that the regions
+       end between 58% and 67%. On IHP the filters grew by 7 to 9%, and
+       the regions ended at 57.8% (ASAP7 ``front``) to 67.3% (IHP
+       ``correlators``).
+     - low
+     - The notes give the growth and the range as the tables show them. The
+       growth factors were not refreshed from the last run, which is listed
+       as open.
+     - the region tables, run 11
+   * - C6
+     - Without the tree hook, ``flow/cts.tcl`` called the tree builder
+       without ``CTS_BUFFERS``, so it would pick SLVT buffers again.
+     - low
+     - The fallback passes ``CTS_BUFFERS`` when the kit sets it.
+     - none, the flow runs with the hook
+   * - C7
+     - The tap split makes one level of at most 8 buffers. A tap with more
+       than 64 loads would get 9 or more, over the fanout limit, with no
+       check.
+     - low
+     - The flow stops on such a tap. The split taps (IHP ``front`` and
+       ``output``) have 19 and 16 loads.
+     - run 11

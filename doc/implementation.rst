@@ -114,13 +114,16 @@ order of the data path.
 
 A region's area is sized for what it holds at the end of the flow, not at
 synthesis. The clock tree, hold repair and port buffers add most where the
-ports are: in the first layouts the port-register tier grew by 25% and the
-output block by 11%, while the filters grew by 2 to 4%. Each region therefore
-gets its synthesized area times its growth (``REGION_GROWTH`` in the kit's
-settings, measured in the last full run), and the regions share the core but
-for four channels of 1.3 um (ASAP7) and 14.4 um (IHP) between the columns.
-That plans every region near 60% and ends them all between 58% and 67%,
-under the 75% allowed at the final stage.
+ports are: in the first ASAP7 layouts (run 07) the port-register tier grew by
+25% and the output block by 11%, while the filters grew by 2 to 4%. Each
+region therefore gets its synthesized area times its growth
+(``REGION_GROWTH`` in the kit's settings, measured in run 07), and the
+regions share the core but for four channels of 1.3 um (ASAP7) and 14.4 um
+(IHP) between the columns. In run 11 that planned the regions at 47.1% to 61.5%
+and ended them at 58.3% to 63.8% on ASAP7 and 60.0% to 67.3% on IHP, under
+the 75% allowed at the final stage. IHP's regions grew by 7 to 11% (the
+port-register tier by 15%), more than the 5% taken for them, and the factors
+have not been measured again since run 07.
 
 A block's cells must stay in its region, while other cells (the netlist's own
 top-level logic, clock and repair buffers) may stand anywhere. With regions
@@ -189,10 +192,14 @@ The ``clk_adc`` structure is designed from the strip's data flow by
 by query.
 
 - Two spine drivers stand beside the ``clk_adc`` pin at the middle of the
-  south edge, one for each half of the strip. Each drives a net that runs up
-  the middle to the strip's centre line and along it, on the upper signal
-  layers (ASAP7 M5 to M7, IHP Metal4 and Metal5) at twice the width and
-  spacing. The longest spine branch is therefore half the length.
+  south edge, one for each half of the strip. Each drives a net to the taps
+  of its half, which the router draws on the clock layers (ASAP7 M5 to M7,
+  IHP Metal4 and Metal5) at twice the spacing. On IHP the spine is also
+  twice as wide. ASAP7's width tables hold no double width (on M7 the next
+  width after 0.032 um is 0.16 um), and with a double-width rule the router
+  fell back to the default rule along both nets. The router picks each
+  branch's path, so the spine does not keep to the centre line. The two
+  spine nets hold 237 um of wire on ASAP7 and 3,185 um on IHP.
 - One tap buffer stands at the centre of each region's box and drives every
   ``clk_adc`` sink of that region, its clock gates included. A register of
   the netlist's top level goes to the nearest region.
@@ -205,9 +212,11 @@ by query.
 - A tap with more first-level loads than the library allows (8 on IHP) gets
   a level of its own buffers, each for loads that lie together.
 - ``flow/clock_balance.tcl`` then evens out the regions. A small region gets
-  a shallow tree and comes out early, so delay buffers go ahead of each tap
-  whose registers' mean arrival lies a step or more (30 ps on ASAP7, 150 ps
-  on IHP) before the latest region's.
+  a shallow tree and comes out early, so each tap gets the whole number of
+  delay buffers (about 30 ps each on ASAP7, 150 ps on IHP) nearest its
+  registers' lag behind the latest region's mean arrival. A region less than
+  half a step early gets none, so the region means end within about half a
+  step of each other, before the spread inside each region.
 
 ``pclk`` keeps a plain tree from its pin on the west edge, because its 151
 registers all sit in the control region next to that pin.
@@ -268,9 +277,34 @@ it adds insertion: the spine driver and the tap are two stages that the
 single tree did without, and the tree is built from LVT buffers, which keep
 the leakage down (the builder's own choice of SLVT buffers cost 5.7 uW at TT).
 The clock network draws more power on both kits, mostly internal power of
-the larger tree buffers and of the delay buffers that the balance adds. The
-port registers end within sign-off's limit of the mean arrival (5% of the
-period).
+the larger tree buffers and of the delay buffers that the balance adds.
+
+In run 11, which keeps the ASAP7 spine rule on the routed wire (design
+review, finding C2), ASAP7's ``clk_adc`` has 203, 146 and 115 ps of
+insertion and 35.5, 29.4 and 26.2 ps of skew at SS, TT and FF, 6.6 mm of
+clock wire, and 2.8, 3.5 and 4.6 mW of clock power. IHP's layout is the same
+as in run 08.
+
+Sign-off holds every register on a port path to within 5% of the period or
+30 ps of the mean ``clk_adc`` arrival on ASAP7 (41.7 ps), and within 2% or
+300 ps on IHP (300 ps), at every corner. The port registers came out as
+follows in run 11.
+
+.. list-table:: Port registers, farthest from the mean ``clk_adc`` arrival (run 11)
+   :header-rows: 1
+
+   * - corner
+     - ASAP7
+     - IHP SG13G2
+   * - slow
+     - 17.2 ps
+     - 111.9 ps
+   * - typical
+     - 14.4 ps
+     - 92.7 ps
+   * - fast
+     - 12.6 ps
+     - 71.4 ps
 
 The two clocks are asynchronous. Each crossing passes a two-flop synchronizer
 or is data held stable while a synchronized toggle travels, so each direction

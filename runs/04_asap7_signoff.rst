@@ -86,7 +86,7 @@ not shown to be checked.
 The ``gatesim`` failure of the first run did not come back, because it
 depends on the random start state, not on the layout. It is still in the
 design: the synthesized netlist fails the same way from seeds 10 and 12 when
-the sign-off's own simulation binary is run by hand.
+the sign-off's own simulation binary is run again with those seeds.
 
 Later finding
 -------------

@@ -3,7 +3,7 @@ ECO stage on a routed database
 
 Neither kit left a violation after detailed routing, so the ECO stage passed
 both databases on unchanged. To see that its repair round works, we ran it
-once by hand on the routed ASAP7 database with 30 ps more setup uncertainty
+once on its own on the routed ASAP7 database with 30 ps more setup uncertainty
 on ``clk_adc`` (55 ps in place of 25), which leaves the block short of setup
 after extraction. This was a trial outside the flow, and its database was
 thrown away.

@@ -214,7 +214,7 @@ Its worst setup path at the slow corner runs from the ``clk_adc`` reset
 synchronizer (``adc_reset.held``) at the middle of the south edge to a
 dither history register in the modulator band, 4.5 ns of reset tree and
 wire, met by 254 ps (run 07: 391 ps on a different path). The port registers
-lie within 112 ps of the mean arrival (limit 278 ps).
+lie within 112 ps of the mean arrival (sign-off allows 300 ps on IHP).
 
 .. list-table:: Sign-off figures, run 07 against run 08
    :header-rows: 1

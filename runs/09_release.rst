@@ -60,7 +60,7 @@ of ``runs/signoff.csv`` again.
      - +16.7 ns
    * - port registers from the mean ``clk_adc`` arrival
      - 18.0 ps (limit 41.7)
-     - 112 ps (limit 278)
+     - 112 ps (limit 300)
    * - die, aspect, area
      - 181.17 x 36.18 um, 5.007, 6,555 um2
      - 2,248.68 x 449.82 um, 4.999, 1,011,500 um2

@@ -1,19 +1,19 @@
 name,figure,value
 dec_asap7,bench_clocks_per_sample,4
-dec_asap7,cell_area_um2,3697.56
+dec_asap7,cell_area_um2,3698.68
 dec_asap7,core_area_um2,6089.92
 dec_asap7,die_area_um2,6554.73
 dec_asap7,die_aspect,5.00746
 dec_asap7,excepted_endpoints,4968
 dec_asap7,exceptions,12
-dec_asap7,hold_slack_ns,0.009305
+dec_asap7,hold_slack_ns,0.009645
 dec_asap7,max_delays_ns,10.8333
 dec_asap7,period_ns,0.8333
-dec_asap7,power_mw,12.382
-dec_asap7,setup_slack_ns,0.013923
+dec_asap7,power_mw,12.3818
+dec_asap7,setup_slack_ns,0.007428
 dec_asap7,synth_cells,19156
 dec_asap7,timed_endpoints,21760
-dec_asap7,wire_length_um,84474.4
+dec_asap7,wire_length_um,88099.9
 dec_ihp,bench_clocks_per_sample,4
 dec_ihp,cell_area_um2,618792
 dec_ihp,core_area_um2,990945
