@@ -84,7 +84,7 @@ The chip gets the block as a set of views in ``build/<kit>/final/``, built
 from the routed layout by ``make final``. The file names are the same on both
 kits. Before they are handed over, ``make -f mk/handoff.mk KIT=<kit>
 handoff-check`` reads them back in a fresh run of the open tools (see below).
-Figures in this section are from run 09, the release run.
+Figures in this section are from run 12, the release run of release 1.1.
 
 .. list-table:: Views of each kit
    :header-rows: 1
@@ -137,6 +137,10 @@ Figures in this section are from run 09, the release run.
      - ``final``
      - none
      - order of the nine scan chains for the tester
+
+The GDS fills every row with filler cells but holds no metal fill, so the
+chip's fill must cover the block, and the block's metal density has not
+been checked.
 
 Each Liberty view is a timing model of the whole block at one corner, written
 under the flow's own constraints, which run the functional clocks with
@@ -221,15 +225,15 @@ same tables at its own slew.
      - ``pclk``
    * - ASAP7
      - slow
-     - 146 to 193 ps
+     - 147 to 191 ps
      - 55 to 63 ps
    * - ASAP7
      - typical
-     - 106 to 143 ps
+     - 107 to 142 ps
      - 42 to 48 ps
    * - ASAP7
      - fast
-     - 83 to 114 ps
+     - 84 to 113 ps
      - 35 to 39 ps
    * - IHP
      - slow
@@ -247,7 +251,7 @@ same tables at its own slew.
 The clock report (``make -f mk/checks.mk KIT=<kit> clock-report``) gives
 larger figures, because it times the final SDC with a driver of the
 specification's size on each clock pin and the 5% late derate. At the slow
-corner it has ``clk_adc`` reach its registers after 185 to 223 ps on ASAP7
+corner it has ``clk_adc`` reach its registers after 186 to 222 ps on ASAP7
 and 1,216 to 1,433 ps on IHP.
 
 Views against the flat timing
@@ -281,9 +285,9 @@ either, the check fails.
      - typical
      - fast
    * - ASAP7
-     - -19.1 ps, ``apb_paddr[2]`` hold
+     - -19.2 ps, ``apb_paddr[2]`` hold
      - -12.8 ps, ``apb_pwdata[5]`` hold
-     - -9.9 ps, ``apb_paddr[2]`` hold
+     - -10.0 ps, ``apb_paddr[2]`` hold
    * - IHP
      - -34.2 ps, ``apb_paddr[4]`` hold
      - -20.9 ps, ``apb_paddr[4]`` hold

@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit c534481. It changes the ASAP7 layout alone: the
+``clk_adc`` spine asked for twice the width and spacing, which ASAP7's width
+tables cannot give, and the router had drawn it at the default rule. The
+spine now doubles only the spacing, and the router keeps that rule (design
+review, finding C2). The IHP layout is byte for byte that of release 1.0.
+The RTL is the one frozen at commit 3b3fc97.
+
+The release run (run 12 in ``runs/``) cloned the commit beside the working
+checkout, so that the locked limits were compared, and ran ``make signoff``:
+both kits rebuilt from synthesis to GDS and the hand-off views, the sign-off
+command on each level, and the project's own checks. The sign-off command's
+release bars (``--release``) passed on the same layouts.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - main figures
+   * - ``dec_asap7``
+     - SIGNOFF PASS, 28 checks passed, ``lock`` and ``record`` among them; release bars passed
+     - setup +7.4 ps (SS), hold +9.6 ps (FF), die 181.17 x 36.18 um (5.007:1, 6,555 um2), IR drop 0.76%, 0 judged DRC markers
+   * - ``dec_ihp``
+     - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them; release bars passed
+     - setup +254 ps (slow), hold +63 ps (fast), die 2,248.68 x 449.82 um (4.999:1, 1,011,500 um2), IR drop 0.10%, DRC and LVS clean
+
+The project's own checks passed in the same run: scan shift through all nine
+chains on both kits, the four-state reset check, the clock and layout
+reports, the region table (no region above 75%), the read-back of the
+hand-off views with their bad copies, and the power of the sustained
+workload. The ASAP7 DRC deck judges 36 of the die's 76 windows in a run,
+so further draws of the DRC item alone were made on the release layout:
+over 15 draws every window was judged at least once, with no judged marker.
+The hand-off views are those of release 1.0, built again, and
+:doc:`integration` (Hand-off) gives their figures for this release.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The coupling correlator is biased by a slow in-band tone (design review,
+  finding V1). With such a tone and little front-end noise the residue
+  follows the signal, and in the model the coupling settled at 0.49 where
+  the true coefficient is 0.03. The design keeps the planned correlator, and
+  the integration notes tell software to set FREEZE while such a signal is
+  present.
+- One mutant survives in every draw of the sign-off command's mutation check:
+  the ``pending`` flag of ``dec_lms.sv`` set on every cycle without a strobe.
+  The command's own proof of it did not finish. The project's proof
+  (``make -f mk/formal.mk mutant-proof``) shows that it differs at no output
+  of the LMS unit, given that the register bank never hands over a DUMP
+  below 255 and that the crossing changes the loaded bank only with its
+  strobe and never holds the strobe for four ``clk_adc`` edges, both of which
+  smaller proofs show.
+- The worst ASAP7 setup path (+7.4 ps at SS) runs from lane 0 into the
+  sinc4 and pays 34 ps of skew, because the tap balance works in whole delay
+  buffers.
+- The Liberty views give the reset ports' setup arcs from the clock pin,
+  with the insertion delay included, while the block bounds them without the
+  clock latency. A chip that keeps that bound must time the resets on the
+  flat netlist. ``test_mode`` and the unread ``apb_penable`` have no arcs.
+- ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to every
+  cell pin and holds each cell's layout to its library's, but extracts no
+  device.
+- The block carries no metal fill, and IHP's density rules were not run.
+  Fill and its density check are left to the chip.
+- ``signoff/pending`` has no rows.
+
 Release 1.0
 -----------
 
@@ -72,3 +142,11 @@ Known limitations
   cell pin and holds each cell's layout to its library's, but extracts no
   device.
 - ``signoff/pending`` has no rows.
+
+Release 1.0 also passed the sign-off command's release bars on its own
+layouts (run 11). Two of its limitations were settled after it: the strict
+antenna copy's 1,710 markers were all gates whose drain joins at or below the
+judged layer, as a copy that judges each layer on its own net showed, and
+the surviving mutant was proved to show at no output (run 11). Its one
+unchecked DRC window stays unchecked on the release 1.0 layout, and was
+judged clean on the release 1.1 layout (run 12).

@@ -57,7 +57,7 @@ of ``runs/signoff.csv`` again.
      - +63 ps (fast)
    * - setup slack in shift mode
      - +4.28 ns
-     - +16.7 ns
+     - +17.0 ns
    * - port registers from the mean ``clk_adc`` arrival
      - 18.0 ps (limit 41.7)
      - 112 ps (limit 300)
@@ -81,7 +81,7 @@ Own checks
   40 ns).
 - Four-state reset check: no unknown on a control output in the
   ``registers`` and ``workload`` runs from an all-X start, on both kits.
-- Region table: every region at most 63.9% (ASAP7) and 67.1% (IHP) at the
+- Region table: every region at most 63.9% (ASAP7) and 67.3% (IHP) at the
   final stage.
 - Clock report, slow corner: ``clk_adc`` 203 ps mean insertion and 38 ps skew
   on ASAP7, 1.35 ns and 217 ps on IHP.

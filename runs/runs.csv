@@ -17,3 +17,8 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 9,ihp,same,GDS,0.2544,0,0.0628,1,0,990951,618790,SIGNOFF PASS (lock passing),09_release.rst
 10,asap7,"further DRC draws on the final layout (the release DEF), seeds 1 to 16",DRC only,,,,,0,6090,,PARTIAL (drc only; one window never drawn),10_drc_windows_antenna.rst
 10,ihp,"the kit's antenna deck as shipped, and a copy with real diodes only, on the release GDS",antenna decks only,,,,,0,990951,,kit deck clean; strict copy 1710 markers,10_drc_windows_antenna.rst
+11,asap7,"release bars (--release) on release 1.0; then the spine rule doubles only the spacing, rebuilt and signed off in the working checkout",GDS,0.0074,0,0.0096,1,0,6090,3699,SIGNOFF FAIL (record only: wire +4.3%; figures recorded again),11_review_fixes.rst
+11,ihp,"release bars (--release) on release 1.0; antenna copy judged layer by layer on the release GDS; layout unchanged",GDS,0.2544,0,0.0628,1,0,990951,618790,"SIGNOFF PASS (release bars); antenna copy clean",11_review_fixes.rst
+12,asap7,"release run of release 1.1: make signoff in a fresh clone of c534481 beside the working checkout; then --release on the same layout",GDS,0.0074,0,0.0096,1,0,6090,3699,SIGNOFF PASS (lock passing; release bars passed),12_release_1_1.rst
+12,ihp,same,GDS,0.2544,0,0.0628,1,0,990951,618792,SIGNOFF PASS (lock passing; release bars passed),12_release_1_1.rst
+12,asap7,"further DRC draws on the release 1.1 layout, seeds 1 to 7 and 17 to 24",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),12_release_1_1.rst

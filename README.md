@@ -10,43 +10,45 @@ is hardened twice: on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz.
 
 ![ASAP7 layout, 181.2 x 36.2 um](runs/asap7_final.png)
 
-Release 1.0 is signed off at commit c222fbc. Its release run (run 09 in
+Release 1.1 is signed off at commit c534481. Its release run (run 12 in
 `runs/`) ran `make signoff` in a fresh clone beside the working checkout:
 both kits were rebuilt from the committed files to GDS and the hand-off
 views, the sign-off command gave SIGNOFF PASS on `dec_asap7` and `dec_ihp`
-with the locked limits compared, and the project's own checks passed. The
-release notes are in `doc/releases.rst`.
+with the locked limits compared, and the project's own checks passed. Both
+levels also passed the sign-off command's release bars (`--release`) on the
+same layouts. Release 1.1 changes only the ASAP7 layout, whose clock spine
+now keeps its routing rule. The release notes are in `doc/releases.rst`.
 
 ## Targets and results
 
-Every figure comes from run 09 at commit c222fbc, unless the row names
+Every figure comes from run 12 at commit c534481, unless the row names
 another run. Rows marked "own" are measured by the project's scripts, because
 the sign-off command does not measure them.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
-| sign-off verdict, locked limits compared | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing |
-| `clk_adc`, setup at the slow corner, 5% OCV, uncertainty | 1.2 GHz | +13.9 ps (SS 0.63 V 100 C) | 180 MHz | +254 ps (1.08 V 125 C) |
-| hold at slow, typical and fast corners | met | +9.3 ps (FF) | met | +63 ps (fast) |
+| sign-off verdict, locked limits compared | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing; release bars passed too | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing; release bars passed too |
+| `clk_adc`, setup at the slow corner, 5% OCV, uncertainty | 1.2 GHz | +7.4 ps (SS 0.63 V 100 C) | 180 MHz | +254 ps (1.08 V 125 C) |
+| hold at slow, typical and fast corners | met | +9.6 ps (FF) | met | +63 ps (fast) |
 | `pclk` | 200 MHz | met | 50 MHz | met |
-| scan shift, both clocks | 100 MHz | +4.28 ns setup | 25 MHz | +16.7 ns setup |
-| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 18 ps of the mean arrival (limit 41.7 ps) | met | met, within 112 ps (limit 278 ps) |
+| scan shift, both clocks | 100 MHz | +4.29 ns setup | 25 MHz | +17.0 ns setup |
+| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 17.2 ps of the mean arrival (limit 41.7 ps) | met | met, within 112 ps (limit 300 ps) |
 | throughput, clocks per output sample | at most 4.0 | 4.0 (300 MS/s) | at most 4.0 | 4.0 (45 MS/s) |
 | bit-exact to the model | every run | 10 of 10 runs on RTL, synthesized and final netlists, from random starts and all ones | every run | same |
 | die, locked goals | 5:1 within 2%, at most 7,100 um2 | 181.17 x 36.18 um, 5.007:1, 6,555 um2 | 5:1 within 2%, at most 1,040,000 um2 | 2,248.68 x 449.82 um, 4.999:1, 1,011,500 um2 |
 | utilization of the core | 58% at start | 58.0% at the floorplan, 61.1% final | 58% at start | 58.0% at the floorplan, 62.4% final |
-| regions at the final stage (own) | at most 75% | 57.8% to 63.9% | at most 75% | 60.7% to 67.1% |
+| regions at the final stage (own) | at most 75% | 58.3% to 63.8% | at most 75% | 60.0% to 67.3% |
 | signal layers | M1 to M7 | no wire above M7 | Metal1 to Metal5 | no wire above Metal5 |
-| static IR drop per rail | at most 2% | 0.74% | at most 3% | 0.10% |
-| DRC and LVS | stock block's classes only / clean | 0 judged markers; 75 of the 76 windows judged over 17 draws (run 10); metal traced to cell pins (no ASAP7 LVS deck) | clean, no waiver | 0 markers, LVS clean; the kit's antenna deck as shipped also clean (run 10) |
-| Vt mix, logic and clock-tree cells (own) | SLVT at most 32%, RVT at least 30% | SLVT 1.2%, LVT 5.0%, RVT 93.9% after recovery | one flavour | |
-| leakage, sustained workload (own) | reported before and after recovery | 10.67 uW before, 7.83 uW after at TT; 94.5 and 74.9 uW at SS | | 7.89 uW at typical, 26.4 uW at slow |
+| static IR drop per rail | at most 2% | 0.76% | at most 3% | 0.10% |
+| DRC and LVS | stock block's classes only / clean | 0 judged markers; each of the 76 windows judged at least once over 15 draws (run 12); metal traced to cell pins (no ASAP7 LVS deck) | clean, no waiver | 0 markers, LVS clean; the kit's antenna deck and a copy that judges each layer on its own net both clean (runs 10 and 11) |
+| Vt mix, logic and clock-tree cells (own) | SLVT at most 32%, RVT at least 30% | SLVT 1.1%, LVT 4.8%, RVT 94.1% after recovery | one flavour | |
+| leakage, sustained workload (own) | reported before and after recovery | 12.1 uW before, 7.63 uW after at TT; 104.7 and 73.6 uW at SS | | 7.89 uW at typical, 26.4 uW at slow |
 | power, sustained workload (own) | | 12.5 mW at TT | | 54.5 mW at typical |
-| cells | about 19,000 planned | 19,156 after synthesis, 20,476 placed | about 30,000 | 29,507 after synthesis, 33,963 placed |
+| cells | about 19,000 planned | 19,156 after synthesis, 20,492 placed besides 700 taps | about 30,000 | 29,507 after synthesis, 33,963 placed |
 | coverage, lines and branches | 90% | 99.6% and 98.3% | 90% | same RTL |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | | same RTL |
-| `clk_adc` insertion, skew, clock wire (own) | | 203 ps mean, 38 ps at SS, 6.6 mm | | 1.35 ns mean, 217 ps at slow, 100 mm |
-| hand-off views against flat timing (own) | | largest difference -19.1 ps at SS | | -34.2 ps at slow |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is proved to show at no output (own) | | same RTL |
+| `clk_adc` insertion, skew, clock wire (own) | | 203 ps mean, 35.5 ps at SS, 6.6 mm | | 1.35 ns mean, 217 ps at slow, 100 mm |
+| hand-off views against flat timing (own) | | largest difference -19.2 ps at SS | | -34.2 ps at slow |
 
 ## Status
 
@@ -54,48 +56,44 @@ Closed: the specification and review tables (`doc/`), the model and its
 tests, the RTL at full size, the testbench with ten runs, constraints for both
 modes, the flow from synthesis to GDS and hand-off views on both kits, scan
 with nine chains, leakage recovery on ASAP7, the 5:1 die, regions sized from
-their routed content, the designed `clk_adc` structure, the read-back of the
-hand-off views, the workload's power and Vt mix, and the release sign-off.
-The RTL has been frozen since commit 3b3fc97; no finding since then has asked
-for an RTL change.
+their routed content, the designed `clk_adc` structure and its review, the
+read-back of the hand-off views, the workload's power and Vt mix, IHP's
+antennas judged layer by layer, DRC of every ASAP7 window, a proof for the
+one surviving mutant, and the release sign-off. The RTL has been frozen since commit 3b3fc97; no
+finding since then has asked for an RTL change.
 
 The block is flat on both kits, with no partitions, so the sign-off timing
 of each level is already the flat timing and no separate flat run is needed.
 
 Open and noticed:
 
-- The designed `clk_adc` structure (run 08) cut the clock wire by 21%
-  (ASAP7) and 42% (IHP) and the IHP skew from 237 to 217 ps, but it costs
-  insertion on ASAP7 (203 against 137 ps at SS) and clock power on both kits
-  (2.8 against 2.0 mW on ASAP7 at SS, 9.8 against 7.8 mW on IHP). The tap
-  balance works in steps of one delay buffer, so the ASAP7 skew stays at 38
-  ps, and the worst ASAP7 path pays 35 ps of skew between two gated branches
-  of the sinc4 tree. Neither was worked on further.
-- ASAP7 DRC: the sign-off deck judges 36 of the die's 76 windows per run.
-  Over 17 draws (run 10) every window was judged at least once but
-  `x18y0`, the south-east corner window (171.6 to 181.2 um by 0 to 9.0 um),
-  which no draw picked; it stays unchecked. The windows judged had no judged
-  marker.
-- IHP antennas: sign-off's antenna check and the kit's own antenna deck pass
-  on the release layout. A stricter copy of the deck that counts only
-  diode-marked active flags 1,710 markers at about 560 gates (worst ratio
-  1,340 on Metal5), including 10 and 26 gates on Metal3 and Metal4. That
-  reading overstates the risk where the driver joins the net below the
-  judged metal; the nets were not separated and no diodes were added
-  (run 10).
+- The designed `clk_adc` structure cut the clock wire by 21% (ASAP7) and
+  42% (IHP) and the IHP skew from 237 to 217 ps, but it costs insertion on
+  ASAP7 (203 against 137 ps at SS) and clock power on both kits (2.8
+  against 2.0 mW on ASAP7 at SS, 9.8 against 7.8 mW on IHP). The tap balance
+  works in whole delay buffers, so the worst ASAP7 path (lane 0 into the
+  sinc4, +7.4 ps) pays 34 ps of skew between two regions whose means agree.
+  Neither was worked on further.
+- The ASAP7 spine keeps only a double-spacing rule, because the kit's width
+  tables hold no double width. With the rule the routed wire grew by 4.3% and
+  setup fell from +13.9 to +7.4 ps (run 11).
 - The coupling correlator is biased by a slow in-band tone (design review,
   finding V1). The integration notes tell software to freeze the update on
   such inputs.
-- One mutant survives in every draw (`dec_lms.sv`, the `pending` flag set on
-  every cycle without a strobe). The loaded bank changes only with a strobe,
-  so no input that the specification allows can show the mutant. The
-  sign-off tool's own proof did not finish, so it stays listed as a survivor.
+- One mutant survives the sign-off command's mutation check (`dec_lms.sv`,
+  the `pending` flag set on every cycle without a strobe), because the
+  command's own proof of it did not finish. `make -f mk/formal.mk mutant-proof` proves that it
+  shows at no output, under what the crossing and the register bank are
+  proved to guarantee; the sign-off count still lists it as a survivor.
 - The Liberty views give the reset ports' setup arcs from the clock pin, so a
   chip that keeps the block's latency-free reset bound must time the resets
   on the flat netlist; `test_mode` and the unread `apb_penable` have no arcs
   (`doc/integration.rst`, Hand-off).
-- The region growth factors are those measured in run 07; run 08's own
-  growth differs by up to four points and was not fed back.
+- The block carries no metal fill, and the sign-off command notes that IHP's
+  density rules were not checked (`[decks] density` is off). Fill and its
+  density check are left to the chip.
+- The region growth factors are those measured in run 07; IHP's regions grew
+  by 7 to 11% against the 5% taken, and the factors were not measured again.
 - `signoff/pending` has no rows.
 
 ## Using the repository
@@ -110,14 +108,15 @@ IHP SG13G2 kits are read where the machine installs them (`$FLOW_HOME`,
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the model's tests, both kits through detailed placement with the floorplan check (and its failing 4.5:1 case), equivalence of the placed netlist, the four-state reset check, the early sign-off and the function checks (bench, coverage, mutants) |
+| `make test` | the test command that CI runs (`.ci/run`): the model's tests, both kits through detailed placement with the floorplan check (and its failing 4.5:1 case), equivalence of the placed netlist, the four-state reset check, the early sign-off, the function checks (bench, coverage, mutants), the proof for the surviving mutant with its bad variants, and the antenna test layout |
 | `make sim` | the ten testbench runs on the RTL for both kits |
 | `make place` | both kits through detailed placement |
 | `make final` | both kits to GDS with the hand-off views |
 | `make signoff` | rebuilds both kits from a clean checkout, then runs `signoff` and the project's own checks on each |
 | `make checks` | the own checks on the final layouts: scan shift, four-state reset check, clock and layout reports, region table, hand-off read-back, workload power |
 | `make -f mk/drc.mk drc-draws SEEDS="1 2"` | further draws of the ASAP7 DRC windows, with the windows each one judged |
-| `make -f mk/drc.mk antenna-kit antenna-strict` | IHP's antenna deck as shipped, and a copy that counts real diodes only |
+| `make -f mk/drc.mk antenna-kit antenna-strict antenna-strict-bad` | IHP's antenna deck as shipped, a copy that judges each layer on the net as built up to it, and the test layout that the copy must fail |
+| `make -f mk/formal.mk mutant-proof mutant-proof-bad` | the proof for the surviving mutant, and the bad variants it must fail on |
 | `make cases`, `make coefs` | regenerate the test cases and the half-band coefficient package from the model |
 
 `build/` holds everything that is generated. It can be a link to a cache
