@@ -97,6 +97,29 @@ The project's own checks, from the same run:
     HANDOFF PASS build/ihp/final/raisin_dec
     threshold mix limits                             met      met
 
+The workload's power (``make -f mk/power.mk workload-power``) reads the
+simulator's activity file of the sustained workload run on the final
+netlist. On ASAP7 the two columns are the routed database before and after
+leakage recovery:
+
+.. code-block:: text
+
+    activity: 23669 nets over 9959.2 ns, 0 not in the design, 77 unknown throughout
+    pins annotated 81832 of 81898 (99.92%)
+    leakage typical workload                  uW     12.1     7.625
+    total power typical workload              mW     12.59    12.52
+    leakage slow workload                     uW     104.7    73.6
+    total power slow workload                 mW     10.07    9.947
+    SLVT share of logic and clock-tree cells  %      2.7      1.1
+    LVT share of logic and clock-tree cells   %      11.4     4.8
+    RVT share of logic and clock-tree cells   %      85.9     94.1
+
+    activity: 34065 nets over 66396.6 ns, 0 not in the design, 77 unknown throughout   (IHP)
+    pins annotated 120428 of 120494 (99.95%)
+    leakage typical workload          uW     7.889
+    total power typical workload      mW     54.45
+    leakage slow workload             uW     26.4
+
 The bad hand-off views (a pin moved, a hold arc removed, a setup arc eased)
 failed the read-back on both kits, as they must. The region tables end at
 58.3% to 63.8% (ASAP7) and 60.0% to 67.3% (IHP). On ASAP7 the workload's
