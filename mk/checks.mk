@@ -80,21 +80,30 @@ placed-equivalence: $(PLACED_NETLIST) $(SYNTH_DIR)/stages
 	  > $(CHECKS)/placed_equivalence.log 2>&1; \
 	  status=$$?; tail -n 1 $(CHECKS)/placed_equivalence.log; exit $$status
 
-# Clock insertion delay and skew of a routed design at each corner
+# Clock insertion delay and skew of a routed design at each corner, and the
+# clock gates' enable duty on the sustained workload
 CLOCK_DESIGN ?= $(FINAL)
+CLOCK_ACTIVITY ?= build/power/$(KIT)/workload.saif
+CLOCK_ACTIVITY_SCOPE = raisin_dec_tb.dut
 CLOCK_CORNERS = slow typical fast
 corner_libs_slow = $(SLOW_LIB_FILES)
 corner_libs_typical = $(TYPICAL_LIB_FILES)
 corner_libs_fast = $(FAST_LIB_FILES)
-clock-report: $(CLOCK_DESIGN).odb $(CLOCK_DESIGN).sdc $(CLOCK_DESIGN).spef
+clock-report: $(CLOCK_DESIGN).odb $(CLOCK_DESIGN).sdc $(CLOCK_DESIGN).spef $(CLOCK_ACTIVITY)
 	@mkdir -p $(CHECKS)
 	@$(foreach corner,$(CLOCK_CORNERS), \
 	  rm -f $(CHECKS)/clock_$(corner).txt; \
 	  CLOCK_DB=$(CLOCK_DESIGN).odb CLOCK_SDC=$(CLOCK_DESIGN).sdc CLOCK_SPEF=$(CLOCK_DESIGN).spef \
 	  CLOCK_CORNER=$(corner) CLOCK_LIB_FILES='$(corner_libs_$(corner))' CLOCK_WORK=$(CHECKS) \
+	  CLOCK_ACTIVITY=$(CLOCK_ACTIVITY) CLOCK_ACTIVITY_SCOPE=$(subst .,/,$(CLOCK_ACTIVITY_SCOPE)) \
 	  $(LAYOUT) scripts/clock_report.tcl > $(CHECKS)/clock_$(corner).log 2>&1 \
-	  || { tail -20 $(CHECKS)/clock_$(corner).log; exit 1; }; \
+	  || { rm -f $(CHECKS)/clock_$(corner).txt; tail -20 $(CHECKS)/clock_$(corner).log; exit 1; }; \
 	  cat $(CHECKS)/clock_$(corner).txt; echo;)
+
+# The gates' enable nets are named as in the netlist written with the
+# database, so a newer netlist makes the activity again.
+$(CLOCK_ACTIVITY): $(CLOCK_DESIGN).v
+	$(MAKE) -f mk/power.mk $@
 
 # Outline, utilization, threshold mix and leakage of a placed or routed design
 LAYOUT_DB ?= $(FINAL).odb
