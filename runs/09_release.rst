@@ -1,8 +1,8 @@
 Release run for release 1.0
 ===========================
 
-We cloned commit c222fbc into ``/work/release``, beside the working checkout
-so that the locked limits were compared, linked its ``build/`` to an empty
+We made a fresh clone of commit c222fbc beside the working checkout, so
+that the locked limits were compared, linked its ``build/`` to an empty
 cache folder, and ran ``make signoff`` there. It rebuilt both kits from
 synthesis to GDS and the hand-off views with four threads each, side by side,
 ran the whole sign-off on ASAP7 and then on IHP with eight jobs, and then the

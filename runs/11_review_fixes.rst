@@ -136,7 +136,7 @@ antenna-strict``, four threads):
 
 .. code-block:: text
 
-    deck ran 821 s on /work/release/build/ihp/final/raisin_dec.gds (raisin_dec), 31 rules
+    deck ran 821 s on build/ihp/final/raisin_dec.gds (raisin_dec), 31 rules
     ANTENNA STRICT PASS: no markers
 
 So every marker of run 10 was a gate whose drain joins at or below the

@@ -1,8 +1,8 @@
 Release run of release 1.1
 ==========================
 
-Release 1.1 is commit c534481. We cloned it to ``/work/release11``, beside
-the working checkout, so that the sign-off command found and compared the
+Release 1.1 is commit c534481. We made a fresh clone of it beside the
+working checkout, so that the sign-off command found and compared the
 locked limits, linked its ``build/`` to an empty cache folder, and ran
 ``make signoff`` once. The run took 59 minutes: both kits to GDS and the
 hand-off views in 3 minutes at four threads each, the ASAP7 sign-off in 11.5
