@@ -321,3 +321,129 @@ checking C1.
      - The flow stops on such a tap. The split taps (IHP ``front`` and
        ``output``) have 19 and 16 loads.
      - run 11
+
+Review of the clock network change (release 1.2)
+------------------------------------------------
+
+Release 1.2 changed the ``clk_adc`` structure to cut insertion, skew and
+clock power (:doc:`implementation`, Clocks and margins). Before its first
+layout the change was reviewed by one reviewer who had no part in it and got
+only the requirements, :doc:`specification`, :doc:`implementation` and the
+change itself (the difference of the notes, the clock scripts, the tree
+builder's call and the kits' settings). The trials of run 13 then found
+faults that the review had not, and they are listed after the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The balance measured each root with its tap and delay cells at the
+       slowest cell and added a delay cell only while the root lagged by more
+       than half a step (12.5 ps on ASAP7, 150 ps on IHP), and the pick could
+       then only make it earlier. A root less than half a step early kept its
+       lag, and an IHP gate root has no tap to make it up.
+     - high
+     - A delay cell goes in while a root is early, with every cell at its
+       slowest, by more than half of ``CLOCK_BALANCE_TOLERANCE``. The flow
+       stops where the roots end further apart than the tolerance.
+     - run 13, balance lines of the tree stage
+   * - D2
+     - The IHP placement bars ``sg13g2_dl*``, which takes in the delay gates
+       of the delay list, so the balance would be refused or would place
+       cells that the kit's settings exclude.
+     - medium
+     - The pattern is there for the latches. The balance lifts the bar for
+       its own lists while it works and sets it again afterwards, with the
+       reason in the script.
+     - run 13
+   * - D3
+     - Equal mean arrivals do not bound the spread: two roots that each span
+       15 ps, one mostly early and one mostly late, span 24 ps together.
+     - medium
+     - Each root is judged by the middle of its registers' arrivals, so that
+       equal middles leave the whole spread at that of the widest root.
+     - clock report, run 13
+   * - D4
+     - A gate that leaves its region no longer shares the tap with the
+       region's other registers, so 5% derate falls on more of the path
+       between them: about 6 to 10 ps of setup on ASAP7.
+     - medium
+     - No change to the structure. The roots on one side share spine nets
+       nearest first, so a region's tap and its gates mostly share a driver,
+       and setup and hold are measured on each layout.
+     - setup and hold in run 13 and the release run
+   * - D5
+     - The notes' ASAP7 clock power of about 2.0 mW was not derived: the
+       leaves' cells and wire would have to fall by three quarters, and the
+       leaf count of 175 is the lower bound.
+     - medium
+     - The notes derive the figure from run 12's power by instance, which
+       puts it near 2.3 mW (written during run 13).
+     - clock report, run 13
+   * - D6
+     - The tap and delay lists began with SLVT cells, which leakage recovery
+       never touches.
+     - low
+     - The lists hold LVT and RVT cells only.
+     - leakage and Vt mix, run 13
+   * - D7
+     - A lighter tap also eases its spine net and moves the other roots on
+       it, and legalization moves the new cells again, while nothing checked
+       the roots afterwards.
+     - low
+     - The balance repeats its passes until no delay chain changes, picks the
+       cells again after legalization, and stops the flow where the roots
+       end further apart than the tolerance.
+     - run 13
+   * - D8
+     - The pick looked only at arrival, so a weak tap could drive its whole
+       first level with a slow edge.
+     - low
+     - A tap cell whose output slew exceeds ``CLOCK_ROOT_MAX_SLEW`` is passed
+       over.
+     - run 13
+   * - D9
+     - Without the tree hook the flow calls the tree builder without a skew
+       bound, which the notes' skew derivation takes for granted.
+     - low
+     - The notes say so. The flow runs with the hook.
+     - none
+   * - D10
+     - Found in run 13. With the port driving three or more spine drivers, the
+       tree builder built a tree on the port's own net, which put a buffer of
+       120 to 170 ps ahead of every IHP root.
+     - high
+     - The tree builder leaves the port's net and the spine nets alone.
+     - run 13, clock report
+   * - D11
+     - Found in run 13. Every root on a spine net loads it, so a cell picked
+       for one root moves the others. With every tap at its fastest cell
+       first, the aim came out 50 ps later than the roots ended, the latest
+       root got a delay cell, and the passes swung between two aims.
+     - high
+     - The latest root at its earliest sets the aim and gets no delay cells,
+       the aim is measured again at each pass, each new cell is legalized at
+       once, and a chain that has grown and shrunk again keeps its length.
+     - run 13, balance lines of the tree stage
+   * - D12
+     - Found in run 13. Nine spine drivers (nets of four loads) loaded the
+       port's driver, and the spine outputs switched at 85 ps against 42 ps
+       with two.
+     - medium
+     - Spine nets take up to 16 roots on ASAP7 and 8 on IHP.
+     - run 13
+   * - D13
+     - Found in run 13. A tree skew bound of 15 ps made the ASAP7 builder pad
+       its trees with 132 buffers, 84 of them driving one or two loads, for
+       0.56 mW and 12 ps of insertion.
+     - medium
+     - The ASAP7 trees are held to 30 ps. The balance sets the skew between
+       roots, and at the tree stage of run 13 no root spread by more than
+       12 ps.
+     - run 13, clock report

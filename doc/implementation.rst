@@ -117,13 +117,15 @@ synthesis. The clock tree, hold repair and port buffers add most where the
 ports are: in the first ASAP7 layouts (run 07) the port-register tier grew by
 25% and the output block by 11%, while the filters grew by 2 to 4%. Each
 region therefore gets its synthesized area times its growth
-(``REGION_GROWTH`` in the kit's settings, measured in run 07), and the
-regions share the core but for four channels of 1.3 um (ASAP7) and 14.4 um
-(IHP) between the columns. In run 11 that planned the regions at 47.1% to 61.5%
-and ended them at 58.3% to 63.8% on ASAP7 and 60.0% to 67.3% on IHP, under
-the 75% allowed at the final stage. IHP's regions grew by 7 to 11% (the
-port-register tier by 15%), more than the 5% taken for them, and the factors
-have not been measured again since run 07.
+(``REGION_GROWTH`` in the kit's settings), and the regions share the core but
+for four channels of 1.3 um (ASAP7) and 14.4 um (IHP) between the columns.
+The factors were measured again in run 13, from the growth column of the
+region table: ASAP7's regions had grown by 3 to 6% (the port-register tier by
+26%) and IHP's by 6 to 10% (that tier by 21%), where run 07's factors took 3%
+and 5%. With the new factors the release layouts of run 14 planned the
+regions at 52.1% to 60.4% and ended them at 60.6% to 64.5% on ASAP7, and at
+52.2% to 59.8% and 62.2% to 64.1% on IHP, under the 75% allowed at the final
+stage. In release 1.1 the IHP regions had ended between 60.0% and 67.3%.
 
 A block's cells must stay in its region, while other cells (the netlist's own
 top-level logic, clock and repair buffers) may stand anywhere. With regions
@@ -188,38 +190,178 @@ wire. A ``ddc_`` output has 55% (433 ps) from the clock pin of the output
 register to the pin.
 
 The ``clk_adc`` structure is designed from the strip's data flow by
-``flow/clock_structure.tcl``, which finds the pin, the regions and the sinks
-by query.
+``flow/clock_structure.tcl`` and ``flow/clock_balance.tcl``, which find the
+pin, the regions, the clock gates and the registers by query. Release 1.2
+changed it to cut insertion, skew and clock power (run 13); release 1.1's
+structure and figures are kept below for comparison.
 
-- Two spine drivers stand beside the ``clk_adc`` pin at the middle of the
-  south edge, one for each half of the strip. Each drives a net to the taps
-  of its half, which the router draws on the clock layers (ASAP7 M5 to M7,
-  IHP Metal4 and Metal5) at twice the spacing. On IHP the spine is also
-  twice as wide. ASAP7's width tables hold no double width (on M7 the next
-  width after 0.032 um is 0.16 um), and with a double-width rule the router
-  fell back to the default rule along both nets. The router picks each
-  branch's path, so the spine does not keep to the centre line. The two
-  spine nets hold 237 um of wire on ASAP7 and 3,185 um on IHP.
-- One tap buffer stands at the centre of each region's box and drives every
-  ``clk_adc`` sink of that region, its clock gates included. A register of
-  the netlist's top level goes to the nearest region.
-- Each clock gate is moved to the centre of the registers it gates, since
-  the placer left it beside its enable logic, up to 340 um away on IHP.
-- The tree builder makes one tree for each region from its tap, balancing the
-  gated branches against the rest. The regions are lifted while it works,
-  because it treats them as closed to its buffers, and on ASAP7 it builds
-  from LVT buffers.
-- A tap with more first-level loads than the library allows (8 on IHP) gets
-  a level of its own buffers, each for loads that lie together.
-- ``flow/clock_balance.tcl`` then evens out the regions. A small region gets
-  a shallow tree and comes out early, so each tap gets the whole number of
-  delay buffers (about 30 ps each on ASAP7, 150 ps on IHP) nearest its
-  registers' lag behind the latest region's mean arrival. A region less than
-  half a step early gets none, so the region means end within about half a
-  step of each other, before the spread inside each region.
+The clock reaches the registers through roots of two kinds.
+
+- A region tap is one buffer at the centre of a region's box. It drives the
+  region's ungated registers and its smaller clock gates. A register of the
+  netlist's top level goes to the nearest region.
+- A large clock gate is a root of its own. A gate with more registers than
+  ``CLOCK_GATE_ROOT_MIN`` (100 on ASAP7, 64 on IHP) takes its clock straight
+  from the spine. Inside a region tree it would sit below the tap and a level
+  of the builder's buffers, which made it the latest branch of release 1.1
+  (the ``lms`` gate of 632 registers and the half-band 2 odd-phase gate of
+  782). On ASAP7 9 of the 21 gates are roots, on IHP 13. A gate root takes
+  ``ICGx6p67DC_ASAP7_75t_L`` on ASAP7, which drives the top of a tree, and IHP
+  has only ``sg13g2_slgcp_1``. Every gate is first moved to the centre of its
+  registers, since the placer leaves it beside its enable logic (up to 340 um
+  away on IHP).
+
+The spine carries the clock from the pin to the roots.
+
+- The roots on each side of the pin, nearest first, are shared out over
+  spine nets of at most ``CLOCK_SPINE_FANOUT`` loads: 16 on ASAP7, which gives
+  two nets, and 8 on IHP, whose Liberty limits every fanout to 8, which gives
+  four. Each spine net has its own driver beside the pin at the middle of the
+  south edge (``BUFx16f_ASAP7_75t_L``, ``sg13g2_buf_16``). More drivers load
+  the port: with nets of four loads ASAP7 had nine drivers and their outputs
+  switched 85 ps after the edge, against 47 ps with two.
+- The spine nets are routed on the clock layers (ASAP7 M5 to M7, IHP Metal4
+  and Metal5) at twice the spacing, and on IHP at twice the width. ASAP7's
+  width tables hold no double width (on M7 the next width after 0.032 um is
+  0.16 um), and with a double-width rule the router fell back to the default
+  rule along the whole net, so ASAP7 doubles only the spacing. The router
+  picks each net's path.
+- A spine net is not buffered along its length. On IHP the farthest root,
+  about 1,000 um from the pin, sees about 60 ps more wire delay than the
+  nearest at the slow corner, and a repeater would cost a whole stage (about
+  150 ps) on every root behind it. The balance takes up the difference.
+
+The tree builder makes one tree from each root, with a clock of its own on
+each root's output while it works, so that it balances a region's gated
+branches against the rest. It leaves the port's net and the spine nets alone,
+since otherwise it buffers the port's few loads again (on IHP that added a
+buffer of 120 to 170 ps ahead of the spine drivers). The regions are lifted
+while it works, because it treats them as closed to its buffers. The leaf
+cell that drives the registers is fixed (``BUFx6f_ASAP7_75t_R``,
+``sg13g2_buf_4``), the upper levels take ``BUFx4`` to ``BUFx8`` in LVT on
+ASAP7 and ``sg13g2_buf_2`` to ``sg13g2_buf_8`` on IHP, and each tree is held
+to a skew of 30 ps on ASAP7 and 80 ps on IHP. In release 1.1 the builder
+chose leaves up to ``BUFx24`` and ``sg13g2_buf_8`` and upper levels up to
+``sg13g2_buf_16``, and the leaves drew 78% of ASAP7's clock power and 67% of
+IHP's. A tighter bound of 15 ps on ASAP7 made the builder pad its trees with
+132 buffers, most of them driving one or two loads, and cost 0.56 mW.
+
+``flow/clock_balance.tcl`` then evens out the roots at the slow corner, with
+placement parasitics. Each root is judged by the middle of its registers'
+arrivals, so that equal middles leave the whole spread at that of the widest
+root.
+
+1. The latest root, with its driver at the cell that makes it earliest, sets
+   the aim. It gets no delay cells.
+2. Each other root gets delay cells ahead of its driver while it is early even
+   with every cell at its slowest, and loses them while it is late even at the
+   fastest and losing one brings it nearer the aim. A root whose chain has
+   grown and shrunk again keeps its length, since one delay cell can be a
+   larger step than the tolerance.
+3. The masters of the root's last two delay cells and of its driver are picked
+   together from their lists as the set that brings the root nearest the aim.
+   A tap cell whose output slew exceeds ``CLOCK_ROOT_MAX_SLEW`` is passed over.
+4. Every new cell is legalized at once, and the passes repeat, since each
+   change moves the loads on a spine net and with them the other roots on it.
+   The flow stops where the roots end further apart than
+   ``CLOCK_BALANCE_TOLERANCE`` (12 ps on ASAP7, 0.15 ns on IHP).
+5. The spine drivers, taps, delay cells and gate roots are then held against
+   resizing, since each root's latency rests on them.
+
+The lists give finer steps than a whole buffer. ASAP7's tap list holds seven
+LVT and RVT buffers from ``BUFx12f`` to ``BUFx4``, its gate list six LVT gates
+(whose delays do not follow their sizes), and its delay list four small
+buffers. IHP's tap list holds ``sg13g2_buf_8`` to ``sg13g2_buf_2``, and its
+delay list the buffers from ``sg13g2_buf_8`` to ``sg13g2_buf_1`` and the delay
+gates ``sg13g2_dlygate4sd1_1`` and ``sd2_1``, which two cells combine into
+steps of about 20 to 40 ps. Release 1.1 added whole ``BUFx2`` and
+``sg13g2_buf_2`` cells, 30 and 110 ps a step, and each IHP lane region needed
+five of them.
 
 ``pclk`` keeps a plain tree from its pin on the west edge, because its 151
-registers all sit in the control region next to that pin.
+registers all sit in the control region next to that pin. Without the tree
+hook (``tools/``), the flow calls the tree builder without a skew bound.
+
+Expected insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage delays below are the slow-corner figures of release 1.1's routed
+layouts (the clock report's path of each register), with the cells' Liberty
+tables for the cells that change. The latest root sets the insertion.
+
+.. list-table:: Expected ``clk_adc`` arrival of the latest root, slow corner
+   :header-rows: 1
+
+   * - stage
+     - ASAP7
+     - IHP SG13G2
+   * - port and spine driver
+     - 40 ps (47 ps in RVT)
+     - 250 ps
+   * - spine wire to the farthest root
+     - 12 ps
+     - 60 ps
+   * - clock gate
+     - 21 ps
+     - 175 ps
+   * - tree levels below the gate
+     - one, 31 ps
+     - two, 300 ps
+   * - leaf
+     - 47 ps (30 registers)
+     - 170 ps (8 registers)
+   * - latest root's registers
+     - about 150 ps
+     - about 0.95 ns
+
+The half-band 2 odd-phase gate, with 782 registers, is the deepest root on
+IHP: three levels of fanout 8 below the gate take up to 4,096 registers, so
+its registers are five stages below the spine drivers. A region tap with its
+two levels below it (the lane regions) reaches about 0.76 ns and is delayed
+to the aim. Release 1.1 had eight stages on that path (spine driver, delay,
+tap, a tree level, gate, three levels) and 1.35 ns.
+
+The skew is the spread inside the roots plus what the balance leaves between
+them. Release 1.1's regions spread by at most 10 ps on ASAP7 and 83 ps on
+IHP (with 250 ps allowed), and the balance's steps leave about 3 ps and
+15 ps. After routing we expect 15 to 20 ps on ASAP7 and 80 to 110 ps on IHP at
+the slow corner. The balance works at the slow corner only. At typical and
+fast corners, cell and wire delays shrink by different factors, and a root
+that was delayed by 500 ps of delay cells may drift by a few percent of that
+against its neighbours, so the skew at those corners is expected to fall
+less than the insertion. From release 1.1's ratios the insertion should be
+about 0.72 and 0.57 of the slow figure on ASAP7 (typical, fast) and 0.64 and
+0.43 on IHP.
+
+Clock power falls with the leaf cells. On ASAP7 the registers' clock pins
+alone draw 1.12 mW at SS (5,255 pins of 0.45 fF at 0.63 V and 1.2 GHz), so
+the 2.0 mW target leaves 0.88 mW for every clock cell and wire. In release
+1.1 that share was 1.65 mW: by instance, the leaves drew 1.00 mW of internal
+power, the trees above them 0.24 mW, the gates 0.17 mW, the taps 0.15 mW,
+and the spine and delay cells 0.06 mW. Leaves of ``BUFx6f`` in RVT in place
+of LVT leaves up to ``BUFx24`` should save about 0.4 mW of the leaves'
+internal power, which leaves about 2.3 mW, so the 2.0 mW target is at risk.
+On IHP the clock pins draw 3.1 mW, and about 700 leaves of ``sg13g2_buf_4``
+and no ``sg13g2_buf_16`` in the trees should bring the total to about
+7.5 mW.
+
+Measured on the release layouts (run 14), the latest ASAP7 root reached
+177.3 ps, not 150. The latest roots were the half-band 2 tap, whose output
+gate of 23 registers sits below two of the builder's buffers that drive one
+and two loads, and the half-band 2 odd-phase gate, whose leaves of 25
+registers take 47 ps. On IHP the latest root reached 1.212 ns, not 0.95: the
+builder gave the gates' trees four levels, not the three that fanout 8
+allows, because its upper levels split in twos and threes, and the far gates'
+clock pins, up to 700 um of spine from the driver, switched 290 ps after it.
+The skew came out at 17.8 ps on ASAP7 as expected, and at 129.7 ps on IHP,
+over the expected range, because an IHP gate root has one size of gate and
+no tap and can be moved only by whole delay cells of at least 90 ps. The
+clock power came out at 2.297 mW and 8.086 mW.
+
+Release 1.1's structure, for comparison: two spine nets, one for each half of
+the strip; one tap in each region, clock gates included in the region trees;
+the tree builder's own cells; and whole delay buffers ahead of each early tap,
+so that the region means ended within about half a step of each other.
 
 The figures below are from ``make -f mk/checks.mk clock-report`` on the
 routed layouts of run 07 (the tree builder's single tree from each pin) and
@@ -229,6 +371,11 @@ the mean and the spread of the late arrival at every flip-flop of
 ``clk_adc`` pin through buffers and gates to the registers, and the power is
 the clock network's share of the power report for both clocks, at the
 constraints' clock rates.
+The report also counts the ``clk_adc`` flip-flops that sit behind a clock
+gate. For each gate it gives the flip-flops behind it and the enable duty,
+which is the share of the sustained workload's activity window in which the
+functional enable is high, and it ends with the duties' mean weighted by
+flip-flops.
 
 .. list-table:: ``clk_adc``, tree builder's single tree (run 07) and designed structure (run 08)
    :header-rows: 1

@@ -1,7 +1,7 @@
-# clk_adc structure: the trunk from the pin to the strip's centre line, a
-# spine along that line to each side, and one tap buffer in every region. The
-# tree builder then makes the tree of each region from its tap, clock gates
-# included, and the taps are balanced against each other afterwards.
+# clk_adc structure: spine drivers at the pin, spine nets along the strip's
+# centre line, one tap buffer in every region and the large clock gates hung
+# on the spine as roots of their own. The tree builder then makes a tree from
+# each root, and the roots are balanced against each other afterwards.
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,6 +21,16 @@ proc pin_of {master direction} {
         }
     }
     error "[$master getName] has no $direction pin"
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # A moved or new cell stands on the nearest row, centred on the point, so
@@ -133,61 +143,122 @@ foreach iterm [$clock_net getITerms] {
     dict lappend sinks $name $iterm
 }
 
-# Trunk and spine: two drivers stand at the pin, one for each half of the
-# strip. Each drives a net that runs up the middle to the centre line and
-# along it to the taps of its half, so the port itself drives only the two
-# driver inputs next to it.
-set spine_west [odb::dbNet_create $block clk_adc_spine_west]
-set spine_east [odb::dbNet_create $block clk_adc_spine_east]
-foreach net [list $spine_west $spine_east] {
-    $net setSigType CLOCK
+# Gate roots
+# A clock gate with many registers would sit a tap and often a tree level
+# below the spine, which makes it the region's slowest branch. Such a gate
+# leaves its region and hangs on the spine itself, and its tree starts at its
+# output. It takes the kit's CLOCK_GATE_ROOT_CELL, a size that drives the top
+# of a tree.
+set gate_roots {}
+if {$::env(CLOCK_GATE_ROOT_MIN) ne ""} {
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+            continue
+        }
+        set gated [[$inst findITerm $::env(CLOCK_GATE_OUTPUT_PIN)] getNet]
+        if {[load_count $gated] <= $::env(CLOCK_GATE_ROOT_MIN)} {
+            continue
+        }
+        dict for {name members} $sinks {
+            dict set sinks $name [lsearch -all -inline -not -exact $members $iterm]
+        }
+        $inst swapMaster [find_master $::env(CLOCK_GATE_ROOT_CELL)]
+        lappend gate_roots $iterm
+    }
 }
+
+# Spine: the roots on each side of the pin, nearest first, share spine nets
+# of at most CLOCK_SPINE_FANOUT loads, each with its own driver at the pin.
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-add_buffer clock_spine_west $::env(CLOCK_SPINE_BUFFER) [expr {$pin_x - 2 * $dbu}] $pin_y \
-    $clock_net $spine_west ""
-add_buffer clock_spine_east $::env(CLOCK_SPINE_BUFFER) [expr {$pin_x + 2 * $dbu}] $pin_y \
-    $clock_net $spine_east ""
+set roots {}
+dict for {name box} $regions {
+    if {[dict exists $sinks $name] && [llength [dict get $sinks $name]]} {
+        lassign $box x0 y0 x1 y1
+        lappend roots [list tap $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+}
+foreach iterm $gate_roots {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend roots [list gate $iterm $x $y]
+}
+set spine_nets {}
+set root_spine {}
+foreach side {west east} {
+    set members [lmap root $roots {
+        set west [expr {[lindex $root 2] < $pin_x}]
+        expr {($side eq "west") == $west ? $root : [continue]}
+    }]
+    set members [lsort -command [list apply {{pin_x a b} {
+        expr {abs([lindex $a 2] - $pin_x) - abs([lindex $b 2] - $pin_x)}
+    }} $pin_x] $members]
+    set offset [expr {$side eq "west" ? -2 : 2}]
+    for {set first 0} {$first < [llength $members]} {incr first $::env(CLOCK_SPINE_FANOUT)} {
+        set index [llength $spine_nets]
+        set net [odb::dbNet_create $block clk_adc_spine_${side}_$index]
+        $net setSigType CLOCK
+        add_buffer clock_spine_${side}_$index $::env(CLOCK_SPINE_BUFFER) \
+            [expr {$pin_x + $offset * ($index + 1) * $dbu}] $pin_y $clock_net $net ""
+        lappend spine_nets $net
+        foreach root [lrange $members $first [expr {$first + $::env(CLOCK_SPINE_FANOUT) - 1}]] {
+            dict set root_spine [lindex $root 1] $net
+        }
+    }
+}
 
 # Taps: each region's sinks move from the port's net to their tap's net.
 set tap_nets {}
-dict for {name box} $regions {
-    if {![dict exists $sinks $name]} {
+set root_pins {}
+foreach root $roots {
+    lassign $root kind key x y
+    set spine [dict get $root_spine $key]
+    if {$kind eq "gate"} {
+        $key disconnect
+        $key connect $spine
+        set inst [$key getInst]
+        set output [$inst findITerm $::env(CLOCK_GATE_OUTPUT_PIN)]
+        lappend tap_nets [[$output getNet] getName]
+        lappend root_pins $output
+        puts [format "clock gate root %-40s %5d registers at %.2f %.2f um" [$inst getName] \
+            [load_count [$output getNet]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         continue
     }
-    lassign $box x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    set spine [expr {$x < $pin_x ? $spine_west : $spine_east}]
-    set net [odb::dbNet_create $block clk_adc_tap_$name]
+    set net [odb::dbNet_create $block clk_adc_tap_$key]
     $net setSigType CLOCK
-    add_buffer clock_tap_$name $::env(CLOCK_TAP_BUFFER) $x $y $spine $net [$block findGroup $name]
-    foreach iterm [dict get $sinks $name] {
+    set tap [add_buffer clock_tap_$key $::env(CLOCK_TAP_BUFFER) $x $y $spine $net [$block findGroup $key]]
+    foreach iterm [dict get $sinks $key] {
         $iterm disconnect
         $iterm connect $net
     }
     lappend tap_nets [$net getName]
-    puts [format "clock tap %-12s %5d sinks at %.2f %.2f um" $name [llength [dict get $sinks $name]] \
+    lappend root_pins [$tap findITerm [pin_of [$tap getMaster] OUTPUT]]
+    puts [format "clock tap %-12s %5d sinks at %.2f %.2f um" $key [llength [dict get $sinks $key]] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+puts "clock spine: [llength $spine_nets] nets, [llength $roots] roots"
 
 # The spine nets run on the upper signal layers at twice the spacing, and at
 # twice the width where the layers' width table allows it, to keep their
 # coupling and resistance low.
 create_ndr -name clock_spine -width *$::env(CLOCK_SPINE_WIDTH) -spacing *2
-foreach net [list $spine_west $spine_east] {
+foreach net $spine_nets {
     assign_ndr -ndr clock_spine -net [$net getName]
 }
 
 # Region trees
-# Each tap output carries a clock of its own while the trees are built, so
-# that the builder takes it as a root and balances the region's gated
+# Each root's output carries a clock of its own while the trees are built, so
+# that the builder takes it as a root and balances a region's gated
 # branches against the rest. These clocks are deleted once the trees stand.
 # pclk keeps a plain tree from its pin, because its 150 or so registers all
 # sit in the control region at the west end, next to that pin.
 set period [get_property [get_clocks clk_adc] period]
-set tap_output [pin_of [find_master $::env(CLOCK_TAP_BUFFER)] OUTPUT]
-foreach net $tap_nets {
-    create_clock -name $net -period $period [get_pins [string map {clk_adc_tap_ clock_tap_} $net]/$tap_output]
+set clock_names {}
+foreach pin $root_pins {
+    set name clock_root_[llength $clock_names]
+    create_clock -name $name -period $period [sta::db_to_sta_pin $pin]
+    lappend clock_names $name
 }
 set ::clock_tap_nets $tap_nets
-puts "clock structure: [llength $tap_nets] taps"
+set ::clock_root_clocks $clock_names
+set ::clock_structure_nets [concat [list [$clock_net getName]] [lmap net $spine_nets {$net getName}]]
+puts "clock structure: [llength $tap_nets] roots"

@@ -8,10 +8,18 @@ estimate_parasitics -placement
 set regions [lift_regions]
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
     source $::env(CLOCK_TREE_HOOK)
-} elseif {$::env(CTS_BUFFERS) ne ""} {
-    clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS)
 } else {
-    clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+    set options {}
+    if {$::env(CTS_BUFFERS) ne ""} {
+        lappend options -buf_list $::env(CTS_BUFFERS)
+    }
+    if {$::env(CTS_LEAF_BUFFER) ne ""} {
+        lappend options -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)
+    }
+    if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+        lappend options -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+    }
+    clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$options
 }
 restore_regions $regions
 adopt_by_place

@@ -269,11 +269,29 @@ foreach pattern {adc_reset.meta* adc_reset.held*} {
     set y [lindex [$row getOrigin] 1]
     set width [[$inst getMaster] getWidth]
     set x [expr {[lindex [$row getOrigin] 0] + ($reset_x - [lindex [$row getOrigin] 0]) / $site_dbu * $site_dbu}]
-    # Step east past any tap cell in the way.
-    foreach other [$block getInsts] {
-        set box [$other getBBox]
-        if {[$other isPlaced] && [$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
-            set x [expr {$x + (([$box xMax] - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    # Step east past any tap cell in the way, and past the east edge of a
+    # region that the flop would straddle, so that it stands wholly inside a
+    # region or in a channel.
+    set row_x [lindex [$row getOrigin] 0]
+    for {set step 0} {$step < 4} {incr step} {
+        foreach other [$block getInsts] {
+            set box [$other getBBox]
+            if {[$other isPlaced] && [$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+                set x [expr {$x + (([$box xMax] - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+            }
+        }
+        set straddled 0
+        dict for {name boxes} $region_boxes {
+            foreach box $boxes {
+                lassign [lmap value $box {expr {round(($margin + $value) * $dbu)}}] x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 && $x + $width > $x1} {
+                    set x [expr {$row_x + (($x1 - $row_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+                    set straddled 1
+                }
+            }
+        }
+        if {!$straddled} {
+            break
         }
     }
     $inst setOrient [$row getOrient]

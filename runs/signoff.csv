@@ -1,31 +1,31 @@
 name,figure,value
 dec_asap7,bench_clocks_per_sample,4
-dec_asap7,cell_area_um2,3698.68
+dec_asap7,cell_area_um2,3696.86
 dec_asap7,core_area_um2,6089.92
 dec_asap7,die_area_um2,6554.73
 dec_asap7,die_aspect,5.00746
 dec_asap7,excepted_endpoints,4968
 dec_asap7,exceptions,12
-dec_asap7,hold_slack_ns,0.009645
+dec_asap7,hold_slack_ns,0.008396
 dec_asap7,max_delays_ns,10.8333
 dec_asap7,period_ns,0.8333
-dec_asap7,power_mw,12.3818
-dec_asap7,setup_slack_ns,0.007428
+dec_asap7,power_mw,12.1589
+dec_asap7,setup_slack_ns,0.01426
 dec_asap7,synth_cells,19156
 dec_asap7,timed_endpoints,21760
-dec_asap7,wire_length_um,88099.9
+dec_asap7,wire_length_um,82723.8
 dec_ihp,bench_clocks_per_sample,4
-dec_ihp,cell_area_um2,618792
+dec_ihp,cell_area_um2,613322
 dec_ihp,core_area_um2,990945
 dec_ihp,die_area_um2,1.0115e+06
 dec_ihp,die_aspect,4.99907
 dec_ihp,excepted_endpoints,4972
 dec_ihp,exceptions,12
-dec_ihp,hold_slack_ns,0.062755
+dec_ihp,hold_slack_ns,0.028688
 dec_ihp,max_delays_ns,45.5555
 dec_ihp,period_ns,5.5555
-dec_ihp,power_mw,54.0374
-dec_ihp,setup_slack_ns,0.254425
+dec_ihp,power_mw,51.5744
+dec_ihp,setup_slack_ns,0.415683
 dec_ihp,synth_cells,29507
 dec_ihp,timed_endpoints,21762
-dec_ihp,wire_length_um,1.70261e+06
+dec_ihp,wire_length_um,1.22096e+06

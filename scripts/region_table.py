@@ -77,10 +77,12 @@ def main():
         if final / box_area > args.most:
             faults.append(f"region {name} ends at {100 * final / box_area:.1f}%, over {100 * args.most:.0f}%")
 
-    header_row = ("region", "area (um2)", "planned", "final")
-    lines = [f"{header_row[0]:12s} {header_row[1]:>11s} {header_row[2]:>8s} {header_row[3]:>8s}"]
+    # Growth is what the floorplan's REGION_GROWTH takes for the next layout.
+    header_row = ("region", "area (um2)", "planned", "final", "growth")
+    lines = [f"{header_row[0]:12s} {header_row[1]:>11s} {header_row[2]:>8s} {header_row[3]:>8s}"
+             f" {header_row[4]:>7s}"]
     for name, area, planned, final in rows:
-        lines.append(f"{name:12s} {area:11.1f} {100 * planned:7.1f}% {100 * final:7.1f}%")
+        lines.append(f"{name:12s} {area:11.1f} {100 * planned:7.1f}% {100 * final:7.1f}% {final / planned:7.3f}")
     print("\n".join(lines))
     if args.rst:
         with open(args.rst, "w") as rst:
@@ -91,7 +93,7 @@ def main():
                 rst.write(f"   {'* -' if index == 0 else '  -'} {cell}\n")
             for name, area, planned, final in rows:
                 for index, cell in enumerate((f"``{name}``", f"{area:,.1f}", f"{100 * planned:.1f}%",
-                                              f"{100 * final:.1f}%")):
+                                              f"{100 * final:.1f}%", f"{final / planned:.3f}")):
                     rst.write(f"   {'* -' if index == 0 else '  -'} {cell}\n")
     for fault in faults:
         print(f"FAIL {fault}")

@@ -57,10 +57,10 @@ export SCAN_IN_PIN = SI
 export SCAN_OUT_PIN = QN
 
 # Regions
-# Growth of each region from synthesis to the routed layout, as measured in
-# the last full run (scripts/region_table.py); blocks not named take the default.
-export REGION_GROWTH = front 1.25 output 1.11
-export REGION_GROWTH_DEFAULT = 1.03
+# Growth of each region from synthesis to the routed layout, the growth column
+# of the region table of run 13; blocks not named take the default.
+export REGION_GROWTH = front 1.26 control 1.06 correlators 1.05 sinc4 1.05 output 1.06
+export REGION_GROWTH_DEFAULT = 1.04
 export CHANNEL_WIDTH = 1.296
 
 # Placement
@@ -68,15 +68,28 @@ export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DL
 export PLACE_DENSITY = 0.70
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Clock structure: trunk, spine and region taps, then leaf trees
-export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_R
-export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_R
+# Clock structure: spine drivers at the pin, region taps and large clock
+# gates as roots, a tree from each root, then the roots balanced by cell choice
+export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_SPINE_FANOUT = 16
+export CLOCK_GATE_ROOT_MIN = 100
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CLOCK_PIN = CLK
 export CLOCK_GATE_OUTPUT_PIN = GCLK
+export CLOCK_GATE_ROOT_CELL = ICGx6p67DC_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
-export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export CLOCK_MAX_FANOUT = 
-export CLOCK_DELAY_STEP = 30
+# Tap cells from fastest to slowest, gate cells in any order, and delay cells ahead of an early root from the least to the most delay.
+# The balance stops the flow where the roots' middle arrivals end further
+# apart than the tolerance, and passes over a cell whose output slew exceeds
+# the limit (ps).
+export CLOCK_TAP_CELLS = $(foreach cell,BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R,$(cell))
+export CLOCK_GATE_CELLS = $(foreach cell,ICGx8DC ICGx6p67DC ICGx4DC ICGx4 ICGx3 ICGx2,$(cell)_ASAP7_75t_L)
+export CLOCK_DELAY_CELLS = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_R \
+  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+export CLOCK_ROOT_MAX_SLEW = 80
+export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_LAYERS = M5-M7
 # The width tables of M4 to M7 hold no width between one and five times the
 # minimum. With a double-width rule the router drew both spine nets at the
@@ -87,8 +100,10 @@ export CLOCK_SPINE_WIDTH = 1
 export CTS_MAX_SKEW = 30
 # The tree takes LVT buffers. The builder's own choice was SLVT, whose 341
 # cells the leakage recovery never touches; LVT costs 13 ps of insertion.
-export CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
-export CTS_CLUSTER_SIZE = 20
+export CTS_BUFFERS = $(foreach size,4 6f 8,BUFx$(size)_ASAP7_75t_L)
+export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 

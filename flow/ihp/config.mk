@@ -51,10 +51,10 @@ export SCAN_IN_PIN = SCD
 export SCAN_OUT_PIN = Q
 
 # Regions
-# Growth of each region from synthesis to the routed layout, as measured in
-# the last full run (scripts/region_table.py); blocks not named take the default.
-export REGION_GROWTH = front 1.15
-export REGION_GROWTH_DEFAULT = 1.05
+# Growth of each region from synthesis to the routed layout, the growth column
+# of the region table of run 13; blocks not named take the default.
+export REGION_GROWTH = front 1.21 lane2 1.09 correlators 1.09 sinc4 1.08 halfband1 1.09 output 1.10
+export REGION_GROWTH_DEFAULT = 1.07
 export CHANNEL_WIDTH = 14.4
 
 # Placement
@@ -62,23 +62,38 @@ export PNR_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*
 export PLACE_DENSITY = 0.70
 export PORT_BUFFER = sg13g2_buf_2
 
-# Clock structure: trunk, spine and region taps, then leaf trees
+# Clock structure: spine drivers at the pin, region taps and large clock
+# gates as roots, a tree from each root, then the roots balanced by cell choice
 export CLOCK_SPINE_BUFFER = sg13g2_buf_16
+# Liberty limits every fanout to 8: the spine nets and the taps too.
+export CLOCK_SPINE_FANOUT = 8
+export CLOCK_GATE_ROOT_MIN = 64
 export CLOCK_TAP_BUFFER = sg13g2_buf_8
 export CLOCK_GATE_CLOCK_PIN = CLK
 export CLOCK_GATE_OUTPUT_PIN = GCLK
+export CLOCK_GATE_ROOT_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
-export CLOCK_DELAY_BUFFER = sg13g2_buf_2
 export CLOCK_MAX_FANOUT = 8
-export CLOCK_DELAY_STEP = 0.15
+# Tap cells from fastest to slowest, and delay cells ahead of an early root
+# from the least to the most delay. The balance stops the flow where the roots' middle arrivals end
+# further apart than the tolerance, and passes over a cell whose output slew
+# exceeds the limit (ns).
+export CLOCK_TAP_CELLS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CLOCK_GATE_CELLS =
+export CLOCK_DELAY_CELLS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+export CLOCK_ROOT_MAX_SLEW = 0.6
+export CLOCK_BALANCE_TOLERANCE = 0.15
 export CLOCK_LAYERS = Metal4-Metal5
 export CLOCK_SPINE_WIDTH = 2
 # Clock tree and repair, in ns
-# Liberty limits every fanout to 8, the tree's leaves too.
-export CTS_MAX_SKEW = 0.25
+export CTS_MAX_SKEW = 0.08
 export CTS_CLUSTER_SIZE = 8
-# The builder picks its own cells from the one flavour.
-export CTS_BUFFERS =
+export CTS_CLUSTER_DIAMETER =
+# Leaves of four-times buffers drive their eight registers at under half the
+# internal power of the eight-times ones that the builder picked before.
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_LEAF_BUFFER = sg13g2_buf_4
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.03
 
