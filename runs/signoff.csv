@@ -19,7 +19,7 @@ dec_ihp,cell_area_um2,613322
 dec_ihp,core_area_um2,990945
 dec_ihp,die_area_um2,1.0115e+06
 dec_ihp,die_aspect,4.99907
-dec_ihp,excepted_endpoints,4972
+dec_ihp,excepted_endpoints,4968
 dec_ihp,exceptions,12
 dec_ihp,hold_slack_ns,0.028688
 dec_ihp,max_delays_ns,45.5555
@@ -27,5 +27,5 @@ dec_ihp,period_ns,5.5555
 dec_ihp,power_mw,51.5744
 dec_ihp,setup_slack_ns,0.415683
 dec_ihp,synth_cells,29507
-dec_ihp,timed_endpoints,21762
+dec_ihp,timed_endpoints,21760
 dec_ihp,wire_length_um,1.22096e+06
