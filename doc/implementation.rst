@@ -430,28 +430,118 @@ In run 11, which keeps the ASAP7 spine rule on the routed wire (design
 review, finding C2), ASAP7's ``clk_adc`` has 203, 146 and 115 ps of
 insertion and 35.5, 29.4 and 26.2 ps of skew at SS, TT and FF, 6.6 mm of
 clock wire, and 2.8, 3.5 and 4.6 mW of clock power. IHP's layout is the same
-as in run 08.
+as in run 08. Release 1.1 (run 12) has these layouts.
+
+Release 1.2 against release 1.1, from the release runs (runs 12 and 14): the
+clock report, the workload's power report (``make -f mk/power.mk
+workload-power``, typical and slow corners only) and the sign-off command's
+setup and hold in the functional mode. The Vt mix is that of the logic and
+clock-tree cells after leakage recovery.
+
+.. list-table:: ASAP7, release 1.1 / release 1.2
+   :header-rows: 1
+
+   * - item
+     - SS 0.63 V 100 C
+     - TT
+     - FF
+   * - ``clk_adc`` insertion
+     - 202.9 / 177.3 ps
+     - 146.3 / 129.9 ps
+     - 114.7 / 104.2 ps
+   * - ``clk_adc`` skew
+     - 35.5 / 17.8 ps
+     - 29.4 / 13.9 ps
+     - 26.2 / 15.1 ps
+   * - clock wire
+     - 6.57 / 6.56 mm
+     - same
+     - same
+   * - clock power
+     - 2.768 / 2.297 mW
+     - 3.464 / 2.941 mW
+     - 4.604 / 3.867 mW
+   * - workload power, total
+     - 9.947 / 9.715 mW
+     - 12.52 / 12.29 mW
+     - not computed
+   * - workload leakage
+     - 73.6 / 56.7 uW
+     - 7.625 / 5.642 uW
+     - not computed
+   * - Vt mix, SLVT / LVT / RVT
+     - 1.1 / 4.8 / 94.1% and 1.1 / 3.2 / 95.7%
+     - same
+     - same
+   * - setup slack
+     - +7.4 / +14.3 ps
+     - +151.6 / +155.8 ps
+     - +219.4 / +224.8 ps
+   * - hold slack
+     - +29.8 / +22.4 ps
+     - +18.2 / +14.6 ps
+     - +9.6 / +8.4 ps
+
+.. list-table:: IHP SG13G2, release 1.1 / release 1.2
+   :header-rows: 1
+
+   * - item
+     - slow 1.08 V 125 C
+     - typical
+     - fast
+   * - ``clk_adc`` insertion
+     - 1.347 / 1.212 ns
+     - 0.865 / 0.778 ns
+     - 0.585 / 0.522 ns
+   * - ``clk_adc`` skew
+     - 216.9 / 129.7 ps
+     - 135.3 / 85.8 ps
+     - 93.7 / 62.4 ps
+   * - clock wire
+     - 99.6 / 100.2 mm
+     - same
+     - same
+   * - clock power
+     - 9.812 / 8.086 mW
+     - 12.574 / 10.369 mW
+     - 15.950 / 13.160 mW
+   * - workload power, total
+     - 44.79 / 42.83 mW
+     - 54.45 / 51.99 mW
+     - not computed
+   * - workload leakage
+     - 26.4 / 25.56 uW
+     - 7.889 / 7.689 uW
+     - not computed
+   * - setup slack
+     - +254.4 / +415.7 ps
+     - +1.782 / +1.760 ns
+     - +2.197 / +2.167 ns
+   * - hold slack
+     - +214.4 / +157.4 ps
+     - +127.2 / +81.3 ps
+     - +62.8 / +28.7 ps
 
 Sign-off holds every register on a port path to within 5% of the period or
 30 ps of the mean ``clk_adc`` arrival on ASAP7 (41.7 ps), and within 2% or
 300 ps on IHP (300 ps), at every corner. The port registers came out as
-follows in run 11.
+follows in runs 11 and 14.
 
-.. list-table:: Port registers, farthest from the mean ``clk_adc`` arrival (run 11)
+.. list-table:: Port registers, farthest from the mean ``clk_adc`` arrival (run 11 / run 14)
    :header-rows: 1
 
    * - corner
      - ASAP7
      - IHP SG13G2
    * - slow
-     - 17.2 ps
-     - 111.9 ps
+     - 17.2 / 4.9 ps
+     - 111.9 / 62.4 ps
    * - typical
-     - 14.4 ps
-     - 92.7 ps
+     - 14.4 / 4.6 ps
+     - 92.7 / 54.0 ps
    * - fast
-     - 12.6 ps
-     - 71.4 ps
+     - 12.6 / 6.3 ps
+     - 71.4 / 50.9 ps
 
 The two clocks are asynchronous. Each crossing passes a two-flop synchronizer
 or is data held stable while a synchronized toggle travels, so each direction

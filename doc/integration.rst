@@ -84,7 +84,7 @@ The chip gets the block as a set of views in ``build/<kit>/final/``, built
 from the routed layout by ``make final``. The file names are the same on both
 kits. Before they are handed over, ``make -f mk/handoff.mk KIT=<kit>
 handoff-check`` reads them back in a fresh run of the open tools (see below).
-Figures in this section are from run 12, the release run of release 1.1.
+Figures in this section are from run 14, the release run of release 1.2.
 
 .. list-table:: Views of each kit
    :header-rows: 1
@@ -225,34 +225,34 @@ same tables at its own slew.
      - ``pclk``
    * - ASAP7
      - slow
-     - 147 to 191 ps
-     - 55 to 63 ps
+     - 127 to 158 ps
+     - 73 to 82 ps
    * - ASAP7
      - typical
-     - 107 to 142 ps
-     - 42 to 48 ps
+     - 93 to 117 ps
+     - 53 to 60 ps
    * - ASAP7
      - fast
-     - 84 to 113 ps
-     - 35 to 39 ps
+     - 75 to 97 ps
+     - 42 to 47 ps
    * - IHP
      - slow
-     - 1,040 to 1,246 ps
-     - 389 to 432 ps
+     - 956 to 1,080 ps
+     - 431 to 450 ps
    * - IHP
      - typical
-     - 674 to 803 ps
-     - 254 to 277 ps
+     - 607 to 689 ps
+     - 274 to 285 ps
    * - IHP
      - fast
-     - 463 to 552 ps
-     - 178 to 190 ps
+     - 408 to 468 ps
+     - 187 to 193 ps
 
 The clock report (``make -f mk/checks.mk KIT=<kit> clock-report``) gives
 larger figures, because it times the final SDC with a driver of the
 specification's size on each clock pin and the 5% late derate. At the slow
-corner it has ``clk_adc`` reach its registers after 186 to 222 ps on ASAP7
-and 1,216 to 1,433 ps on IHP.
+corner it has ``clk_adc`` reach its registers after 168 to 186 ps on ASAP7
+and 1,165 to 1,295 ps on IHP.
 
 Views against the flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,13 +285,13 @@ either, the check fails.
      - typical
      - fast
    * - ASAP7
-     - -19.2 ps, ``apb_paddr[2]`` hold
-     - -12.8 ps, ``apb_pwdata[5]`` hold
-     - -10.0 ps, ``apb_paddr[2]`` hold
+     - -18.3 ps, ``apb_pwdata[7]`` hold
+     - -12.5 ps, ``apb_pwdata[7]`` hold
+     - -9.2 ps, ``apb_pwdata[7]`` hold
    * - IHP
-     - -34.2 ps, ``apb_paddr[4]`` hold
-     - -20.9 ps, ``apb_paddr[4]`` hold
-     - -14.6 ps, ``apb_paddr[4]`` hold
+     - -32.8 ps, ``ddc_ready`` hold
+     - -19.9 ps, ``ddc_ready`` hold
+     - -14.5 ps, ``apb_paddr[4]`` hold
 
 The two resets are the exception. The block bounds them with a maximum delay
 that leaves the clock latency out, which a Liberty check cannot express,

@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ec212e7. It recovers ``clk_adc`` insertion, skew and
+clock power on both kits with a changed clock structure (run 13,
+:doc:`implementation`, Clocks and margins), reviewed before its first layout
+(design review, D1 to D13):
+
+- Clock gates with many registers hang on the spine as roots of their own,
+  beside one tap in each region, so that no gate sits below a tap and a tree
+  level.
+- The roots share spine nets of at most 16 (ASAP7) and 8 (IHP) loads, each
+  with its own driver beside the pin.
+- The tree builder drives the registers from fixed leaf cells
+  (``BUFx6f_ASAP7_75t_R``, ``sg13g2_buf_4``) under smaller tree buffers, and
+  leaves the port's net and the spine to the flow.
+- The roots are balanced by picking the masters of their taps, gates and
+  delay cells from lists, in place of whole delay buffers.
+- The regions are sized from growth factors measured again on run 13's
+  layouts, and a reset synchronizer flop that would straddle a region's
+  edge steps into the channel.
+
+The RTL is the one frozen at commit 3b3fc97, and the testbench and test
+cases are the locked ones, unchanged. Release 1.1 is still built from its own
+commit, c534481.
+
+.. list-table:: ``clk_adc`` at the slow corner, release 1.1 / release 1.2
+   :header-rows: 1
+
+   * - kit
+     - insertion
+     - skew
+     - clock power
+     - target
+   * - ASAP7, SS 0.63 V 100 C
+     - 202.9 / 177.3 ps
+     - 35.5 / 17.8 ps
+     - 2.768 / 2.297 mW
+     - 170 ps, 25 ps, 2.0 mW
+   * - IHP, slow 1.08 V 125 C
+     - 1.347 / 1.212 ns
+     - 216.9 / 129.7 ps
+     - 9.812 / 8.086 mW
+     - 1.20 ns, 110 ps, 7.8 mW
+
+At the typical and fast corners the skew and clock power are below release
+1.1's on both kits, and :doc:`implementation` gives every corner with the
+workload's power and leakage, the Vt mix, and setup and hold slack. ASAP7
+setup at SS rose from +7.4 to +14.3 ps, and the ASAP7 workload leakage at TT
+after recovery fell from 7.63 to 5.64 uW.
+
+The release run (run 14 in ``runs/``) made a fresh clone of the commit
+beside the working checkout, so that the locked limits and the locked
+testbench were compared, and ran ``make signoff``: both kits rebuilt from
+synthesis to GDS and the hand-off views, the sign-off command on each level,
+and the project's own checks. A first release run at commit c0c92b3 had
+failed the IHP ``record`` check alone, because the exception figures had not
+been recorded for the new layout, and commit ec212e7 records them. The
+sign-off command's release bars (``--release``) passed on the same layouts.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - main figures
+   * - ``dec_asap7``
+     - SIGNOFF PASS, 28 checks passed, ``lock`` and ``record`` among them; release bars passed
+     - setup +14.3 ps (SS), hold +8.4 ps (FF), die 181.17 x 36.18 um (5.007:1, 6,555 um2), IR drop 0.73%, 0 judged DRC markers
+   * - ``dec_ihp``
+     - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them; release bars passed
+     - setup +416 ps (slow), hold +28.7 ps (fast), die 2,248.68 x 449.82 um (4.999:1, 1,011,500 um2), IR drop 0.09%, DRC and LVS clean
+
+The project's own checks passed in the same run: scan shift through all nine
+chains on both kits, the four-state reset check, the clock and layout
+reports, the region table (no region above 75%), the read-back of the
+hand-off views with their bad copies, and the power of the sustained
+workload. Over 14 further draws of the ASAP7 DRC item on the release layout
+every one of the 76 windows was judged at least once, with no judged marker.
+The kit's IHP antenna deck and the project's copy that judges each layer
+on its own net both found no marker on the release GDS.
+:doc:`integration` (Hand-off) gives the hand-off views' figures
+for this release.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Three targets of the release are missed, each listed in
+  ``signoff/pending``. The ``clk_adc`` insertion is 177.3 ps on ASAP7
+  against 170 ps and 1.212 ns on IHP against 1.20 ns: the latest roots sit
+  five cell stages below the pin, and the tree builder's upper levels split
+  in twos and threes. The clock power is 2.297 mW against 2.0 mW and
+  8.086 mW against 7.8 mW: the registers' clock pins alone draw 1.12 and
+  3.1 mW, and the leaf buffers most of the rest. The IHP skew is 129.7 ps
+  against 110 ps: a gate root on IHP has one size of gate and no tap, so the
+  balance moves it only by whole delay cells of at least 90 ps. Three
+  structures were tried for each (run 13).
+- The clock report counts every clock net at the full clock rate, so the
+  clock gates do not lower its power figures. 71.7% of the ``clk_adc``
+  registers sit behind a gate, at an enable duty of 0.358 weighted by
+  registers on the sustained workload.
+- The coupling correlator is biased by a slow in-band tone (design review,
+  finding V1). The integration notes tell software to set FREEZE while such a
+  signal is present.
+- One mutant survives in every draw of the sign-off command's mutation check
+  (the ``pending`` flag of ``dec_lms.sv``), and the project's proof
+  (``make -f mk/formal.mk mutant-proof``) shows that it differs at no output
+  of the LMS unit.
+- The Liberty views give the reset ports' setup arcs from the clock pin,
+  with the insertion delay included, while the block bounds them without the
+  clock latency. ``test_mode`` and the unread ``apb_penable`` have no arcs.
+- ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to every
+  cell pin and holds each cell's layout to its library's.
+- The block carries no metal fill, and IHP's density rules were not run.
+
 Release 1.1
 -----------
 

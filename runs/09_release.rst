@@ -157,4 +157,5 @@ Pictures
 --------
 
 ``runs/asap7_placed.png``, ``runs/asap7_final.png``, ``runs/ihp_placed.png``
-and ``runs/ihp_final.png`` are from this run's layouts.
+and ``runs/ihp_final.png`` were from this run's layouts, until later
+releases replaced them (run 14).

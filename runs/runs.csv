@@ -22,3 +22,12 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 12,asap7,"release run of release 1.1: make signoff in a fresh clone of c534481 beside the working checkout; then --release on the same layout",GDS,0.0074,0,0.0096,1,0,6090,3699,SIGNOFF PASS (lock passing; release bars passed),12_release_1_1.rst
 12,ihp,same,GDS,0.2544,0,0.0628,1,0,990951,618792,SIGNOFF PASS (lock passing; release bars passed),12_release_1_1.rst
 12,asap7,"further DRC draws on the release 1.1 layout, seeds 1 to 7 and 17 to 24",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),12_release_1_1.rst
+13,asap7,"clock structure trials A1 and A2/A3 on the placed databases of release 1.1, routed to GDS, clock report only; three other structures judged at the tree stage",GDS,,,,,not run,6090,,not signed off (clock report only),13_clock_recovery.rst
+13,ihp,"clock structure trials A1, A2, A4 and A5 on the placed databases of release 1.1, routed to GDS, clock report only; three other structures judged at the tree stage",GDS,,,,,not run,990945,,not signed off (clock report only),13_clock_recovery.rst
+13,asap7,"final clock settings with the region growth measured again, built from synthesis in the working checkout; sign-off of placement, routing, power, slack, clocks and electrical with the figures recorded",GDS,0.01426,0,0.008396,3,not run,6090,3697,"PARTIAL (6 checks passed, figures recorded)",13_clock_recovery.rst
+13,ihp,same,GDS,0.4157,0,0.0287,1,not run,990945,613322,"PARTIAL (6 checks passed, figures recorded)",13_clock_recovery.rst
+14,asap7,"first release run of release 1.2: make signoff in a fresh clone of c0c92b3 beside the working checkout",GDS,0.01426,0,0.008396,3,0,6090,3697,SIGNOFF PASS (lock passing),14_release_1_2.rst
+14,ihp,same,GDS,0.4157,0,0.0287,1,0,990945,613322,"SIGNOFF FAIL (record only: 4,968 excepted endpoints against 4,972 recorded; recorded again in ec212e7)",14_release_1_2.rst
+14,asap7,"release run of release 1.2: make signoff in a fresh clone of ec212e7 beside the working checkout; then --release on the same layout",GDS,0.01426,0,0.008396,3,0,6090,3697,SIGNOFF PASS (lock passing; release bars passed),14_release_1_2.rst
+14,ihp,same,GDS,0.4157,0,0.0287,1,0,990945,613322,SIGNOFF PASS (lock passing; release bars passed),14_release_1_2.rst
+14,asap7,"DRC draws on the release 1.2 layout, seeds 31 to 44",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),14_release_1_2.rst

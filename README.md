@@ -10,45 +10,65 @@ is hardened twice: on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz.
 
 ![ASAP7 layout, 181.2 x 36.2 um](runs/asap7_final.png)
 
-Release 1.1 is signed off at commit c534481. Its release run (run 12 in
-`runs/`) ran `make signoff` in a fresh clone beside the working checkout:
-both kits were rebuilt from the committed files to GDS and the hand-off
-views, the sign-off command gave SIGNOFF PASS on `dec_asap7` and `dec_ihp`
-with the locked limits compared, and the project's own checks passed. Both
-levels also passed the sign-off command's release bars (`--release`) on the
-same layouts. Release 1.1 changes only the ASAP7 layout, whose clock spine
-now keeps its routing rule. The release notes are in `doc/releases.rst`.
+Release 1.2 is signed off at commit ec212e7, with three targets of its own
+missed and listed in `signoff/pending`. Its release run (run 14 in `runs/`)
+ran `make signoff` in a fresh clone beside the working checkout: both kits
+were rebuilt from the committed files to GDS and the hand-off views, the
+sign-off command gave SIGNOFF PASS on `dec_asap7` and `dec_ihp` with the
+locked limits and the locked testbench compared, and the project's own checks
+passed. Both levels also passed the sign-off command's release bars
+(`--release`) on the same layouts. Release 1.2 changes the `clk_adc` clock
+structure to recover insertion, skew and clock power (run 13), and sizes the
+regions from growth factors measured again. The release notes are in `doc/releases.rst`.
 
 ## Targets and results
 
-Every figure comes from run 12 at commit c534481, unless the row names
-another run. Rows marked "own" are measured by the project's scripts, because
-the sign-off command does not measure them.
+Every figure comes from run 14 at commit ec212e7, the release run of
+release 1.2, unless the row names another run. Rows marked "own" are measured
+by the project's scripts, because the sign-off command does not measure them.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
 | sign-off verdict, locked limits compared | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing; release bars passed too | SIGNOFF PASS | SIGNOFF PASS, `lock` and `record` passing; release bars passed too |
-| `clk_adc`, setup at the slow corner, 5% OCV, uncertainty | 1.2 GHz | +7.4 ps (SS 0.63 V 100 C) | 180 MHz | +254 ps (1.08 V 125 C) |
-| hold at slow, typical and fast corners | met | +9.6 ps (FF) | met | +63 ps (fast) |
+| `clk_adc`, setup at the slow corner, 5% OCV, uncertainty | 1.2 GHz | +14.3 ps (SS 0.63 V 100 C) | 180 MHz | +416 ps (1.08 V 125 C) |
+| hold at slow, typical and fast corners | met | +8.4 ps (FF) | met | +28.7 ps (fast) |
 | `pclk` | 200 MHz | met | 50 MHz | met |
-| scan shift, both clocks | 100 MHz | +4.29 ns setup | 25 MHz | +17.0 ns setup |
-| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 17.2 ps of the mean arrival (limit 41.7 ps) | met | met, within 112 ps (limit 300 ps) |
+| scan shift, both clocks | 100 MHz | +4.23 ns setup | 25 MHz | +16.9 ns setup |
+| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 6.3 ps of the mean arrival (limit 41.7 ps) | met | met, within 62.4 ps (limit 300 ps) |
+| `clk_adc` insertion at the slow corner (own) | at most 170 ps | 177.3 ps, missed (pending) | at most 1.20 ns | 1.212 ns, missed (pending) |
+| `clk_adc` skew at the slow corner (own) | at most 25 ps | 17.8 ps | at most 110 ps | 129.7 ps, missed (pending) |
+| `clk_adc` clock power at the slow corner (own) | at most 2.0 mW | 2.297 mW, missed (pending) | at most 7.8 mW | 8.086 mW, missed (pending) |
+| skew and clock power at typical and fast, against release 1.1 (own) | lower | 13.9 and 15.1 ps, 2.941 and 3.867 mW, all lower | lower | 85.8 and 62.4 ps, 10.37 and 13.16 mW, all lower |
 | throughput, clocks per output sample | at most 4.0 | 4.0 (300 MS/s) | at most 4.0 | 4.0 (45 MS/s) |
 | bit-exact to the model | every run | 10 of 10 runs on RTL, synthesized and final netlists, from random starts and all ones | every run | same |
 | die, locked goals | 5:1 within 2%, at most 7,100 um2 | 181.17 x 36.18 um, 5.007:1, 6,555 um2 | 5:1 within 2%, at most 1,040,000 um2 | 2,248.68 x 449.82 um, 4.999:1, 1,011,500 um2 |
-| utilization of the core | 58% at start | 58.0% at the floorplan, 61.1% final | 58% at start | 58.0% at the floorplan, 62.4% final |
-| regions at the final stage (own) | at most 75% | 58.3% to 63.8% | at most 75% | 60.0% to 67.3% |
+| utilization of the core | 58% at start | 58.0% at the floorplan, 61.0% final | 58% at start | 58.0% at the floorplan, 61.9% final |
+| regions at the final stage (own) | at most 75% | 60.6% to 64.5% | at most 75% | 62.2% to 64.1% |
 | signal layers | M1 to M7 | no wire above M7 | Metal1 to Metal5 | no wire above Metal5 |
-| static IR drop per rail | at most 2% | 0.76% | at most 3% | 0.10% |
-| DRC and LVS | stock block's classes only / clean | 0 judged markers; each of the 76 windows judged at least once over 15 draws (run 12); metal traced to cell pins (no ASAP7 LVS deck) | clean, no waiver | 0 markers, LVS clean; the kit's antenna deck and a copy that judges each layer on its own net both clean (runs 10 and 11) |
-| Vt mix, logic and clock-tree cells (own) | SLVT at most 32%, RVT at least 30% | SLVT 1.1%, LVT 4.8%, RVT 94.1% after recovery | one flavour | |
-| leakage, sustained workload (own) | reported before and after recovery | 12.1 uW before, 7.63 uW after at TT; 104.7 and 73.6 uW at SS | | 7.89 uW at typical, 26.4 uW at slow |
-| power, sustained workload (own) | | 12.5 mW at TT | | 54.5 mW at typical |
-| cells | about 19,000 planned | 19,156 after synthesis, 20,492 placed besides 700 taps | about 30,000 | 29,507 after synthesis, 33,963 placed |
+| static IR drop per rail | at most 2% | 0.73% | at most 3% | 0.09% |
+| DRC and LVS | stock block's classes only / clean | 0 judged markers; each of the 76 windows judged at least once over 14 draws (run 14); metal traced to cell pins (no ASAP7 LVS deck) | clean, no waiver | 0 markers, LVS clean; the kit's antenna deck and a copy that judges each layer on its own net both clean |
+| Vt mix, logic and clock-tree cells (own) | SLVT at most 32%, RVT at least 30% | SLVT 1.1%, LVT 3.2%, RVT 95.7% after recovery | one flavour | |
+| leakage, sustained workload (own) | reported before and after recovery; at most 7.63 uW at TT after | 10.53 uW before, 5.64 uW after at TT; 56.7 uW after at SS | | 7.69 uW at typical, 25.6 uW at slow |
+| power, sustained workload (own) | | 12.3 mW at TT | | 52.0 mW at typical |
+| cells | about 19,000 planned | 19,156 after synthesis, 20,817 placed besides 700 taps | about 30,000 | 29,507 after synthesis, 33,748 placed |
 | coverage, lines and branches | 90% | 99.6% and 98.3% | 90% | same RTL |
 | mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor is proved to show at no output (own) | | same RTL |
-| `clk_adc` insertion, skew, clock wire (own) | | 203 ps mean, 35.5 ps at SS, 6.6 mm | | 1.35 ns mean, 217 ps at slow, 100 mm |
-| hand-off views against flat timing (own) | | largest difference -19.2 ps at SS | | -34.2 ps at slow |
+| hand-off views against flat timing (own) | | largest difference -18.3 ps at SS | | -32.8 ps at slow |
+
+### Release 1.2 against release 1.1
+
+The project's clock report and workload power report, and the sign-off
+command's slack, on the release layouts of runs 12 and 14 (release 1.1 /
+release 1.2). The workload's power is computed at typical and slow only.
+
+| kit, corner | `clk_adc` insertion | skew | clock wire | clock power | workload power, leakage | Vt mix SLVT/LVT/RVT | setup, hold slack |
+|---|---|---|---|---|---|---|---|
+| ASAP7 SS | 202.9 / 177.3 ps | 35.5 / 17.8 ps | 6.57 / 6.56 mm | 2.768 / 2.297 mW | 9.95 / 9.72 mW, 73.6 / 56.7 uW | 1.1/4.8/94.1 / 1.1/3.2/95.7% | +7.4 / +14.3 ps, +29.8 / +22.4 ps |
+| ASAP7 TT | 146.3 / 129.9 ps | 29.4 / 13.9 ps | same | 3.464 / 2.941 mW | 12.52 / 12.29 mW, 7.63 / 5.64 uW | same | +151.6 / +155.8 ps, +18.2 / +14.6 ps |
+| ASAP7 FF | 114.7 / 104.2 ps | 26.2 / 15.1 ps | same | 4.604 / 3.867 mW | not computed | same | +219.4 / +224.8 ps, +9.6 / +8.4 ps |
+| IHP slow | 1.347 / 1.212 ns | 216.9 / 129.7 ps | 99.6 / 100.2 mm | 9.812 / 8.086 mW | 44.8 / 42.8 mW, 26.4 / 25.6 uW | one flavour | +254 / +416 ps, +214 / +157 ps |
+| IHP typical | 0.865 / 0.778 ns | 135.3 / 85.8 ps | same | 12.574 / 10.369 mW | 54.5 / 52.0 mW, 7.89 / 7.69 uW | one flavour | +1.782 / +1.759 ns, +127 / +81 ps |
+| IHP fast | 0.585 / 0.522 ns | 93.7 / 62.4 ps | same | 15.950 / 13.160 mW | not computed | one flavour | +2.197 / +2.167 ns, +63 / +29 ps |
 
 ## Status
 
@@ -56,35 +76,40 @@ Closed: the specification and review tables (`doc/`), the model and its
 tests, the RTL at full size, the testbench with ten runs, constraints for both
 modes, the flow from synthesis to GDS and hand-off views on both kits, scan
 with nine chains, leakage recovery on ASAP7, the 5:1 die, regions sized from
-their routed content, the designed `clk_adc` structure and its review, the
-read-back of the hand-off views, the workload's power and Vt mix, IHP's
-antennas judged layer by layer, DRC of every ASAP7 window, a proof for the
-one surviving mutant, and the release sign-off. The RTL has been frozen since commit 3b3fc97; no
-finding since then has asked for an RTL change.
+their routed content, the designed `clk_adc` structure of release 1.2 and its
+review, the read-back of the hand-off views, the workload's power and Vt mix,
+the clock gates' share and enable duty, IHP's antennas judged layer by layer,
+DRC of every ASAP7 window, a proof for the one surviving mutant, and the
+release sign-off. The RTL has been frozen since commit 3b3fc97, and the
+testbench and test cases are the locked ones; no finding since then has
+asked for an RTL change.
 
 The block is flat on both kits, with no partitions, so the sign-off timing
 of each level is already the flat timing and no separate flat run is needed.
 
 Open and noticed:
 
-- The designed `clk_adc` structure cut the clock wire by 21% (ASAP7) and
-  42% (IHP) and the IHP skew from 237 to 217 ps, but it costs insertion on
-  ASAP7 (203 against 137 ps at SS) and clock power on both kits (2.8
-  against 2.0 mW on ASAP7 at SS, 9.8 against 7.8 mW on IHP). The tap balance
-  works in whole delay buffers, so the worst ASAP7 path (lane 0 into the
-  sinc4, +7.4 ps) pays 34 ps of skew between two regions whose means agree.
-  Neither was worked on further.
+- Three `clk_adc` targets of release 1.2 are missed and listed in
+  `signoff/pending`: insertion (177.3 ps against 170 ps on ASAP7, 1.212 ns
+  against 1.20 ns on IHP), clock power (2.297 against 2.0 mW, 8.086 against
+  7.8 mW) and the IHP skew (129.7 against 110 ps). Each is better than
+  release 1.1's, and three structures were tried for each (run 13). The
+  registers' clock pins alone draw 1.12 and 3.1 mW, and an IHP gate root can
+  be balanced only in whole delay cells of at least 90 ps.
+- The clock report counts every clock net at the full clock rate, so the
+  clock gates, which hold 71.7% of the `clk_adc` registers at an enable duty
+  of 0.358 on the workload, do not lower its power figures.
 - The ASAP7 spine keeps only a double-spacing rule, because the kit's width
-  tables hold no double width. With the rule the routed wire grew by 4.3% and
-  setup fell from +13.9 to +7.4 ps (run 11).
+  tables hold no double width (run 11).
 - The coupling correlator is biased by a slow in-band tone (design review,
   finding V1). The integration notes tell software to freeze the update on
   such inputs.
 - One mutant survives the sign-off command's mutation check (`dec_lms.sv`,
   the `pending` flag set on every cycle without a strobe), because the
-  command's own proof of it did not finish. `make -f mk/formal.mk mutant-proof` proves that it
-  shows at no output, under what the crossing and the register bank are
-  proved to guarantee; the sign-off count still lists it as a survivor.
+  command's own proof of it did not finish. `make -f mk/formal.mk
+  mutant-proof` proves that it shows at no output, under what the crossing
+  and the register bank are proved to guarantee; the sign-off count still
+  lists it as a survivor.
 - The Liberty views give the reset ports' setup arcs from the clock pin, so a
   chip that keeps the block's latency-free reset bound must time the resets
   on the flat netlist; `test_mode` and the unread `apb_penable` have no arcs
@@ -92,9 +117,7 @@ Open and noticed:
 - The block carries no metal fill, and the sign-off command notes that IHP's
   density rules were not checked (`[decks] density` is off). Fill and its
   density check are left to the chip.
-- The region growth factors are those measured in run 07; IHP's regions grew
-  by 7 to 11% against the 5% taken, and the factors were not measured again.
-- `signoff/pending` has no rows.
+- The workload's power is computed at the typical and slow corners only.
 
 ## Using the repository
 
