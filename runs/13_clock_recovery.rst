@@ -127,6 +127,38 @@ skew, so the larger tree buffer stays.
     slow     clk_adc    5255    1225.4    1270.5    1319.8      94.4     1108.7
     slow     clock power 8.126 mW (internal 3.904, switching 4.220, leakage 0.0022)
 
+Setup across regions
+--------------------
+
+The worst setup paths at the slow corner whose ends stand in different
+regions, timed on each routed database with its extracted parasitics and the
+final constraints. On ASAP7 leakage recovery spends slack down to its 10 ps
+margin, so the worst paths of every trial sit near +10 ps, and the skew now
+shows in which paths get there rather than in the slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst paths across regions
+   * - ASAP7 A2
+     - +10.1 ps lane 1 into the correlators, +10.3 ps lane 0 into the correlators
+   * - ASAP7 A3
+     - +10.4 ps lane 3 into the sinc4, +10.6 ps lane 0 into the correlators
+   * - ASAP7 release layout (run 14)
+     - +10.1 ps lane 1 into the correlators, +10.3 ps sinc4 into half-band 1
+   * - IHP A2
+     - +650 ps sinc4 into half-band 1, +679 ps lane 3 into the sinc4
+   * - IHP A4
+     - +434 ps lane 0 into the correlators
+   * - IHP release layout (run 14)
+     - +479 ps lane 0 into the correlators, +497 ps lane 2 into the sinc4
+
+The sign-off command, with its own timer, gives +14.3 ps on ASAP7 (sinc4
+into half-band 1) and +416 ps on IHP for the release layouts. In release
+1.1 the worst ASAP7 path, lane 0 into the sinc4, paid 34 ps of skew between
+the two regions.
+
 Where the power goes
 --------------------
 
