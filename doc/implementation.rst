@@ -557,3 +557,166 @@ by location into nine chains after a first global placement: chains 0 to 7 on
 ``clk_adc`` and chain 8 on ``pclk``, so no chain changes clock. The
 synchronizer stages are kept out of the chains. ``scan_en`` opens every clock
 gate through its test enable.
+
+ECO 1: saturation status
+------------------------
+
+Release 1.3 adds STATUS bit 1 (SATURATED) and a new ID value to the frozen
+release 1.2 layouts (see :doc:`specification`, Saturation status). The layout
+is not rebuilt from the changed RTL. We patch release 1.2's final database, so
+that every cell of the release stays where it is and only the new logic is
+placed and routed.
+
+Sources
+~~~~~~~
+
+Release 1.2's RTL, testbench, model, test cases, constraints and flow scripts
+stay as they are, and ``make`` still rebuilds release 1.2's layouts from them.
+The change lives in ``eco/eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rtl.patch``
+     - clip flags in ``dec_output``, the saturation handshake in ``dec_cfg_sync``, the status bit and ID in ``dec_apb_regs``
+   * - ``model.patch``, ``tb.patch``
+     - the model's status bit and the new cases, and the testbench's case folder
+   * - ``dec_asap7_eco1.json``, ``dec_ihp_eco1.json``
+     - the patched design, bench runs included
+   * - ``cones.py``
+     - the gate-level patch, taken from a synthesis of the patched RTL
+   * - ``eco1.tcl``
+     - the layout change on release 1.2's final database
+
+``make -f mk/eco.mk src`` copies the frozen sources to ``build/eco1/src``,
+applies the patches and lets the patched model write that copy's cases.
+``make -f mk/eco.mk KIT=asap7 synth`` runs the release's own synthesis on the
+patched copy. The resulting netlist is the reference of the equivalence check
+and the source of the patch.
+
+New logic
+~~~~~~~~~
+
+Thirteen registers are new. None has a reset of its own beyond what the RTL
+gives it, and each takes the clock of the release register that does the same
+job for OVERFLOW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - scan
+     - placed beside
+   * - ``link.delay_clip[0..3]``
+     - ``clk_adc``
+     - yes
+     - ``link.delay_valid[0..3]``
+   * - ``crossings.saturated_request``, ``saturated_pending``
+     - ``clk_adc``
+     - yes
+     - ``crossings.overflow_request``, ``overflow_pending``
+   * - ``crossings.saturated_acknowledge_sync.meta``, ``.q``
+     - ``clk_adc``
+     - no, synchronizer
+     - ``crossings.overflow_acknowledge_sync``
+   * - ``crossings.saturated_request_sync.meta``, ``.q``
+     - ``pclk``
+     - no, synchronizer
+     - ``crossings.overflow_request_sync``
+   * - ``crossings.saturated_acknowledge``, ``saturated_set``
+     - ``pclk``
+     - yes
+     - ``crossings.overflow_acknowledge``, ``overflow_set``
+   * - ``registers.saturated``
+     - ``pclk``
+     - yes
+     - ``registers.overflow``
+
+Two registers of the release change their input: ``registers.apb_prdata[0]``
+(ID bit 0 becomes 1) and ``registers.apb_prdata[1]`` (STATUS bit 1). No other
+register's next state changes, and no port changes.
+
+The new synchronizers stay out of the scan chains, as every synchronizer of
+the release does, so that no chain starts or ends on a synchronizer stage.
+Every other new register is a scan flop.
+
+Patch
+~~~~~
+
+``cones.py`` reads the synthesized netlist of the patched RTL and release
+1.2's final netlist. For each new or changed register it walks the input
+cone back to registers and ports, which carry the same names in both. A cone
+gate whose function and inputs already exist in the layout is not copied, and
+its output is taken from the existing gate instead. Buffers of the synthesized
+netlist are passed through. Gates of the layout that fed only the old inputs
+of the two changed registers are swept.
+
+``eco1.tcl`` applies the patch to release 1.2's final database:
+
+#. The filler cells are removed and incremental global routing is started.
+#. The copied gates and new registers are created and connected by name.
+   New registers other than synchronizer stages are the kit's scan flops.
+#. The two changed registers get their new inputs, and the swept gates are
+   deleted.
+#. Each new register joins the clock leaf of its reference register, or the
+   nearest leaf of the same clock root with room below the leaf bound of the
+   tree (30 sinks on ASAP7, 8 on IHP).
+#. Each new scan flop is stitched into its reference's chain just ahead of the
+   reference, and takes its scan enable from the same net.
+#. New registers start on their references and gates at the centre of their
+   pins. Every cell of the release is locked while the legalizer runs, so only
+   new cells move.
+#. Every net whose pins changed loses its wires, and the router draws those
+   and the new nets again.
+
+Fill, the final database, the views and the GDS then come from the release's
+own stages (``mk/flow.mk`` with ``BUILD=build/eco1/KIT``).
+
+Sign-off
+~~~~~~~~
+
+``signoff/dec_asap7_eco1.toml`` and ``signoff/dec_ihp_eco1.toml`` include the
+same locked limits as the release levels. They point the design and the bench
+at the patched copy and ``files.synth`` at its synthesized netlist. Their
+``[frozen]`` table starts from release 1.2's final DEF and keeps the ports,
+the pin shapes and order, the outline, the placement of every release cell and
+the clock tree. The new registers are the only names under ``except``, because
+they are new sinks of the clock tree. The swept gates are removed start cells
+and are listed too. The saturation toggles join the handshake entry under
+``[[crossing]]``.
+
+ECO 1 has its own targets, on top of the locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ASAP7
+     - IHP
+   * - setup at the slow corner
+     - at least +10 ps
+     - at least +300 ps
+   * - hold at every corner
+     - met
+     - met
+   * - cells added, repair buffers included
+     - at most 100
+     - at most 100
+   * - nets rerouted
+     - at most 2% of signal nets
+     - at most 2% of signal nets
+   * - ``clk_adc`` skew at the slow corner
+     - at most 19.8 ps
+     - at most 131.7 ps
+   * - ``clk_adc`` insertion at the slow corner
+     - at most 179.3 ps
+     - at most 1.232 ns
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 30%
+     -
+   * - workload leakage at TT after recovery
+     - at most 5.75 uW
+     -

@@ -210,8 +210,8 @@ read-only registers are ignored without an error.
      - ID
      - 31:0
      - RO
-     - 0x5244_0100
-     - block identifier
+     - 0x5244_0101
+     - block identifier (release 1.2 and earlier read 0x5244_0100)
    * - 0x04
      - STEP
      - 4:0
@@ -254,9 +254,23 @@ read-only registers are ignored without an error.
      - RW1C
      - 0
      - OVERFLOW: a sample was dropped at the output buffer
+   * - 0x1C
+     - STATUS
+     - 1
+     - RW1C
+     - 0
+     - SATURATED: a sample that the output saturator clipped reached the output buffer (from release 1.3)
 
 STEP, DUMP, DELAY and FREEZE read back what the ``pclk`` bank holds, which is
 what will be active after the next dump boundary once the transfer is done.
+
+Release 1.3 differs from release 1.2 at this interface in two places only: ID
+reads 0x5244_0101 instead of 0x5244_0100, and STATUS bit 1 (SATURATED) is new.
+In release 1.2 STATUS bit 1 reads 0 and ignores writes. The ports, every other
+register bit and the output stream are the same.
+
+Each STATUS bit is cleared by writing 1 to it alone, so a write of 0x1 clears
+OVERFLOW and leaves SATURATED as it is, and a write of 0x2 does the opposite.
 
 Where requests meet
 -------------------
@@ -274,14 +288,24 @@ Where requests meet
      - the read returns the mirror before or after that transfer, never a mix; COUPLING returns the value captured by the last GAIN read
    * - set of OVERFLOW meeting a write-1 clear in the same cycle
      - the set wins and the bit reads 1
+   * - set of SATURATED meeting a write-1 clear in the same cycle
+     - the set wins and the bit reads 1
+   * - a clipped sample while a saturation request is pending
+     - merged into that request; the bit is set once and stays set
+   * - a clipped sample arriving at a full output buffer with no transfer
+     - the sample is dropped, and both OVERFLOW and SATURATED are set
    * - output buffer full, a new sample and a transfer at the same edge
      - the transfer goes out first and the new sample is taken
    * - output buffer full, a new sample and no transfer
      - the new sample is dropped and OVERFLOW is set
    * - ``rst_adc_n`` alone
      - datapath, coefficients and output buffer cleared; configuration kept; ``ddc_valid`` and ``mod_dither`` fall at the second ``clk_adc`` edge after ``rst_adc_n`` falls; the first word is taken at release edge 3
+   * - ``rst_adc_n`` alone, with a saturation or overflow request in flight
+     - the request completes and its bit is set; clipped samples still in the rounding and delay stages are cleared with the datapath and set nothing
    * - ``presetn`` alone
-     - registers to reset values, OVERFLOW cleared; the ``clk_adc`` loaded bank returns to reset values two ``clk_adc`` edges after ``presetn`` falls and becomes active at the next boundary; ``apb_pready`` falls at the second ``pclk`` edge; the datapath runs on
+     - registers to reset values, OVERFLOW and SATURATED cleared; the ``clk_adc`` loaded bank returns to reset values two ``clk_adc`` edges after ``presetn`` falls and becomes active at the next boundary; ``apb_pready`` falls at the second ``pclk`` edge; the datapath runs on
+   * - ``presetn`` alone, with a saturation request in flight or pending
+     - the request is lost with the bit, which reads 0 after the reset; a clipped sample that reaches the output buffer at the third ``clk_adc`` edge after ``presetn`` rises, or later, sets the bit again
    * - writes while ``clk_adc`` is in reset
      - the bank is loaded and becomes active at once, and applies from word ``n = 0``
    * - APB access in the first cycle after ``presetn`` is released

@@ -330,6 +330,43 @@ request is pending merge into it. Writing 1 clears the bit. When a set and a
 clear meet in the same ``pclk`` cycle, the set wins, so a drop is never lost.
 A drop while ``presetn`` is asserted is cleared with the bit.
 
+Saturation status
+-----------------
+
+From release 1.3, STATUS bit 1 (SATURATED) tells software that the output
+stream clipped, so that the gain ahead of the block can be backed off. The
+saturator clips a sample when its rounded value lies outside -32768 to 32767
+and is replaced by the nearest limit. A sample that rounds to exactly 32767 or
+-32768 is not a clip. Each sample carries its clip flag through the three delay
+stages to the output buffer, and the bit is set by every clipped sample that
+reaches the buffer, at the edge where the buffer takes it (edge ``n + 26``),
+whether the buffer keeps it or drops it. We count the dropped ones too, because
+a dropped clip is still a clip of the stream, and OVERFLOW reports the drop.
+
+SATURATED crosses from ``clk_adc`` to ``pclk`` by its own handshake of the same
+kind as OVERFLOW's: a request toggle held until the ``pclk`` side acknowledges
+it, through ``dec_sync`` in both directions. The clip is registered at the
+edge where the clipped sample reaches the buffer, as a drop is, and the request
+toggles at the next edge (``n + 27``). The bit is set within
+``8 * Tpclk + 16 * Tadc`` of the edge where the sample reached the buffer. Clips that come while a request is
+pending merge into it. Writing 1 to bit 1 clears the bit, and a write leaves
+the other STATUS bit alone unless it also has a 1 there. When a set and a clear
+meet in the same ``pclk`` cycle, the set wins.
+
+A ``clk_adc`` reset alone keeps the bit and lets a request in flight complete,
+because the handshake belongs to the register bus's reset like the other
+crossings. Clipped samples still in the rounding and delay stages when
+``rst_adc_n`` falls are cleared with the datapath and set nothing, and so is
+a clip registered at the last edge before the reset takes effect. A
+``presetn`` reset alone clears the bit and forces both toggles of the pair to
+zero, so a request in flight or pending is lost. A clipped sample sets the bit
+again if it reaches the output buffer at the third ``clk_adc`` edge after
+``presetn`` rises or later, so that its request toggles at the fourth.
+
+Release 1.3 changes nothing else: ID reads 0x5244_0101 (release 1.2 read
+0x5244_0100), and every other register bit, the ports and the output stream
+are bit-exact to release 1.2.
+
 Verification
 ------------
 

@@ -1,0 +1,575 @@
+# ECO 1 on the release 1.2 layout: the saturation status bit
+
+source flow/load.tcl
+source $::env(ECO_PATCH)
+
+# The release's own parasitics, so that new loads keep off its critical nets
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(START_SPEF)
+}
+set margin [expr {0.1 * [::tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]}]
+
+# Each new register sits beside the register of the release that does the
+# same job, takes its clock leaf, scan enable and reset tie, and enters the
+# scan chain just ahead of it.
+proc reference {name} {
+    global block
+    regexp {^([^$]*)} $name -> register
+    set register [string map {saturated overflow delay_clip delay_valid clipped drop} $register]
+    # The database escapes the brackets of bus bits
+    set prefix "$register\$"
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+            return $inst
+        }
+    }
+    error "no register $register for $name"
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name in the layout"
+    }
+    return $inst
+}
+
+proc find_net {kind name} {
+    global block new_nets
+    if {$kind eq "new"} {
+        if {![info exists new_nets($name)]} {
+            set new_nets($name) [odb::dbNet_create $block $name]
+        }
+        return $new_nets($name)
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name in the layout"
+    }
+    return $net
+}
+
+proc pin_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+# Nets whose pins change lose their wires, so the router draws them again
+set touched {}
+proc connect {inst pin net} {
+    global touched
+    set iterm [pin_of $inst $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] 1
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+}
+
+set lib_masters {}
+proc master {name} {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} {
+        error "no master $name"
+    }
+    return $found
+}
+
+# Old cells before the change, which stay where they are
+remove_fillers
+puts "eco: [llength [$block getInsts]] cells in the release layout"
+
+global_route -start_incremental
+
+# Cone gates
+set added {}
+foreach gate $eco_gates {
+    lassign $gate name cell pins
+    set inst [odb::dbInst_create $block [master $cell] $name]
+    foreach connection $pins {
+        lassign $connection pin kind net
+        connect $inst $pin [find_net $kind $net]
+    }
+    lappend added $inst
+}
+
+# Registers: scan flops but for synchronizer stages
+set registers {}
+foreach register $eco_registers {
+    lassign $register name cell scan pins
+    if {$scan} {
+        regsub $::env(SCAN_SWAP_FROM) $cell $::env(SCAN_SWAP_TO) cell
+    }
+    set inst [odb::dbInst_create $block [master $cell] $name]
+    foreach connection $pins {
+        lassign $connection pin kind net
+        connect $inst $pin [find_net $kind $net]
+    }
+    lappend added $inst
+    lappend registers [list $inst $scan]
+}
+
+# Changed registers
+foreach register $eco_changed {
+    lassign $register name pins
+    set inst [find_inst $name]
+    foreach connection $pins {
+        lassign $connection pin kind net
+        connect $inst $pin [find_net $kind $net]
+    }
+}
+
+# Gates that fed only the old inputs, and their output nets
+set swept 0
+foreach name $eco_swept {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $iterm disconnect
+        dict set touched [$net getName] 1
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            dict unset touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+}
+puts "eco: [llength $added] cells added, $swept swept"
+
+# Clock leaves
+# A leaf may take another register while its fanout stays within the tree's
+# own bound; otherwise the nearest leaf of the same clock root that has room.
+proc clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+        if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} {
+            return $net
+        }
+        set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }] 0]
+        set net [$input getNet]
+    }
+}
+
+proc sink_count {net} {
+    llength [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+}
+
+# A leaf drives registers and clock gates only
+proc is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || [$cell is_buffer] || [$cell is_inverter]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Flops of both kits name their clock pin CLK
+set leaf_limit $::env(CTS_CLUSTER_SIZE)
+foreach entry $registers {
+    lassign $entry inst scan
+    set reference [reference [$inst getName]]
+    set clock_pin [pin_of $reference CLK]
+    set leaf [$clock_pin getNet]
+    if {[sink_count $leaf] >= $leaf_limit || ![is_leaf $leaf]} {
+        set root [clock_root $leaf]
+        lassign [$reference getLocation] x y
+        set best ""
+        set nearest 1e18
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $leaf_limit || ![is_leaf $net]
+                || [clock_root $net] ne $root} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $nearest} {
+                set best $net
+                set nearest $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf of [$root getName] has room for [$inst getName]"
+        }
+        set leaf $best
+    }
+    connect $inst [[$clock_pin getMTerm] getName] $leaf
+    puts "eco: [$inst getName] on [$leaf getName] ([sink_count $leaf] sinks)"
+
+    # Pins that the patch leaves open take the reference's nets (reset ties)
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in [list $::env(SCAN_IN_PIN) $::env(SCAN_ENABLE_PIN)]} {
+            continue
+        }
+        set net [[pin_of $reference $pin] getNet]
+        connect $inst $pin $net
+    }
+
+    # Scan: the new flop shifts just ahead of its reference
+    if {$scan} {
+        set reference_in [pin_of $reference $::env(SCAN_IN_PIN)]
+        set chain_net [$reference_in getNet]
+        set out_net [[pin_of $inst $::env(SCAN_OUT_PIN)] getNet]
+        connect $inst $::env(SCAN_IN_PIN) $chain_net
+        connect $reference $::env(SCAN_IN_PIN) $out_net
+        connect $inst $::env(SCAN_ENABLE_PIN) [[pin_of $reference $::env(SCAN_ENABLE_PIN)] getNet]
+    }
+}
+
+# Placement
+# New registers start on their references and gates at the median of what
+# they connect to, so that one far pin does not pull a gate away from the
+# rest; the legalizer then moves only new cells.
+foreach entry $registers {
+    set inst [lindex $entry 0]
+    $inst setLocation {*}[[reference [$inst getName]] getLocation]
+    $inst setPlacementStatus PLACED
+}
+set pending {}
+foreach inst $added {
+    if {![$inst isPlaced]} {
+        lappend pending $inst
+    }
+}
+for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
+    set left {}
+    foreach inst $pending {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell ne $inst && [$cell isPlaced]} {
+                    lassign [$cell getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                foreach pin [$bterm getBPins] {
+                    set box [$pin getBBox]
+                    lappend xs [$box xMin]
+                    lappend ys [$box yMin]
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            lappend left $inst
+            continue
+        }
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set pending $left
+}
+if {[llength $pending]} {
+    error "[llength $pending] new cells have no placed neighbour"
+}
+adopt_by_place
+
+set old_cells {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+        lappend old_cells $inst
+    }
+}
+proc legalize_new {} {
+    global old_cells
+    set status {}
+    foreach inst $old_cells {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $old_cells {
+        $inst setPlacementStatus [dict get $status $inst]
+    }
+}
+legalize_new
+
+# A new load on a net that the fanout limit already fills moves to another
+# net of the same buffer tree with room, the nearest one, instead of getting
+# a buffer of its own.
+proc buffer_tree {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
+        if {$cell eq "" || ![$cell is_buffer]} {
+            break
+        }
+        set net [[lindex [lmap iterm [[$driver getInst] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }] 0] getNet]
+    }
+    # Every tie cell of one master gives the same constant
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [lmap iterm [[$driver getInst] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]] == 0} {
+        global block
+        set master [[$driver getInst] getMaster]
+        set nets {}
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] eq $master} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend nets [$iterm getNet]
+                    }
+                }
+            }
+        }
+        return $nets
+    }
+
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+            if {$cell ne "" && [$cell is_buffer]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc spread_loads {} {
+    global block added
+    with_output_to_variable report {
+        report_check_types -max_fanout -violators
+    }
+    set moved 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?\d+ \(VIOLATED\)} $line -> pin limit fanout]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        set extra [expr {$fanout - $limit}]
+        foreach iterm [$net getITerms] {
+            if {$extra <= 0} {
+                break
+            }
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [lsearch -exact $added $inst] < 0} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set best ""
+            set nearest 1e18
+            foreach other [buffer_tree $net] {
+                if {$other eq $net || [sink_count $other] >= $limit} {
+                    continue
+                }
+                set driver [$other getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                lassign [[$driver getInst] getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$distance < $nearest} {
+                    set best $other
+                    set nearest $distance
+                }
+            }
+            if {$best ne ""} {
+                connect $inst [[$iterm getMTerm] getName] $best
+                incr moved
+                incr extra -1
+            } else {
+                puts "eco: no room near [$inst getName] on the tree of [$net getName]"
+            }
+        }
+    }
+    puts "eco: $moved new loads moved to nets of the same buffer tree with room"
+}
+# A new load on a buffered release net takes the nearest branch of its tree
+# that has a tenth of a period of slack to spare. That keeps long wires and
+# loads off the release's critical nets (the reset into the port gates) and
+# keeps input ports behind their buffers for hold.
+proc driver_slack {net} {
+    set driver [$net getFirstOutput]
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq ""} {
+        return 0
+    }
+    return [get_property $pin slack_max]
+}
+
+proc nearest_branches {} {
+    global added new_nets margin
+    set moved 0
+    foreach inst $added {
+        lassign [$inst getLocation] x y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [info exists new_nets([$net getName])]} {
+                continue
+            }
+            # Nearest branch with slack to spare, else the one with most
+            set best $net
+            set nearest 1e18
+            set most -1e18
+            foreach other [buffer_tree $net] {
+                set driver [$other getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set slack [driver_slack $other]
+                lassign [[$driver getInst] getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$slack >= $margin && $distance < $nearest} {
+                    set best $other
+                    set nearest $distance
+                } elseif {$nearest == 1e18 && $slack > $most} {
+                    set best $other
+                    set most $slack
+                }
+            }
+            if {$best ne $net} {
+                connect $inst [[$iterm getMTerm] getName] $best
+                incr moved
+            }
+        }
+    }
+    puts "eco: $moved new loads moved to the nearest branch of their net"
+}
+nearest_branches
+estimate_parasitics -placement
+spread_loads
+
+# Loads that found no room, and the long nets of the patch, get
+# buffers. Only nets that break a limit are repaired, and before the patch
+# there were none.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# Release cells keep their masters, so a full net gets a buffer instead of a
+# stronger driver, and only nets that the patch touched are repaired. Some
+# release nets exceed the Liberty fanout default, which sign-off does not
+# judge, and they stay as they are.
+foreach inst $old_cells {
+    $inst setDoNotTouch 1
+}
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]
+        && ![info exists new_nets([$net getName])]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+estimate_parasitics -placement
+repair_design
+foreach inst $old_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held {
+    $net setDoNotTouch 0
+}
+adopt_by_place
+legalize_new
+
+# Repair buffers and resized cells change their nets' pins too
+set repaired 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[dict exists $masters $name]} {
+        incr resized
+    } else {
+        incr repaired
+        lappend added $inst
+        set input [lindex [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm getNet
+        }] 0]
+        puts "eco: repair buffer [$inst getName] on [$input getName]"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+puts "eco: $repaired repair buffers, $resized cells resized"
+check_placement -verbose
+global_connect
+
+# Routing of the touched and new nets
+set rerouted 0
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted routed nets lose their wires, [dict size $touched] nets touched"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+check_supplies
+
+read_extracted $::env(STAGE_OUT).spef
+read_constraints
+report_timing_summary eco1
+
+save_stage
