@@ -2,7 +2,7 @@
 KITS = asap7 ihp
 THREADS ?= 4
 
-.PHONY: test model-test cases coefs sim place final signoff checks
+.PHONY: test model-test cases coefs sim place final eco signoff checks eco-checks
 
 # What CI runs
 test:
@@ -30,14 +30,29 @@ checks:
 	  $(MAKE) -f mk/power.mk KIT=$$kit workload-power || exit 1; \
 	done
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks.
-# One whole sign-off runs at a time.
-signoff: final
+# ECO 1 on the release 1.2 layouts, both kits side by side
+eco: final
+	$(MAKE) -f mk/eco.mk src
+	$(MAKE) -f mk/eco.mk KIT=asap7 THREADS=$(THREADS) final & asap7=$$!; \
+	$(MAKE) -f mk/eco.mk KIT=ihp THREADS=$(THREADS) final & ihp=$$!; \
+	wait $$asap7; asap7_status=$$?; \
+	wait $$ihp; ihp_status=$$?; \
+	test $$asap7_status -eq 0 -a $$ihp_status -eq 0
+
+eco-checks:
+	for kit in $(KITS); do $(MAKE) -f mk/eco.mk KIT=$$kit checks || exit 1; done
+
+# Every level from a clean checkout to GDS, ECO 1 included, then sign-off and
+# the own checks. The release levels are compared with their record, which
+# shows that the rebuilt start of the ECO is release 1.2's layout. One whole
+# sign-off runs at a time.
+signoff: final eco
 	status=0; \
-	for kit in $(KITS); do \
-	  signoff run signoff/dec_$$kit.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

@@ -290,8 +290,8 @@ Where requests meet
      - the set wins and the bit reads 1
    * - set of SATURATED meeting a write-1 clear in the same cycle
      - the set wins and the bit reads 1
-   * - a clipped sample while a saturation request is pending
-     - merged into that request; the bit is set once and stays set
+   * - clipped samples while a saturation request is out
+     - kept in one pending flag and sent as one more request when the acknowledge returns, so the bit is set once more even if it was cleared in between
    * - a clipped sample arriving at a full output buffer with no transfer
      - the sample is dropped, and both OVERFLOW and SATURATED are set
    * - output buffer full, a new sample and a transfer at the same edge
@@ -301,7 +301,7 @@ Where requests meet
    * - ``rst_adc_n`` alone
      - datapath, coefficients and output buffer cleared; configuration kept; ``ddc_valid`` and ``mod_dither`` fall at the second ``clk_adc`` edge after ``rst_adc_n`` falls; the first word is taken at release edge 3
    * - ``rst_adc_n`` alone, with a saturation or overflow request in flight
-     - the request completes and its bit is set; clipped samples still in the rounding and delay stages are cleared with the datapath and set nothing
+     - the request completes and its bit is set; a clipped sample that reaches the output buffer at the second ``clk_adc`` edge after ``rst_adc_n`` falls, or earlier, sets the bit; clipped samples still in the rounding and delay stages then are cleared with the datapath and set nothing
    * - ``presetn`` alone
      - registers to reset values, OVERFLOW and SATURATED cleared; the ``clk_adc`` loaded bank returns to reset values two ``clk_adc`` edges after ``presetn`` falls and becomes active at the next boundary; ``apb_pready`` falls at the second ``pclk`` edge; the datapath runs on
    * - ``presetn`` alone, with a saturation request in flight or pending

@@ -348,16 +348,27 @@ kind as OVERFLOW's: a request toggle held until the ``pclk`` side acknowledges
 it, through ``dec_sync`` in both directions. The clip is registered at the
 edge where the clipped sample reaches the buffer, as a drop is, and the request
 toggles at the next edge (``n + 27``). The bit is set within
-``8 * Tpclk + 16 * Tadc`` of the edge where the sample reached the buffer. Clips that come while a request is
-pending merge into it. Writing 1 to bit 1 clears the bit, and a write leaves
-the other STATUS bit alone unless it also has a 1 there. When a set and a clear
-meet in the same ``pclk`` cycle, the set wins.
+``8 * Tpclk + 16 * Tadc`` of the edge where the sample reached the buffer.
+In the RTL and at gate level the bit is set at the third ``pclk`` edge after
+the first one that samples the toggle. OVERFLOW's handshake has the same
+stages, and a drop is registered at the same edge as a clip, so a clipped
+sample that is dropped sets both bits at the same ``pclk`` edge.
+
+Clips that come while a request is out, from its toggle until its acknowledge
+returns, are kept in one pending flag and sent as one more request once the
+acknowledge is back. The bit is therefore set again after such a clip even if
+software cleared it in between, and any number of clips in that time give one
+more set. Writing 1 to bit 1 clears the bit, and a write leaves the other
+STATUS bit alone unless it also has a 1 there. When a set and a clear meet in
+the same ``pclk`` cycle, the set wins.
 
 A ``clk_adc`` reset alone keeps the bit and lets a request in flight complete,
 because the handshake belongs to the register bus's reset like the other
-crossings. Clipped samples still in the rounding and delay stages when
-``rst_adc_n`` falls are cleared with the datapath and set nothing, and so is
-a clip registered at the last edge before the reset takes effect. A
+crossings. The datapath is cleared from the third ``clk_adc`` edge after
+``rst_adc_n`` falls (``ddc_valid`` falls at the second), so a clipped sample
+that reaches the buffer at the second edge or earlier still sets the bit.
+Clipped samples still in the rounding and delay stages then are cleared with
+the datapath and set nothing. A
 ``presetn`` reset alone clears the bit and forces both toggles of the pair to
 zero, so a request in flight or pending is lost. A clipped sample sets the bit
 again if it reaches the output buffer at the third ``clk_adc`` edge after

@@ -82,3 +82,20 @@ $(ECO_NETLIST): $(ECO_SRC)/.patched
 # Fill, final database, views and GDS by the release's own stages
 final: $(ECO_BUILD)/$(ECO).odb
 	$(ECO_FLOW) $(FINAL).odb views gds $(ECO_BUILD)/final.png
+
+# Own checks on the ECO layout: scan shift through every chain, the
+# four-state run, clocks, layout and Vt mix, hand-off views and workload power
+ECO_CHECKS = build/$(ECO)/checks/$(KIT)
+ECO_POWER = build/$(ECO)/power/$(KIT)
+ECO_CASE = $(ECO_SRC)/tests/cases/workload
+ECO_CHECK_VARS = KIT=$(KIT) THREADS=$(THREADS) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+checks: $(ECO_SRC)/.patched
+	$(MAKE) -f mk/checks.mk $(ECO_CHECK_VARS) CHECKS=$(ECO_CHECKS) \
+	  CLOCK_ACTIVITY=$(ECO_POWER)/workload.saif WORK=$(ECO_POWER) CASE=$(ECO_CASE) \
+	  scan-sim x-check clock-report layout-report
+	python3 scripts/region_table.py $(START_BUILD)/scan.def $(FINAL).def --lef $(CELL_LEFS) --most 0.75 \
+	  --title '$(KIT_NAME) ECO 1: local utilization by region' > $(ECO_CHECKS)/regions.txt
+	cat $(ECO_CHECKS)/regions.txt
+	$(MAKE) -f mk/handoff.mk KIT=$(KIT) FINAL=$(FINAL) WORK=build/$(ECO)/handoff/$(KIT) handoff-check handoff-check-bad
+	$(MAKE) -f mk/power.mk $(ECO_CHECK_VARS) WORK=$(ECO_POWER) CASE=$(ECO_CASE) \
+	  POWER_DATABASES=$(FINAL) workload-power

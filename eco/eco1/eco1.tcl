@@ -14,7 +14,7 @@ set margin [expr {0.1 * [::tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_p
 # scan chain just ahead of it.
 proc reference {name} {
     global block
-    regexp {^([^$]*)} $name -> register
+    regexp {^([^$]*)} [string map {\\ {}} $name] -> register
     set register [string map {saturated overflow delay_clip delay_valid clipped drop} $register]
     # The database escapes the brackets of bus bits
     set prefix "$register\$"
@@ -106,7 +106,8 @@ foreach register $eco_registers {
     if {$scan} {
         regsub $::env(SCAN_SWAP_FROM) $cell $::env(SCAN_SWAP_TO) cell
     }
-    set inst [odb::dbInst_create $block [master $cell] $name]
+    # Bus bits keep their brackets escaped, as the release's registers do
+    set inst [odb::dbInst_create $block [master $cell] [string map {[ \\[ ] \\]} $name]]
     foreach connection $pins {
         lassign $connection pin kind net
         connect $inst $pin [find_net $kind $net]
@@ -147,23 +148,27 @@ foreach name $eco_swept {
 puts "eco: [llength $added] cells added, $swept swept"
 
 # Clock leaves
-# A leaf may take another register while its fanout stays within the tree's
-# own bound; otherwise the nearest leaf of the same clock root that has room.
-proc clock_root {net} {
+# The reference's own clock net takes the new register while its fanout stays
+# within the tree's bound, so that the two see the same edge and the scan
+# path between them has no skew; otherwise the nearest leaf of the same clock
+# root that has room.
+proc clock_path {net} {
+    set path [list $net]
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return $net
+            return $path
         }
         set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
         if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} {
-            return $net
+            return $path
         }
         set input [lindex [lmap iterm [[$driver getInst] getITerms] {
             if {![$iterm isInputSignal]} continue
             set iterm
         }] 0]
         set net [$input getNet]
+        lappend path $net
     }
 }
 
@@ -195,14 +200,27 @@ foreach entry $registers {
     set reference [reference [$inst getName]]
     set clock_pin [pin_of $reference CLK]
     set leaf [$clock_pin getNet]
-    if {[sink_count $leaf] >= $leaf_limit || ![is_leaf $leaf]} {
-        set root [clock_root $leaf]
+    if {[sink_count $leaf] >= $leaf_limit} {
+        # The leaf that branches off the reference's path lowest down, then
+        # the nearest, so that the two clocks share as much of the tree as
+        # possible
+        set path [clock_path $leaf]
         lassign [$reference getLocation] x y
         set best ""
+        set lowest 1e9
         set nearest 1e18
         foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $leaf_limit || ![is_leaf $net]
-                || [clock_root $net] ne $root} {
+            if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $leaf_limit || ![is_leaf $net]} {
+                continue
+            }
+            set branch -1
+            foreach ancestor [clock_path $net] {
+                set branch [lsearch -exact $path $ancestor]
+                if {$branch >= 0} {
+                    break
+                }
+            }
+            if {$branch < 0 || [lindex $path end] ne [lindex [clock_path $net] end]} {
                 continue
             }
             set driver [$net getFirstOutput]
@@ -211,13 +229,14 @@ foreach entry $registers {
             }
             lassign [[$driver getInst] getLocation] dx dy
             set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance < $nearest} {
+            if {$branch < $lowest || ($branch == $lowest && $distance < $nearest)} {
                 set best $net
+                set lowest $branch
                 set nearest $distance
             }
         }
         if {$best eq ""} {
-            error "no leaf of [$root getName] has room for [$inst getName]"
+            error "no leaf of the clock of [$reference getName] has room for [$inst getName]"
         }
         set leaf $best
     }
@@ -498,78 +517,124 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# Release cells keep their masters, so a full net gets a buffer instead of a
-# stronger driver, and only nets that the patch touched are repaired. Some
-# release nets exceed the Liberty fanout default, which sign-off does not
-# judge, and they stay as they are.
-foreach inst $old_cells {
-    $inst setDoNotTouch 1
-}
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]
-        && ![info exists new_nets([$net getName])]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-estimate_parasitics -placement
-repair_design
-foreach inst $old_cells {
-    $inst setDoNotTouch 0
-}
-foreach net $held {
-    $net setDoNotTouch 0
-}
-adopt_by_place
-legalize_new
-
-# Repair buffers and resized cells change their nets' pins too
-set repaired 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[dict exists $masters $name]} {
-        incr resized
-    } else {
-        incr repaired
-        lappend added $inst
-        set input [lindex [lmap iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            $iterm getNet
-        }] 0]
-        puts "eco: repair buffer [$inst getName] on [$input getName]"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] 1
+# Repairs change only what the patch added or touched. Release cells keep
+# their masters, so a full net gets a buffer instead of a stronger driver.
+# Some release nets exceed the Liberty fanout default, which sign-off does
+# not judge, and they stay as they are.
+proc hold_release {hold} {
+    global block old_cells touched new_nets held
+    if {$hold} {
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]
+                && ![info exists new_nets([$net getName])]} {
+                lappend held $net
+            }
         }
     }
+    foreach inst $old_cells {
+        $inst setDoNotTouch $hold
+    }
+    foreach net $held {
+        $net setDoNotTouch $hold
+    }
 }
-puts "eco: $repaired repair buffers, $resized cells resized"
+
+proc masters {} {
+    global block
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Repair buffers and resized cells change their nets' pins too
+proc collect_repairs {masters} {
+    global block added touched
+    set repaired 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[dict exists $masters $name]} {
+            incr resized
+        } else {
+            incr repaired
+            lappend added $inst
+            set input [lindex [lmap iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm getNet
+            }] 0]
+            puts "eco: repair buffer [$inst getName] on [$input getName]"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    puts "eco: $repaired repair buffers, $resized cells resized"
+}
+
+set before [masters]
+hold_release 1
+estimate_parasitics -placement
+repair_design
+hold_release 0
+adopt_by_place
+legalize_new
+collect_repairs $before
 check_placement -verbose
 global_connect
 
 # Routing of the touched and new nets
-set rerouted 0
-dict for {name _} $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+proc route_touched {} {
+    global block touched
+    set rerouted 0
+    dict for {name _} $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
     }
+    puts "eco: $rerouted routed nets lose their wires, [dict size $touched] nets touched"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 }
-puts "eco: $rerouted routed nets lose their wires, [dict size $touched] nets touched"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/eco1_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+route_touched
 check_supplies
-
 read_extracted $::env(STAGE_OUT).spef
 read_constraints
+report_timing_summary eco1_routed
+
+# One round of timing repair on the extracted wires, with the release's own
+# margins, since sign-off's extraction differs from ours by a few ps
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(HOLD_MARGIN)
+    || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
+    global_route -start_incremental
+    set before [masters]
+    hold_release 1
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+    hold_release 0
+    adopt_by_place
+    legalize_new
+    collect_repairs $before
+    check_placement -verbose
+    global_connect
+    route_touched
+    check_supplies
+    read_extracted $::env(STAGE_OUT).spef
+    read_constraints
+}
 report_timing_summary eco1
+if {![timing_met]} {
+    error "the ECO layout misses timing"
+}
 
 save_stage

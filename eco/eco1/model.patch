@@ -89,7 +89,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return case
  
  
-@@ -649,6 +668,342 @@
+@@ -649,6 +668,363 @@
      return case
  
  
@@ -110,6 +110,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +LIMIT_PHASE = 2
 +# edges of the other clock kept clear of a placed clip or access (clk_adc periods)
 +PLACEMENT_MARGIN = 0.2
++# clk_adc edges from a request toggle to the first edge in a clk_adc reset
++RESET_AFTER_TOGGLE = 2
 +
 +
 +def shape_samples(shape):
@@ -157,6 +159,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        if max(out for _, out, _ in outputs) == 32767 and not any(clipped for _, _, clipped in outputs):
 +            return bump
 +    raise model.ModelError("no bump peaks at exactly 32767")
++
++
++def unseen_toggle(clip, edges):
++    """The request of a clip at `clip` toggles, and no pclk edge of either kit
++    samples it for `edges` clk_adc edges and the placement margin after."""
++    toggle = clip + model.TOGGLE_DELAY
++    if not clear_of_pclk(toggle):
++        return False
++    for kit in model.KITS:
++        timeline = model.PclkTimeline(kit)
++        if timeline.rise(timeline.first_rise_after(toggle)) < toggle + edges + PLACEMENT_MARGIN:
++            return False
++    return True
 +
 +
 +def pclk_timelines(case):
@@ -361,7 +376,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def saturation_reset():
-+    case = LevelCase("saturation_reset", 3200, 12, LOW_LEVEL)
++    case = LevelCase("saturation_reset", 3600, 12, LOW_LEVEL)
 +    case.start(reset_cycles=160)
 +    configure_in_reset(case, [(model.ADDRESS_DUMP, 0xFFFF)])
 +    zero = case.first_word()
@@ -371,12 +386,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.write(cycle, model.ADDRESS_STATUS, model.STATUS_SATURATED)
 +    case.read(cycle, model.ADDRESS_STATUS)
 +
-+    # rst_adc_n acts while the request is in flight, which still sets the bit;
-+    # the read is the access in the first cycle after the reset
++    # rst_adc_n acts two edges after the request toggles, before either kit's
++    # pclk has sampled it, and the bit is still set; the read is the access in
++    # the first cycle after the reset
 +    earliest = cycle + 60
-+    clip = case.place_clip(earliest + 150, earliest, LOW_LEVEL, LOW_BUMP)[0]
-+    case.hold_reset(clip + 2, clip + 42)
-+    release = clip + 42
++    clip = next(target for target in range(earliest + 150, earliest + 400)
++                if unseen_toggle(target, RESET_AFTER_TOGGLE))
++    case.place_clip(clip, earliest, LOW_LEVEL, LOW_BUMP)
++    toggle = clip + model.TOGGLE_DELAY
++    case.hold_reset(toggle + RESET_AFTER_TOGGLE - 2, toggle + 40)
++    release = toggle + 40
 +    case.read(release, model.ADDRESS_STATUS)
 +    zero = case.first_word(release - 1)
 +    case.allow_clips(zero, zero + 250)
@@ -396,12 +415,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.write(zero + 300, model.ADDRESS_STATUS, model.STATUS_SATURATED)
 +    case.read(zero + 300, model.ADDRESS_STATUS)
 +
-+    # presetn acts while a request is in flight, and then while a second clip
-+    # waits behind one; both are lost, and the first access after the reset
-+    # and a later one read 0
++    # presetn acts on a set bit while a request is in flight, and then while
++    # a second clip waits behind one; the bit is cleared and both requests
++    # are lost, so the first access after the reset and a later one read 0
 +    earliest = zero + 360
 +    for bump, count in ((LOW_BUMP, 1), (LOW_PAIR, 2)):
-+        clips = case.place_clip(earliest + 150, earliest, LOW_LEVEL, bump, count)
++        first = case.place_clip(earliest + 150, earliest, LOW_LEVEL, LOW_BUMP)[0]
++        case.read(first + 100, model.ADDRESS_STATUS)
++        clips = case.place_clip(first + 250, first + 100, LOW_LEVEL, bump, count)
 +        case.presetn(clips[-1], 0)
 +        case.presetn(clips[-1] + 40, 1)
 +        case.read(clips[-1] + 40, model.ADDRESS_STATUS)
@@ -432,7 +453,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  SCENARIOS = {
      "workload": workload,
      "lms": lms,
-@@ -660,6 +1015,8 @@
+@@ -660,6 +1036,8 @@
      "apb_reset": apb_reset,
      "fullscale": fullscale,
      "align": align,
@@ -441,7 +462,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -700,6 +1057,8 @@
+@@ -700,6 +1078,8 @@
  def case_files(case):
      result = case.run()
      case.check_presetn_clearance(result)
@@ -450,7 +471,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      files = {
          f"{case.name}.stim": stim_text(result),
          f"{case.name}.out": out_text(result),
-@@ -711,8 +1070,8 @@
+@@ -711,8 +1091,8 @@
  
  def summary(case, result):
      adc = result.adc
@@ -1022,8 +1043,8 @@ diff -ruN a/model/tests/test_saturation.py b/model/tests/test_saturation.py
 +        2, 0,                   # start-up clips
 +        2, 0,                   # rst_adc_n with a request in flight, read at the release
 +        0, 0,                   # rst_adc_n with a clip in the delay stages
-+        0, 0,                   # presetn with a request in flight, first access and later
-+        0, 0,                   # presetn with a second clip waiting
++        2, 0, 0,                # presetn on a set bit with a request in flight, first access and later
++        2, 0, 0,                # presetn with a second clip waiting
 +        0, 0,                   # a clip at the second edge after the presetn rise
 +        2, 0,                   # at the third
 +    ]

@@ -5,7 +5,7 @@ diff -ruN a/tb/raisin_dec_tb.sv b/tb/raisin_dec_tb.sv
    coef_line_t coefficients[$];
  
    string test_name = "";
-+  string cases_dir = "tests/cases";
++  string cases_dir = "build/eco1/src/tests/cases";
    real   period_ns = 1.0;
    real   pclk_ns = 6.0;
    int    failures = 0;
