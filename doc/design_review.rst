@@ -447,3 +447,108 @@ faults that the review had not, and they are listed after the review's.
        roots, and at the tree stage of run 13 no root spread by more than
        12 ps.
      - run 13, clock report
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (see :doc:`implementation`, ECO 1) was given, with the
+requirements, the specification and the interface and nothing else, to a
+reviewer who had no part in it, before the first patch was applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A new register whose reference leaf is full joins "the nearest leaf of
+       the same clock root", which can be a leaf behind a clock gate with
+       another enable. A clip while that gate is closed raises no request,
+       and the pending flag can stay set for good.
+     - high
+     - The clock path of a leaf is traced through buffers and inverters
+       only, so a gated leaf never shares the reference's path to the port.
+       The leaf that branches off that path lowest down is taken, then the
+       nearest.
+     - ``equiv`` and ``rtl`` of the ECO levels, which compare every
+       register's clock source and edge; the leaf of each new register in
+       the layout log
+   * - E2
+     - ``rst_adc_n`` falls while a clipped sample is in the last delay stage.
+       The buffer still takes it before the datapath reset acts, and the
+       request toggles, while the specification said such a sample sets
+       nothing.
+     - medium
+     - The specification gives the edges: the datapath is cleared from the
+       third edge after ``rst_adc_n`` falls, and a clip that reaches the
+       buffer at the second edge or earlier sets the bit.
+     - bench run ``saturation_reset``
+   * - E3
+     - A clip reaching the buffer at the first to third edge after
+       ``presetn`` rises had no stated outcome.
+     - medium
+     - Clips at the first and second edge are lost, and from the third the
+       bit is set again.
+     - ``saturation_reset`` (a clip at the second edge reads 0, at the third
+       reads 2)
+   * - E4
+     - With only a bound for the set, a clear-wins design that sets one
+       ``pclk`` edge early reads the same as a correct one in a sweep of
+       clears.
+     - medium
+     - The specification gives the exact set edge in the RTL, the same as
+       OVERFLOW's. The bench reads STATUS on every ``pclk`` edge around the
+       set, which fixes that edge, and then sweeps write-1 clears across it.
+     - ``saturation``; a scratch clear-wins design failed it
+   * - E5
+     - A request register on the wrong reset passes reset tests in which the
+       toggles stand at 0.
+     - medium
+     - Reset runs with the handshake toggles at 1 and with a request in
+       flight.
+     - ``saturation_reset``; a scratch design with the handshake on
+       ``rst_adc_n`` failed it
+   * - E6
+     - Comparator mutants at the four clip boundaries survive the listed
+       tests.
+     - medium
+     - The bench has outputs of exactly 32767 and -32768, which read 0, and
+       clipped ones, which read 2.
+     - ``saturation``; scratch designs counting either exact value as a clip
+       failed it
+   * - E7
+     - Refilled fillers and rerouted leaf nets are not under ``except``, and
+       the plan's text named two different lists.
+     - low
+     - The frozen check ignores filler cells (a release layout compared with
+       its routed database before fill shows no change). Rerouted leaf nets
+       count in ``nets_rerouted``. ``except`` holds the new registers (clock
+       tree sinks) and the swept gates (removed cells), and nothing else.
+     - ``frozen`` of the ECO levels
+   * - E8
+     - No step repairs setup or hold, yet the targets count repair buffers
+       and ask for hold met.
+     - medium
+     - The script repairs design rules on the nets that it touched, then
+       runs one round of setup and hold repair with the release's margins,
+       with every release cell and untouched net held.
+     - ``slack`` at every corner in both modes
+   * - E9
+     - ASAP7 scan flops invert, so the chains' polarity changes, and IHP
+       scan flops have a reset pin.
+     - low
+     - The final stage traces the chains from the layout again, and the
+       shift simulation reads that record. A new flop's reset pin takes the
+       tie net of its reference.
+     - scan shift simulation on the ECO layouts
+   * - E10
+     - A buffer on the layout side stops a cone gate from being found, and
+       whole cones are copied.
+     - low
+     - Buffers are passed on both sides when inputs are compared, and gates
+       are also matched by function over the same registers and ports.
+     - the patch's own counts, and ``cells_added`` of ``frozen``

@@ -584,7 +584,7 @@ The change lives in ``eco/eco1``:
    * - ``model.patch``, ``tb.patch``
      - the model's status bit and the new cases, and the testbench's case folder
    * - ``dec_asap7_eco1.json``, ``dec_ihp_eco1.json``
-     - the patched design, bench runs included
+     - the patched design, with the bench runs ``saturation`` and ``saturation_reset`` added
    * - ``cones.py``
      - the gate-level patch, taken from a synthesis of the patched RTL
    * - ``eco1.tcl``
@@ -594,14 +594,15 @@ The change lives in ``eco/eco1``:
 applies the patches and lets the patched model write that copy's cases.
 ``make -f mk/eco.mk KIT=asap7 synth`` runs the release's own synthesis on the
 patched copy. The resulting netlist is the reference of the equivalence check
-and the source of the patch.
+and the source of the patch. ``make -f mk/eco.mk KIT=asap7 final`` applies the
+patch and builds the ECO layout, its views and GDS, and ``checks`` runs our own
+checks on it.
 
 New logic
 ~~~~~~~~~
 
-Thirteen registers are new. None has a reset of its own beyond what the RTL
-gives it, and each takes the clock of the release register that does the same
-job for OVERFLOW.
+Fourteen registers are new. Each sits beside the release register that does
+the same job for OVERFLOW (or for the output stage), and takes its clock.
 
 .. list-table::
    :header-rows: 1
@@ -609,11 +610,15 @@ job for OVERFLOW.
    * - registers
      - clock
      - scan
-     - placed beside
+     - reference
    * - ``link.delay_clip[0..3]``
      - ``clk_adc``
      - yes
      - ``link.delay_valid[0..3]``
+   * - ``link.clipped``
+     - ``clk_adc``
+     - yes
+     - ``link.drop``
    * - ``crossings.saturated_request``, ``saturated_pending``
      - ``clk_adc``
      - yes
@@ -635,45 +640,93 @@ job for OVERFLOW.
      - yes
      - ``registers.overflow``
 
+The clip flag is registered in ``dec_output`` (``link.clipped``) before it
+runs to the crossings at the west end, as ``drop`` is. A first patch that fed
+the unregistered flag across the strip let synthesis fold it into the
+request logic, and the two flag nets ran the length of the die (2.3 mm on IHP,
+with a 0.22 ns slack on the request's own loop).
+
 Two registers of the release change their input: ``registers.apb_prdata[0]``
 (ID bit 0 becomes 1) and ``registers.apb_prdata[1]`` (STATUS bit 1). No other
 register's next state changes, and no port changes.
 
 The new synchronizers stay out of the scan chains, as every synchronizer of
 the release does, so that no chain starts or ends on a synchronizer stage.
-Every other new register is a scan flop.
+The other ten new registers are scan flops.
 
 Patch
 ~~~~~
 
 ``cones.py`` reads the synthesized netlist of the patched RTL and release
-1.2's final netlist. For each new or changed register it walks the input
-cone back to registers and ports, which carry the same names in both. A cone
-gate whose function and inputs already exist in the layout is not copied, and
-its output is taken from the existing gate instead. Buffers of the synthesized
-netlist are passed through. Gates of the layout that fed only the old inputs
-of the two changed registers are swept.
+1.2's final netlist. For each new or changed register it walks the input cone
+back to registers and ports, which carry the same names in both. Each cone
+gate is then looked for in the layout, first by structure (the same function
+on the same nets, passing buffers on both sides), then by function: where the
+gate's output depends on at most ten registers and ports, its truth table is
+compared with those of the layout's nets over the same inputs. A gate that is
+found is not copied, and nor is anything that only fed it. Gates of the layout
+that fed only the old inputs of the two changed registers are swept.
+
+.. list-table:: The patch of each kit (run 15)
+   :header-rows: 1
+
+   * - kit
+     - cone gates
+     - found by structure
+     - found by function
+     - copied
+     - new registers
+     - swept
+   * - ASAP7
+     - 68
+     - 19
+     - 5
+     - 33
+     - 14
+     - 11
+   * - IHP
+     - 76
+     - 20
+     - 14
+     - 40
+     - 14
+     - 12
 
 ``eco1.tcl`` applies the patch to release 1.2's final database:
 
-#. The filler cells are removed and incremental global routing is started.
-#. The copied gates and new registers are created and connected by name.
-   New registers other than synchronizer stages are the kit's scan flops.
+#. The filler cells are removed and incremental global routing starts.
+#. The copied gates and new registers are created and connected by name. New
+   registers other than synchronizer stages are the kit's scan flops.
 #. The two changed registers get their new inputs, and the swept gates are
    deleted.
-#. Each new register joins the clock leaf of its reference register, or the
-   nearest leaf of the same clock root with room below the leaf bound of the
-   tree (30 sinks on ASAP7, 8 on IHP).
-#. Each new scan flop is stitched into its reference's chain just ahead of the
-   reference, and takes its scan enable from the same net.
-#. New registers start on their references and gates at the centre of their
-   pins. Every cell of the release is locked while the legalizer runs, so only
-   new cells move.
+#. Each new register joins the clock net of its reference while that net
+   stays within the tree's leaf bound (30 sinks on ASAP7, 8 on IHP).
+   Otherwise it takes the leaf that branches off the reference's clock path
+   lowest down, and then the nearest one. The path is traced through buffers
+   and inverters only, so a leaf behind a clock gate never qualifies.
+#. Each new scan flop is stitched into its reference's chain just ahead of
+   the reference, and takes its scan enable from the same net. Pins that the
+   patch leaves open (IHP's reset pins) take the reference's tie net.
+#. New registers start on their references and gates at the median of the
+   pins that they connect to. Every cell of the release is locked while the
+   legalizer runs, so only new cells move.
+#. A new load on a buffered release net moves to the nearest branch of that
+   net's buffer tree that has a tenth of a clock period of slack to spare,
+   judged on the release's own parasitics. Without this the reset of
+   ``link.clipped`` hung on the root of the ``clk_adc`` reset tree and took
+   8 ps from the ``mod_dither`` port path, the worst of the ASAP7 layout.
+#. Design rules are repaired on the nets that the patch touched, with every
+   release cell and every other net held. Some release nets on IHP exceed the
+   Liberty's default fanout of 8, which sign-off does not judge, and they
+   stay as they are.
 #. Every net whose pins changed loses its wires, and the router draws those
-   and the new nets again.
+   and the new nets again. After extraction one round of setup and hold
+   repair runs with the release's margins, again only on what the patch
+   touched, and the stage stops if timing is not met.
 
 Fill, the final database, the views and the GDS then come from the release's
-own stages (``mk/flow.mk`` with ``BUILD=build/eco1/KIT``).
+own stages (``mk/flow.mk`` with ``BUILD=build/eco1/KIT``), and the final
+stage traces the scan chains again from the layout.
 
 Sign-off
 ~~~~~~~~
@@ -683,10 +736,10 @@ same locked limits as the release levels. They point the design and the bench
 at the patched copy and ``files.synth`` at its synthesized netlist. Their
 ``[frozen]`` table starts from release 1.2's final DEF and keeps the ports,
 the pin shapes and order, the outline, the placement of every release cell and
-the clock tree. The new registers are the only names under ``except``, because
-they are new sinks of the clock tree. The swept gates are removed start cells
-and are listed too. The saturation toggles join the handshake entry under
-``[[crossing]]``.
+the clock tree. Under ``except`` stand the fourteen new registers, which are
+new sinks of the clock tree, and the swept gates, which are removed cells. The
+frozen check does not compare filler cells. The saturation toggles have their
+own ``[[crossing]]`` entry beside the release's handshakes.
 
 ECO 1 has its own targets, on top of the locked limits:
 

@@ -32,7 +32,7 @@ ECO_FLOW = $(FLOW) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) ROUTED=$(ECO)
 PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 FROZEN_SOURCES = $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' -not -path '*/__pycache__/*')
 
-.PHONY: src synth start layout final signoff-configs
+.PHONY: src model-test synth start layout final checks
 .DELETE_ON_ERROR:
 
 # Patched copy and its cases
@@ -47,6 +47,10 @@ $(ECO_SRC)/.patched: $(PATCHES) $(FROZEN_SOURCES)
 	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=4 python3 model/gen_cases.py > gen_cases.log 2>&1 \
 	  || { tail -20 gen_cases.log; exit 1; }
 	touch $@
+
+# The patched model's own tests, in the copy
+model-test: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=4 python3 -m pytest -q -s -o cache_dir=pytest_cache model
 
 # The patched RTL through the release's synthesis, for the new registers'
 # names and the equivalence reference

@@ -32,9 +32,18 @@ kit_steps() {
     step "function_$kit" signoff run "signoff/dec_$kit.toml" --only lock,design,bench,mutants,coverage --out "build/tests/function_$kit"
 }
 
+# ECO 1: the patched copy, its model and the function checks on it
+eco_steps() {
+    step eco_source make -f mk/eco.mk src
+    step eco_model make -f mk/eco.mk model-test
+    step function_asap7_eco1 signoff run signoff/dec_asap7_eco1.toml --only lock,design,bench,mutants,coverage \
+        --out build/tests/function_asap7_eco1
+}
+
 step model make -f mk/model.mk model-test
 kit_steps asap7 &
 kit_steps ihp &
+eco_steps &
 step formal make -f mk/formal.mk mutant-proof
 step formal_bad make -f mk/formal.mk mutant-proof-bad
 step antenna_bad make -f mk/drc.mk antenna-strict-bad

@@ -150,8 +150,7 @@ puts "eco: [llength $added] cells added, $swept swept"
 # Clock leaves
 # The reference's own clock net takes the new register while its fanout stays
 # within the tree's bound, so that the two see the same edge and the scan
-# path between them has no skew; otherwise the nearest leaf of the same clock
-# root that has room.
+# path between them has no skew.
 proc clock_path {net} {
     set path [list $net]
     while {1} {
@@ -172,6 +171,10 @@ proc clock_path {net} {
     }
 }
 
+proc driver_pin {iterm} {
+    get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc sink_count {net} {
     llength [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -179,14 +182,11 @@ proc sink_count {net} {
     }]
 }
 
-# A leaf drives registers and clock gates only
+# A leaf drives clock pins of registers and clock gates only, which both kits
+# name CLK
 proc is_leaf {net} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
-        if {$cell eq "" || [$cell is_buffer] || [$cell is_inverter]} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
             return 0
         }
     }
@@ -201,44 +201,76 @@ foreach entry $registers {
     set clock_pin [pin_of $reference CLK]
     set leaf [$clock_pin getNet]
     if {[sink_count $leaf] >= $leaf_limit} {
-        # The leaf that branches off the reference's path lowest down, then
-        # the nearest, so that the two clocks share as much of the tree as
-        # possible
+        # A leaf of the same clock root whose latest sink sees the edge no
+        # later than the reference and at most a hundredth of the period
+        # earlier, since one more sink makes a leaf later. It is searched
+        # from twice the reference leaf's reach outwards, and the one with
+        # the fewest sinks wins, then the nearest.
         set path [clock_path $leaf]
-        lassign [$reference getLocation] x y
-        set best ""
-        set lowest 1e9
-        set nearest 1e18
+        set own [get_property [get_pins -quiet "[$reference getName]/CLK"] arrival_max]
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+        set candidates {}
         foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $leaf_limit || ![is_leaf $net]} {
-                continue
-            }
-            set branch -1
-            foreach ancestor [clock_path $net] {
-                set branch [lsearch -exact $path $ancestor]
-                if {$branch >= 0} {
-                    break
-                }
-            }
-            if {$branch < 0 || [lindex $path end] ne [lindex [clock_path $net] end]} {
+            if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $leaf_limit || ![is_leaf $net]
+                || [lindex [clock_path $net] end] ne [lindex $path end]} {
                 continue
             }
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
                 continue
             }
+            set latest -1e18
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal]} {
+                    set latest [expr {max($latest, [get_property [driver_pin $sink] arrival_max])}]
+                }
+            }
             lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$branch < $lowest || ($branch == $lowest && $distance < $nearest)} {
-                set best $net
-                set lowest $branch
-                set nearest $distance
+            lappend candidates [list $net [expr {abs($dx - $x) + abs($dy - $y)}] [expr {$latest - $own}]]
+        }
+        if {![llength $candidates]} {
+            error "no leaf of the clock of [$reference getName] has room for [$inst getName]"
+        }
+        set clock [lindex [get_property [get_pins -quiet "[$reference getName]/CLK"] clocks] 0]
+        set tolerance [expr {0.01 * [get_property $clock period]}]
+        set reach 1000
+        foreach iterm [$leaf getITerms] {
+            lassign [[$iterm getInst] getLocation] sx sy
+            set reach [expr {max($reach, abs($sx - $x) + abs($sy - $y))}]
+        }
+        set best ""
+        for {set radius [expr {2 * $reach}]} {$best eq "" && $radius < 1e9} {set radius [expr {2 * $radius}]} {
+            set fewest 1e9
+            set nearest 1e18
+            foreach candidate $candidates {
+                lassign $candidate net distance difference
+                set sinks [sink_count $net]
+                if {$distance <= $radius && $difference <= 0 && $difference >= -$tolerance
+                    && ($sinks < $fewest || ($sinks == $fewest && $distance < $nearest))} {
+                    set best $net
+                    set fewest $sinks
+                    set nearest $distance
+                }
             }
         }
         if {$best eq ""} {
-            error "no leaf of the clock of [$reference getName] has room for [$inst getName]"
+            error "no leaf of the clock of [$reference getName] has room for [$inst getName] within [format %.3f $tolerance] of its edge"
         }
         set leaf $best
+
+        # The register then stands among the leaf's own sinks, so that its
+        # clock wire is as short as theirs and only its data wires grow
+        set xs {}
+        set ys {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] sx sy
+                lappend xs $sx
+                lappend ys $sy
+            }
+        }
+        set home($inst) [list [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] \
+            [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
     }
     connect $inst [[$clock_pin getMTerm] getName] $leaf
     puts "eco: [$inst getName] on [$leaf getName] ([sink_count $leaf] sinks)"
@@ -268,12 +300,17 @@ foreach entry $registers {
 }
 
 # Placement
-# New registers start on their references and gates at the median of what
+# New registers start on their references, or among the sinks of a leaf
+# found elsewhere, and gates at the median of what
 # they connect to, so that one far pin does not pull a gate away from the
 # rest; the legalizer then moves only new cells.
 foreach entry $registers {
     set inst [lindex $entry 0]
-    $inst setLocation {*}[[reference [$inst getName]] getLocation]
+    if {[info exists home($inst)]} {
+        $inst setLocation {*}$home($inst)
+    } else {
+        $inst setLocation {*}[[reference [$inst getName]] getLocation]
+    }
     $inst setPlacementStatus PLACED
 }
 set pending {}
@@ -322,8 +359,6 @@ for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
 if {[llength $pending]} {
     error "[llength $pending] new cells have no placed neighbour"
 }
-adopt_by_place
-
 set old_cells {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0} {
@@ -337,9 +372,42 @@ proc legalize_new {} {
         dict set status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
-    detailed_placement
+    set failed [catch {detailed_placement} message]
     foreach inst $old_cells {
         $inst setPlacementStatus [dict get $status $inst]
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# A register sent to a far leaf is legalized alone first, with every other
+# cell held. If its region has no room there it goes back beside its
+# reference, and its clock wire runs to the leaf.
+adopt_by_place
+foreach entry $registers {
+    set inst [lindex $entry 0]
+    if {![info exists home($inst)]} {
+        continue
+    }
+    set status {}
+    foreach other [$block getInsts] {
+        if {$other ne $inst} {
+            dict set status $other [$other getPlacementStatus]
+            $other setPlacementStatus LOCKED
+        }
+    }
+    set failed [catch {detailed_placement}]
+    dict for {other placed} $status {
+        $other setPlacementStatus $placed
+    }
+    if {$failed} {
+        puts "eco: [$inst getName] finds no room among its leaf's sinks and stays beside its reference"
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        $inst setLocation {*}[[reference [$inst getName]] getLocation]
+        adopt_by_place
     }
 }
 legalize_new
