@@ -700,16 +700,22 @@ that fed only the old inputs of the two changed registers are swept.
 #. The two changed registers get their new inputs, and the swept gates are
    deleted.
 #. Each new register joins the clock net of its reference while that net
-   stays within the tree's leaf bound (30 sinks on ASAP7, 8 on IHP).
-   Otherwise it takes the leaf that branches off the reference's clock path
-   lowest down, and then the nearest one. The path is traced through buffers
-   and inverters only, so a leaf behind a clock gate never qualifies.
+   stays within the tree's leaf bound (30 sinks on ASAP7, 8 on IHP, which is
+   also the Liberty fanout limit there). Otherwise it takes another leaf of
+   the same clock root, traced through buffers and inverters only so that a
+   leaf behind a clock gate never qualifies, whose latest sink sees the edge
+   within a hundredth of the period of the reference. The nearest such leaf
+   that is at most half full wins, since one more sink moves its edge
+   least, and then the nearest with room. Synchronizer stages take the
+   nearest with room at once, to stay close together. A register on such a
+   leaf is placed among the leaf's sinks, if its region has room there, so
+   that its clock wire is as short as theirs.
 #. Each new scan flop is stitched into its reference's chain just ahead of
    the reference, and takes its scan enable from the same net. Pins that the
    patch leaves open (IHP's reset pins) take the reference's tie net.
-#. New registers start on their references and gates at the median of the
-   pins that they connect to. Every cell of the release is locked while the
-   legalizer runs, so only new cells move.
+#. New registers start on their references (or among their leaf's sinks)
+   and gates at the median of the pins that they connect to. Every cell of
+   the release is locked while the legalizer runs, so only new cells move.
 #. A new load on a buffered release net moves to the nearest branch of that
    net's buffer tree that has a tenth of a clock period of slack to spare,
    judged on the release's own parasitics. Without this the reset of

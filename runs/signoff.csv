@@ -14,6 +14,21 @@ dec_asap7,setup_slack_ns,0.01426
 dec_asap7,synth_cells,19156
 dec_asap7,timed_endpoints,21760
 dec_asap7,wire_length_um,82723.8
+dec_asap7_eco1,bench_clocks_per_sample,4
+dec_asap7_eco1,cell_area_um2,3703.6
+dec_asap7_eco1,core_area_um2,6089.92
+dec_asap7_eco1,die_area_um2,6554.73
+dec_asap7_eco1,die_aspect,5.00746
+dec_asap7_eco1,excepted_endpoints,4992
+dec_asap7_eco1,exceptions,12
+dec_asap7_eco1,hold_slack_ns,0.008396
+dec_asap7_eco1,max_delays_ns,10.8333
+dec_asap7_eco1,period_ns,0.8333
+dec_asap7_eco1,power_mw,12.1769
+dec_asap7_eco1,setup_slack_ns,0.014241
+dec_asap7_eco1,synth_cells,19066
+dec_asap7_eco1,timed_endpoints,21808
+dec_asap7_eco1,wire_length_um,83340.8
 dec_ihp,bench_clocks_per_sample,4
 dec_ihp,cell_area_um2,613322
 dec_ihp,core_area_um2,990945

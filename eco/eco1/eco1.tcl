@@ -201,11 +201,10 @@ foreach entry $registers {
     set clock_pin [pin_of $reference CLK]
     set leaf [$clock_pin getNet]
     if {[sink_count $leaf] >= $leaf_limit} {
-        # A leaf of the same clock root whose latest sink sees the edge no
-        # later than the reference and at most a hundredth of the period
-        # earlier, since one more sink makes a leaf later. It is searched
-        # from twice the reference leaf's reach outwards, and the one with
-        # the fewest sinks wins, then the nearest.
+        # The nearest leaf of the same clock root whose latest sink sees the
+        # edge within a hundredth of the period of the reference, first among
+        # leaves at most half full, whose edge moves little with one more
+        # sink, then among any with room
         set path [clock_path $leaf]
         set own [get_property [get_pins -quiet "[$reference getName]/CLK"] arrival_max]
         lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
@@ -233,24 +232,24 @@ foreach entry $registers {
         }
         set clock [lindex [get_property [get_pins -quiet "[$reference getName]/CLK"] clocks] 0]
         set tolerance [expr {0.01 * [get_property $clock period]}]
-        set reach 1000
-        foreach iterm [$leaf getITerms] {
-            lassign [[$iterm getInst] getLocation] sx sy
-            set reach [expr {max($reach, abs($sx - $x) + abs($sy - $y))}]
-        }
         set best ""
-        for {set radius [expr {2 * $reach}]} {$best eq "" && $radius < 1e9} {set radius [expr {2 * $radius}]} {
-            set fewest 1e9
+        # Synchronizer stages take the nearest leaf with room at once, so that
+        # the two stages stay close together.
+        set tiers [list [expr {$leaf_limit / 2}] [expr {$leaf_limit - 1}]]
+        if {!$scan} {
+            set tiers [lrange $tiers end end]
+        }
+        foreach most $tiers {
             set nearest 1e18
             foreach candidate $candidates {
                 lassign $candidate net distance difference
-                set sinks [sink_count $net]
-                if {$distance <= $radius && $difference <= 0 && $difference >= -$tolerance
-                    && ($sinks < $fewest || ($sinks == $fewest && $distance < $nearest))} {
+                if {[sink_count $net] <= $most && abs($difference) <= $tolerance && $distance < $nearest} {
                     set best $net
-                    set fewest $sinks
                     set nearest $distance
                 }
+            }
+            if {$best ne ""} {
+                break
             }
         }
         if {$best eq ""} {
