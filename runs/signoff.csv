@@ -44,3 +44,18 @@ dec_ihp,setup_slack_ns,0.415683
 dec_ihp,synth_cells,29507
 dec_ihp,timed_endpoints,21760
 dec_ihp,wire_length_um,1.22096e+06
+dec_ihp_eco1,bench_clocks_per_sample,4
+dec_ihp_eco1,cell_area_um2,614454
+dec_ihp_eco1,core_area_um2,990945
+dec_ihp_eco1,die_area_um2,1.0115e+06
+dec_ihp_eco1,die_aspect,4.99907
+dec_ihp_eco1,excepted_endpoints,4992
+dec_ihp_eco1,exceptions,12
+dec_ihp_eco1,hold_slack_ns,0.029076
+dec_ihp_eco1,max_delays_ns,45.5555
+dec_ihp_eco1,period_ns,5.5555
+dec_ihp_eco1,power_mw,51.7057
+dec_ihp_eco1,setup_slack_ns,0.415438
+dec_ihp_eco1,synth_cells,29558
+dec_ihp_eco1,timed_endpoints,21808
+dec_ihp_eco1,wire_length_um,1.238e+06
