@@ -60,6 +60,11 @@ The down-converter sees one sample every four clocks at full rate. It may hold
 ``ddc_ready`` low for a while, since the block buffers two samples. Beyond
 that, samples are dropped and STATUS.OVERFLOW is set until software clears it.
 
+From release 1.3, STATUS.SATURATED is set when the output saturator clips a
+sample. Software that sees it can back off the gain ahead of the block and
+clear the bit by writing 0x2, which leaves OVERFLOW as it is. ID reads
+0x5244_0101 on release 1.3 and 0x5244_0100 on release 1.2.
+
 Power
 -----
 
@@ -85,6 +90,13 @@ from the routed layout by ``make final``. The file names are the same on both
 kits. Before they are handed over, ``make -f mk/handoff.mk KIT=<kit>
 handoff-check`` reads them back in a fresh run of the open tools (see below).
 Figures in this section are from run 14, the release run of release 1.2.
+
+Release 1.3 is built by ECO 1 on release 1.2's layouts. Its views have the
+same names in ``build/eco1/<kit>/final/``, built by ``make eco`` and read back
+by ``make -f mk/eco.mk KIT=<kit> checks``. Their pins have the same names,
+directions, layers and shapes as release 1.2's on both kits. On IHP the
+antenna figures of two pins (``apb_prdata[1]`` and ``apb_paddr[3]``) differ,
+because nets behind them changed.
 
 .. list-table:: Views of each kit
    :header-rows: 1

@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit RELEASE13. It makes one functional change, by an ECO on
+release 1.2's layouts (ECO 1): STATUS bit 1 (SATURATED) tells software that
+the output saturator clipped a sample, so that the gain ahead of the block can
+be backed off, and ID reads 0x5244_0101 (release 1.2 read 0x5244_0100), so
+that software can tell the two apart (see :doc:`specification`, Saturation
+status). The ports, every other register bit and the output stream are
+bit-exact to release 1.2.
+
+The change was made as a block team makes one after its layout is frozen.
+Release 1.2's RTL, testbench, model, test cases, constraints and flow stay as
+they are, and ``make`` rebuilds release 1.2's routed database from them. The
+RTL, model and testbench changes are patches in ``eco/eco1``, applied to a
+copy under ``build/``. The layout change is a script on release 1.2's final
+database that adds the new logic and reroutes only what it touches
+(:doc:`implementation`, ECO 1). The plan was reviewed before the first patch
+(design review, E1 to E10), and run 15 records the ECO layouts.
+
+.. list-table:: The ECO's own figures (sign-off ``frozen`` and slack, and the project's clock report)
+   :header-rows: 1
+
+   * - figure
+     - ASAP7
+     - IHP
+   * - cells added (repair buffers included), removed, resized, moved
+     - 48, 11, 0, 0
+     - 61, 12, 0, 0
+   * - nets rerouted
+     - 143 (0.60% of 23,949)
+     - 196 (0.58% of 33,887)
+   * - setup at the slow corner
+     - +14.2 ps (target +10)
+     - +415 ps (target +300)
+   * - hold, worst corner
+     - +8.4 ps (FF)
+     - +29.1 ps
+   * - ``clk_adc`` insertion and skew at the slow corner
+     - 177.3 ps, 17.8 ps
+     - 1.214 ns, 130.1 ps
+   * - workload leakage at TT, Vt mix
+     - 5.65 uW, SLVT 1.1%, RVT 95.7%
+     -
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - ASAP7 1.2 / 1.3
+     - IHP 1.2 / 1.3
+   * - STATUS bits, ID
+     - 1 / 2, 0x5244_0100 / 0x5244_0101
+     - same
+   * - registers
+     - 5,406 / 5,420
+     - same count as ASAP7
+   * - bench runs, mutants all and control, lines and branches
+     - 10 / 12 runs, 30 of 30 and 19 of 20 both, 99.6% and 98.3% / 99.6% and 98.4%
+     - same
+   * - setup (slow), hold (worst corner)
+     - +14.3 / +14.2 ps, +8.4 / +8.4 ps
+     - +416 / +415 ps, +28.7 / +29.1 ps
+   * - ``clk_adc`` insertion, skew, clock power (slow)
+     - 177.3 / 177.3 ps, 17.8 / 17.8 ps, 2.297 / 2.300 mW
+     - 1.212 / 1.214 ns, 129.7 / 130.1 ps, 8.086 / 8.112 mW
+   * - ``pclk`` skew (slow)
+     - 4.7 / 4.6 ps
+     - 20.0 / 141.7 ps
+   * - workload leakage (TT, typical)
+     - 5.64 / 5.65 uW
+     - 7.69 / 7.70 uW
+
+RELEASE_RUN_TEXT
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Release 1.2's three missed ``clk_adc`` targets stand unchanged in
+  ``signoff/pending``: insertion (177.3 ps against 170 ps on ASAP7,
+  1.214 ns against 1.20 ns on IHP), clock power (2.300 against 2.0 mW,
+  8.112 against 7.8 mW) and the IHP skew (130.1 against 110 ps).
+  The ECO neither caused nor fixed them.
+- On IHP every leaf of the output region's clock tree already held eight
+  sinks, the Liberty fanout limit, so all five new ``clk_adc``
+  registers of the output stage hang on leaves of the halfband regions and
+  stand among those leaves' sinks, with longer data wires to the output
+  stage. Two new ``pclk`` registers hang on leaves 800 um east of the
+  register bus, and ``pclk`` skew at the slow corner rose from 20.0 to
+  141.7 ps. No target is set on ``pclk``, and sign-off passes.
+- The rest of release 1.2's limitations stand: the clock report counts every
+  clock net at the full rate, the coupling correlator's bias on slow in-band
+  tones (V1), the one surviving mutant of ``dec_lms.sv``, the reset ports'
+  Liberty arcs, no ASAP7 LVS deck, and no metal fill or IHP density check.
+
 Release 1.2
 -----------
 

@@ -46,11 +46,13 @@ Clock leaves on IHP
 
 On ASAP7 every new register joins its reference's own leaf, which has room
 below the bound of 30. On IHP the bound is 8, the Liberty fanout limit, and
-the output region's fifteen leaves hold 119 sinks, so four of the five new
-output registers and two of the five new ``pclk`` registers need another
-leaf. A first run also left one hold miss on a scan path between two leaves
-(``link.delay_clip[3]`` into ``link.delay_valid[3]``, -0.7 ps at the fast
-corner in sign-off), which the repair round now covers.
+the output region's fifteen leaves hold 119 sinks. Their references' leaves
+are full, so the five new output registers and two of the five new ``pclk``
+registers need another leaf, and with the rule that was kept all five output
+registers went to leaves of the halfband regions. A first run also left one
+hold miss on a scan path between two leaves (``link.delay_clip[3]`` into
+``link.delay_valid[3]``, -0.7 ps at the fast corner in sign-off), which the
+repair round now covers.
 
 .. list-table:: IHP ``clk_adc`` at the slow corner, by rule for the other leaf (release 1.2: mean 1212.1 ps, skew 129.7 ps)
    :header-rows: 1
@@ -96,10 +98,10 @@ Result
      - IHP release 1.2 / ECO 1
    * - setup at the slow corner (sign-off)
      - +14.3 / +14.2 ps
-     - +416 / +415 ps ps
+     - +416 / +415 ps
    * - hold, worst corner (sign-off)
      - +8.4 / +8.4 ps
-     - +28.7 / +29.1 ps ps
+     - +28.7 / +29.1 ps
    * - cells added, removed, resized, moved
      - 48, 11, 0, 0
      - 61, 12, 0, 0

@@ -8,23 +8,55 @@ the background, and decimates by 16 (sinc4, then two half-bands) into a 16-bit
 stream on a valid/ready link. Registers are on APB3. One flat SystemVerilog RTL
 is hardened twice: on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz.
 
-![ASAP7 layout, 181.2 x 36.2 um](runs/asap7_final.png)
+![ASAP7 layout of release 1.3, 181.2 x 36.2 um](runs/asap7_eco1.png)
 
-Release 1.2 is signed off at commit ec212e7, with three targets of its own
-missed and listed in `signoff/pending`. Its release run (run 14 in `runs/`)
-ran `make signoff` in a fresh clone beside the working checkout: both kits
-were rebuilt from the committed files to GDS and the hand-off views, the
-sign-off command gave SIGNOFF PASS on `dec_asap7` and `dec_ihp` with the
-locked limits and the locked testbench compared, and the project's own checks
-passed. Both levels also passed the sign-off command's release bars
-(`--release`) on the same layouts. Release 1.2 changes the `clk_adc` clock
-structure to recover insertion, skew and clock power (run 13), and sizes the
-regions from growth factors measured again. The release notes are in `doc/releases.rst`.
+Release 1.3 is signed off at commit 98537ef. It is release 1.2 with one
+functional change made by an ECO on the frozen layouts (ECO 1): STATUS bit 1
+(SATURATED) reports that the output saturator clipped a sample, and ID reads
+0x5244_0101. Its release run (run 16 in `runs/`) ran `make signoff` in a fresh
+clone beside the working checkout: both kits were rebuilt from the committed
+files to release 1.2's layouts, ECO 1 was applied to them, and the sign-off
+command gave SIGNOFF PASS on all four levels (`dec_asap7`, `dec_ihp`,
+`dec_asap7_eco1`, `dec_ihp_eco1`) with the locked limits, the locked testbench
+and the recorded figures compared. The project's own checks passed on all
+four layouts, and the ECO levels passed the release bars (`--release`).
+Release 1.2 (commit ec212e7) is still built from its own commit, and
+`make` in this checkout still rebuilds its layouts, since the ECO's RTL, model
+and testbench changes are patches in `eco/eco1` that `make` applies to a copy.
+The release notes are in `doc/releases.rst`, the ECO in
+`doc/implementation.rst` (ECO 1), and the tools that each step needs in
+`tools/README.rst`, with the `signoff` command, which the project does not
+contain.
+
+## ECO 1 targets
+
+Figures of the ECO layouts, from run 16 at commit 98537ef: the sign-off
+command's `frozen` and slack checks, and the project's clock and layout
+reports ("own").
+
+| target | ASAP7 | result | IHP SG13G2 | result |
+|---|---|---|---|---|
+| sign-off of the ECO level, `lock`, `record`, `frozen`, `equiv`, `rtl` passing | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup at the slow corner | at least +10 ps | +14.2 ps | at least +300 ps | +415 ps |
+| hold at every corner | met | +8.4 ps (FF) | met | +29.1 ps (fast) |
+| cells added, repair buffers included | at most 100 | 48 | at most 100 | 61 |
+| release cells moved, removed, resized | none moved | 0 moved, 11 swept gates removed, 0 resized | none moved | 0 moved, 12 removed, 0 resized |
+| nets rerouted | at most 2% | 143 of 23,949 (0.60%) | at most 2% | 196 of 33,887 (0.58%) |
+| `clk_adc` skew at the slow corner (own) | at most 19.8 ps | 17.8 ps | at most 131.7 ps | 130.1 ps |
+| `clk_adc` insertion at the slow corner (own) | at most 179.3 ps | 177.3 ps | at most 1.232 ns | 1.214 ns |
+| Vt mix (own) | SLVT at most 32%, RVT at least 30% | 1.1% and 95.7% | | |
+| workload leakage at TT after recovery (own) | at most 5.75 uW | 5.65 uW | | |
+| scan: new flops on chains, shift simulation (own) | every new flop | 10 of 14 on chains (the 4 synchronizer stages stay off, as all of the release's do); 9 chains shift | every new flop | same |
+| bench on the patched RTL and the ECO netlists | bit-exact | 12 of 12 runs | bit-exact | 12 of 12 runs |
+| coverage and mutants on the patched RTL | locked limits | 99.6% lines, 98.4% branches; 30 of 30 and 19 of 20 | locked limits | same |
+| LEF pins against release 1.2 | the same | the same | the same | same names, layers and shapes; antenna figures of two pins differ |
 
 ## Targets and results
 
-Every figure comes from run 14 at commit ec212e7, the release run of
-release 1.2, unless the row names another run. Rows marked "own" are measured
+The table gives release 1.2's layouts, on which release 1.3 is built. Every
+figure comes from run 14 at commit ec212e7, the release run of release 1.2,
+unless the row names another run; run 16 rebuilt those layouts and found the
+same recorded figures. Rows marked "own" are measured
 by the project's scripts, because the sign-off command does not measure them.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
@@ -79,10 +111,13 @@ with nine chains, leakage recovery on ASAP7, the 5:1 die, regions sized from
 their routed content, the designed `clk_adc` structure of release 1.2 and its
 review, the read-back of the hand-off views, the workload's power and Vt mix,
 the clock gates' share and enable duty, IHP's antennas judged layer by layer,
-DRC of every ASAP7 window, a proof for the one surviving mutant, and the
-release sign-off. The RTL has been frozen since commit 3b3fc97, and the
-testbench and test cases are the locked ones; no finding since then has
-asked for an RTL change.
+DRC of every ASAP7 window, a proof for the one surviving mutant, the
+release sign-off, and ECO 1 (release 1.3) with its specification, review
+(findings E1 to E10), patched model, two new bench runs, gate-level patch,
+layout script, sign-off levels and release run. The RTL has been frozen since
+commit 3b3fc97, and the testbench and test cases are the locked ones. Release
+1.3's changes to them are the patches in `eco/eco1`, applied to a copy under
+`build/`.
 
 The block is flat on both kits, with no partitions, so the sign-off timing
 of each level is already the flat timing and no separate flat run is needed.
@@ -118,6 +153,15 @@ Open and noticed:
   density rules were not checked (`[decks] density` is off). Fill and its
   density check are left to the chip.
 - The workload's power is computed at the typical and slow corners only.
+- ECO 1 on IHP: every leaf of the output region's clock tree held eight sinks,
+  the Liberty fanout limit, so all five new `clk_adc` registers of the
+  output stage hang on halfband leaves and stand among their sinks, and
+  two new `pclk` registers hang on leaves 800 um from the register bus.
+  `pclk` skew at the slow corner rose from 20.0 to 141.7 ps, on which no
+  target is set (run 15).
+- ECO 1: the four new synchronizer stages stay off the scan chains, as every
+  synchronizer of the release does, so 10 of the 14 new registers are on a
+  chain rather than all of them.
 
 ## Using the repository
 
