@@ -779,3 +779,25 @@ ECO 1 has its own targets, on top of the locked limits:
    * - workload leakage at TT after recovery
      - at most 5.75 uW
      -
+
+Results
+~~~~~~~
+
+Every ECO target is met on both kits (runs 15 and 16). The frozen check
+counts 48 cells added on ASAP7 and 61 on IHP, repair buffers included, 11 and
+12 swept gates removed, no release cell moved or resized, and 143 and 196
+nets rerouted (0.60% and 0.58% of the signal nets). Setup at the slow corner
+is +14.2 ps (ASAP7) and +415 ps (IHP), and hold is met at every corner
+(+8.4 ps and +29.1 ps at the fast corners). ``clk_adc`` insertion and skew
+at the slow corner are 177.3 ps and 17.8 ps on ASAP7, as in release 1.2, and
+1.214 ns and 130.1 ps on IHP (release 1.2: 1.212 ns and 129.7 ps). The ASAP7
+Vt mix is unchanged (SLVT 1.1%, RVT 95.7%) and the workload leakage at TT is
+5.65 uW.
+
+Two rules of the plan could not be kept everywhere, and both stand in
+``signoff/pending``. The four new synchronizer stages stay off the scan
+chains, as every synchronizer of the release does, so 10 of the 14 new
+registers are on a chain. On IHP the output region's leaves and the ``pclk``
+leaves near the register bus were full, so seven new registers hang on
+leaves of other regions (run 15), and ``pclk`` skew rose from 20.0 to
+141.7 ps.
