@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is commit RELEASE13. It makes one functional change, by an ECO on
+Release 1.3 is commit 98537ef. It makes one functional change, by an ECO on
 release 1.2's layouts (ECO 1): STATUS bit 1 (SATURATED) tells software that
 the output saturator clipped a sample, so that the gain ahead of the block can
 be backed off, and ID reads 0x5244_0101 (release 1.2 read 0x5244_0100), so
@@ -74,7 +74,26 @@ database that adds the new logic and reroutes only what it touches
      - 5.64 / 5.65 uW
      - 7.69 / 7.70 uW
 
-RELEASE_RUN_TEXT
+The release run (run 16 in ``runs/``) made a fresh clone of the commit beside
+the working checkout and ran ``make signoff``: both kits were rebuilt from
+synthesis to release 1.2's layouts, ECO 1 was applied to them, the sign-off
+command ran on the four levels, and the project's own checks ran on all four
+layouts. The release levels' ``record`` check found every figure of release
+1.2's release run again, so the ECO starts from release 1.2's layout. The ECO
+levels' release bars (``--release``) passed on the same layouts. Nine draws
+of the ASAP7 DRC item judged every one of the 76 windows of the ECO layout
+with no judged marker, and both IHP antenna decks found no marker on the ECO
+GDS.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``dec_asap7``, ``dec_ihp`` (release 1.2's layouts, rebuilt)
+     - SIGNOFF PASS, 28 and 29 checks passed, ``lock`` and ``record`` among them
+   * - ``dec_asap7_eco1``, ``dec_ihp_eco1`` (release 1.3)
+     - SIGNOFF PASS, 29 and 30 checks passed, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them; release bars passed
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

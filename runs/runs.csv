@@ -33,3 +33,6 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 14,asap7,"DRC draws on the release 1.2 layout, seeds 31 to 44",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),14_release_1_2.rst
 15,asap7,"ECO 1 on release 1.2's final database in the working checkout (saturation status bit, new ID): 48 cells added, 11 removed, none moved, 143 nets rerouted",GDS,0.014241,0,0.008396,not measured (incremental),0,6090,3704,SIGNOFF PASS (figures recorded),15_eco1_layouts.rst
 15,ihp,"same: 61 cells added, 12 removed, none moved, 196 nets rerouted",GDS,0.415438,0,0.029076,not measured (incremental),0,990945,614454,SIGNOFF PASS (figures recorded),15_eco1_layouts.rst
+16,asap7,"release run of release 1.3: make signoff in a fresh clone of 98537ef beside the working checkout; release 1.2's layout rebuilt (dec_asap7) and ECO 1 applied (dec_asap7_eco1)",GDS,0.014241,0,0.008396,3,0,6090,3704,"SIGNOFF PASS on dec_asap7 and dec_asap7_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",16_release_1_3.rst
+16,ihp,same (dec_ihp and dec_ihp_eco1),GDS,0.415438,0,0.029076,1,0,990945,614454,"SIGNOFF PASS on dec_ihp and dec_ihp_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",16_release_1_3.rst
+16,asap7,"DRC draws on the ECO 1 layout, seeds 31 to 35, 37, 38, 42 and 44",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),16_release_1_3.rst
