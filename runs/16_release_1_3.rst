@@ -65,7 +65,17 @@ and the IHP antenna decks below ran in the working checkout on those files.
 Release bars
 ------------
 
-RELEASE_BARS
+After ``make signoff`` the sign-off command ran on both ECO levels with
+``--release``, in the same clone and on the same layouts, one after the other:
+
+.. code-block:: text
+
+    SIGNOFF PASS dec_asap7_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults   (24 min)
+    SIGNOFF PASS dec_ihp_eco1: 30 passed; not applicable: macros, rebuilt, levels, faults              (21 min)
+
+In release mode the IHP DRC leaves out the kit's extra rules (the command's
+note: "the kit's extra rules were not run: this is a release of over 10,000
+cells"). They ran, and passed, in the ``make signoff`` run above.
 
 Own checks
 ----------
