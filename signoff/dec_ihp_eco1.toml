@@ -82,10 +82,10 @@ reason = "the register bus answers on the first selected cycle whatever apb_pena
 mode = "func"
 
 # ECO 1 starts from release 1.2's final layout. Every release cell keeps its
-# place and the clock tree its cells; the thirteen registers that the patch
+# place and the clock tree its cells; the fourteen registers that the patch
 # adds are new sinks of that tree and are the names below.
 [frozen]
 start = "build/ihp/final/raisin_dec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["link.delay_clip[0]$_DFF_P_", "link.delay_clip[1]$_DFF_P_", "link.delay_clip[2]$_DFF_P_", "link.delay_clip[3]$_DFF_P_", "link.clipped$_DFF_P_", "crossings.saturated_set$_DFF_P_", "crossings.saturated_acknowledge$_DFF_P_", "crossings.saturated_request_sync.q$_DFF_P_", "crossings.saturated_request_sync.meta$_DFF_P_", "crossings.saturated_request$_DFFE_PP_", "crossings.saturated_acknowledge_sync.q$_DFF_P_", "crossings.saturated_pending$_DFFE_PP_", "crossings.saturated_acknowledge_sync.meta$_DFF_P_", "registers.saturated$_DFFE_PP_", "registers._316_", "registers._311_", "registers._305_", "registers._304_", "registers._303_", "registers._301_", "registers._299_", "registers._336_", "registers._335_", "registers._333_", "registers._331_", "registers._330_"]
-reason = "the thirteen registers added by the ECO 1 patch (link.delay_clip, the crossings.saturated handshake and registers.saturated) are new clock tree sinks; the gates swept from the old inputs of registers.apb_prdata[0] and [1] are removed cells of the patch"
+reason = "the fourteen registers added by the ECO 1 patch (link.delay_clip, link.clipped, the crossings.saturated handshake and registers.saturated) are new clock tree sinks; the gates swept from the old inputs of registers.apb_prdata[0] and [1] are removed cells of the patch"

@@ -72,7 +72,6 @@ proc connect {inst pin net} {
     dict set touched [$net getName] 1
 }
 
-set lib_masters {}
 proc master {name} {
     set found [[ord::get_db] findMaster $name]
     if {$found eq "NULL"} {
@@ -472,16 +471,32 @@ proc buffer_tree {net} {
     return $nets
 }
 
+# Fanout violators from the report's text. A line that is neither a violator
+# nor part of the table's frame stops the ECO, so that a changed report
+# format cannot leave a full net unnoticed.
+proc fanout_violators {report} {
+    set violators {}
+    foreach line [split $report \n] {
+        if {[string trim $line] eq "" || $line eq "max fanout" || [regexp {^-+$} $line]
+            || [regexp {^Pin +Limit +Fanout +Slack$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) +(\d+) +(\d+) +-\d+ \(VIOLATED\)$} $line -> pin limit fanout]} {
+            error "fanout report line not understood: $line"
+        }
+        lappend violators [list $pin $limit $fanout]
+    }
+    return $violators
+}
+
 proc spread_loads {} {
     global block added
     with_output_to_variable report {
         report_check_types -max_fanout -violators
     }
     set moved 0
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?\d+ \(VIOLATED\)} $line -> pin limit fanout]} {
-            continue
-        }
+    foreach violator [fanout_violators $report] {
+        lassign $violator pin limit fanout
         set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
         set extra [expr {$fanout - $limit}]
         foreach iterm [$net getITerms] {
@@ -580,10 +595,6 @@ spread_loads
 # Loads that found no room, and the long nets of the patch, get
 # buffers. Only nets that break a limit are repaired, and before the patch
 # there were none.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 # Repairs change only what the patch added or touched. Release cells keep
 # their masters, so a full net gets a buffer instead of a stronger driver.
 # Some release nets exceed the Liberty fanout default, which sign-off does
