@@ -101,6 +101,53 @@ foreach port {clk_adc pclk} {
     puts $report [format "%-8s %-8s %6d %12.1f" $corner $port [dict size $seen] [expr {double($length) / $dbu}]]
 }
 
+# Leaf reach: the longest Manhattan distance in each tree from a leaf
+# buffer or inverter's output pin to a register clock pin that it drives.
+# Registers hung straight on a clock gate or a port have no leaf.
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    list $x $y
+}
+puts $report [format "\n%-8s %-8s %6s %12s  %s" corner clock leaves leaf_sink_um "farthest leaf and sink"]
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set leaves {}
+    set farthest -1
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+        set sink [sta::sta_to_db_pin $pin]
+        set net [$sink getNet]
+        if {$net eq "NULL"} {
+            error "register clock pin [get_full_name $pin] is on no net"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set cell [lindex [get_lib_cells -quiet [[[$driver getInst] getMaster] getName]] 0]
+        if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            continue
+        }
+        dict set leaves [$driver getInst] 1
+        lassign [pin_point $driver] x0 y0
+        lassign [pin_point $sink] x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set leaf [string map {\\ {}} [[$driver getInst] getName]]
+            set far_sink [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        }
+    }
+    if {![dict size $leaves]} {
+        puts $report [format "%-8s %-8s %6d %12s  %s" $corner $name 0 - -]
+        continue
+    }
+    puts $report [format "%-8s %-8s %6d %12.1f  %s to %s" $corner $name [dict size $leaves] \
+        [expr {double($farthest) / $dbu}] $leaf $far_sink]
+}
+
 # Clock power: the clock network's group of the power report, at the
 # constraints' clock rates.
 with_output_to_variable power {
