@@ -20,6 +20,12 @@ if {[llength [get_lib_cells -quiet */sg13g2_buf_4]]} {
     set port_load 2.0
 }
 
+# Speed grade
+# A faster grade of a kit sets its own clk_adc period, in the kit's unit.
+if {[info exists ::env(ADC_PERIOD)] && $::env(ADC_PERIOD) ne ""} {
+    set adc_period $::env(ADC_PERIOD)
+}
+
 # Mode
 # Sign-off names func or shift. Our own flow runs the functional clocks with
 # scan_en left free, so that shift paths get hold repair as well.

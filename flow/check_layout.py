@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--scan-enable-pin", required=True)
     parser.add_argument("--synchronizers", default="",
                         help="glob patterns of the synchronizer flops, which stay plain")
+    parser.add_argument("--reference-def",
+                        help="a layout whose die and signal pins this one must repeat exactly")
     args = parser.parse_args()
 
     faults = []
@@ -214,6 +216,27 @@ def main():
         bits += [f"mod_fine[{6 * lane + bit}]" for bit in range(6)] + [f"mod_dither[{lane}]"]
         for bit in bits:
             expect(re.escape(bit), "south", span)
+
+    # Another layout's slot: the same die and the same signal pins
+    if args.reference_def:
+        _, reference_die, _ = header(args.reference_def)
+        if reference_die != die:
+            faults.append(f"the die {die} differs from the reference's {reference_die}")
+
+        def pin_shapes(path):
+            shapes = {}
+            for tokens in statements(path, "PINS"):
+                if "SPECIAL" not in tokens:
+                    shapes[tokens[1]] = tokens[tokens.index("LAYER"):]
+            return shapes
+
+        reference_pins = pin_shapes(args.reference_def)
+        pins = pin_shapes(args.def_file)
+        for name in sorted(set(reference_pins) | set(pins)):
+            if reference_pins.get(name) != pins.get(name):
+                faults.append(f"pin {name} is {' '.join(pins.get(name, ['missing']))}, "
+                              f"the reference's {' '.join(reference_pins.get(name, ['missing']))}")
+        print(f"reference {args.reference_def}: {len(reference_pins)} signal pins compared")
 
     # Signal wires and the scan enable
     drivers = {}

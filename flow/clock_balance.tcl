@@ -391,6 +391,72 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
+# Trim
+# Every change above also moves the loads of a spine net, and with them the
+# other roots on it, so a whole pass can leave the roots further apart than it
+# found them. Where CLOCK_BALANCE_TRIM allows, the root furthest from the aim
+# is then put right alone, against the aim as it stands after the last change.
+# It tries its chain as it is, one delay cell longer and one shorter, with the
+# best cells for each, and keeps the length that ends nearest the aim. A root
+# that comes no nearer is left as it is.
+proc live_error {root} {
+    global members aim_root aim
+    set aim [middle_arrival [dict get $members $aim_root]]
+    expr {abs([middle_arrival [dict get $members $root]] - $aim)}
+}
+proc trim_length {root} {
+    pick_cells $root
+    legalize
+    live_error $root
+}
+set trim [expr {[info exists ::env(CLOCK_BALANCE_TRIM)] ? $::env(CLOCK_BALANCE_TRIM) : 0}]
+set settled {}
+for {set step 1} {$step <= $trim} {incr step} {
+    set middles [lmap {root pins} $members {middle_arrival $pins}]
+    set spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+    if {$spread <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+        break
+    }
+    set furthest ""
+    dict for {root pins} $members {
+        if {$root eq $aim_root || [dict exists $settled $root]} {
+            continue
+        }
+        set error [live_error $root]
+        if {$furthest eq "" || $error > $furthest_error} {
+            set furthest $root
+            set furthest_error $error
+        }
+    }
+    if {$furthest eq "" || $furthest_error <= $tolerance} {
+        break
+    }
+    set error [trim_length $furthest]
+    add_delay $furthest
+    set longer [trim_length $furthest]
+    if {$longer < $error} {
+        set error $longer
+    } else {
+        drop_delay $furthest
+        set error [trim_length $furthest]
+        if {[llength [dict get $chains $furthest]]} {
+            drop_delay $furthest
+            set shorter [trim_length $furthest]
+            if {$shorter < $error} {
+                set error $shorter
+            } else {
+                add_delay $furthest
+                set error [trim_length $furthest]
+            }
+        }
+    }
+    if {$error >= $furthest_error - 0.5} {
+        dict set settled $furthest 1
+    }
+    puts [format "clock balance trim %d: %s from %.4f to %.4f off the aim %.4f, %d delay cells" $step \
+        $furthest $furthest_error $error $aim [llength [dict get $chains $furthest]]]
+}
+
 set_dont_use $::env(PNR_DONT_USE)
 dict for {root pins} $members {
     puts [format "clock balance %-40s %5d registers, %d delay cells, middle %.4f" $root \

@@ -88,6 +88,23 @@ for {set rows 4} {$rows * $row_height < sqrt($core_area)} {incr rows} {
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A speed grade that must fit another's slot takes that layout's floorplan:
+# its die, its regions and its signal pins, from the DEF that
+# FLOORPLAN_REFERENCE_DEF names.
+set reference ""
+if {[info exists ::env(FLOORPLAN_REFERENCE_DEF)] && $::env(FLOORPLAN_REFERENCE_DEF) ne ""} {
+    set file [open $::env(FLOORPLAN_REFERENCE_DEF)]
+    set reference [read $file]
+    close $file
+    if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $reference -> width height]} {
+        error "no DIEAREA from the origin in $::env(FLOORPLAN_REFERENCE_DEF)"
+    }
+    set die_width [expr {double($width) / $dbu}]
+    set die_height [expr {double($height) / $dbu}]
+    set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+    set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+}
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -180,28 +197,48 @@ set output_x [snap_site [expr {0.85 * $core_width}]]
 set output_height [expr {max([snap_row [expr {[box_area output] / ($core_width - $output_x)}]], 2 * $row_height)}]
 set output_y [expr {$core_height - $output_height}]
 
-set x 0
-foreach column {control band sinc4 halfband1} {
-    if {$column eq "band"} {
-        set width $band_width
-        set y1 [expr {$front_height + $lane_height}]
-        make_region front [list [list $x 0 [expr {$x + $width}] $front_height]]
-        for {set lane 0} {$lane < 4} {incr lane} {
-            set x0 [expr {$x + $lane * $lane_width}]
-            make_region lane$lane [list [list $x0 $front_height [expr {$x0 + $lane_width}] $y1]]
-        }
-        make_region correlators [list [list $x $y1 [expr {$x + $width}] $core_height]]
-    } else {
-        set width [snap_site [expr {[box_area $column] / $core_height}]]
-        make_region $column [list [list $x 0 [expr {$x + $width}] $core_height]]
+if {$reference ne ""} {
+    if {![regexp {\nREGIONS \d+ ;\n(.*?)\nEND REGIONS} $reference -> regions_text]} {
+        error "no REGIONS in $::env(FLOORPLAN_REFERENCE_DEF)"
     }
-    set x [expr {$x + $width + $channel}]
+    foreach line [split $regions_text \n] {
+        if {![regexp {^\s+- (\S+) (.*) ;$} $line -> name corners]} {
+            error "region line not understood: $line"
+        }
+        set values [regexp -all -inline -- {-?\d+} $corners]
+        set boxes {}
+        foreach {x0 y0 x1 y1} $values {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu - $margin}}]
+        }
+        make_region $name $boxes
+    }
+    if {[dict size $region_boxes] != [dict size $areas]} {
+        error "[dict size $region_boxes] regions copied for [dict size $areas] blocks"
+    }
+} else {
+    set x 0
+    foreach column {control band sinc4 halfband1} {
+        if {$column eq "band"} {
+            set width $band_width
+            set y1 [expr {$front_height + $lane_height}]
+            make_region front [list [list $x 0 [expr {$x + $width}] $front_height]]
+            for {set lane 0} {$lane < 4} {incr lane} {
+                set x0 [expr {$x + $lane * $lane_width}]
+                make_region lane$lane [list [list $x0 $front_height [expr {$x0 + $lane_width}] $y1]]
+            }
+            make_region correlators [list [list $x $y1 [expr {$x + $width}] $core_height]]
+        } else {
+            set width [snap_site [expr {[box_area $column] / $core_height}]]
+            make_region $column [list [list $x 0 [expr {$x + $width}] $core_height]]
+        }
+        set x [expr {$x + $width + $channel}]
+    }
+    if {$x >= $output_x} {
+        error "the columns west of half-band 2 end at $x um, past the output block at $output_x um"
+    }
+    make_region halfband2 [list [list $x 0 $core_width $output_y] [list $x $output_y $output_x $core_height]]
+    make_region output [list [list $output_x $output_y $core_width $core_height]]
 }
-if {$x >= $output_x} {
-    error "the columns west of half-band 2 end at $x um, past the output block at $output_x um"
-}
-make_region halfband2 [list [list $x 0 $core_width $output_y] [list $x $output_y $output_x $core_height]]
-make_region output [list [list $output_x $output_y $core_width $core_height]]
 
 # The netlist's own top-level cells (reset muxes, port logic) stay free of
 # the regions, so that the placer puts them near the blocks they join.
@@ -252,7 +289,44 @@ set ddc_pins [port_names {ddc_*}]
 set_io_pin_constraint -pin_names $ddc_pins \
     -region top:[edge_span [expr {0.86 * $core_width}] [expr {0.94 * $core_width}]]
 
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+# A speed grade in another's slot copies that layout's signal pins, shape for
+# shape; otherwise the pins follow the constraints above.
+if {$reference ne ""} {
+    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $reference -> pins_text]} {
+        error "no PINS section in $::env(FLOORPLAN_REFERENCE_DEF)"
+    }
+    set copied 0
+    foreach entry [lrange [split [string map {"\n    - " "\x01"} "\n$pins_text"] \x01] 1 end] {
+        if {[string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> name layer_name x0 y0 x1 y1 x y]} {
+            error "pin entry not understood: [string range $entry 0 120]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "the reference pin $name is no port of the design"
+        }
+        set layer [[$db getTech] findLayer $layer_name]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    if {$copied != $signal_ports} {
+        error "$copied pins copied for $signal_ports signal ports"
+    }
+    puts "pins: $copied copied from $::env(FLOORPLAN_REFERENCE_DEF)"
+} else {
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+}
 
 # Reset synchronizer
 # Its flops stand fixed in the first rows above rst_adc_n, so that the reset

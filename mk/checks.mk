@@ -7,6 +7,10 @@ THREADS ?= 4
 include tools/tools.mk
 include tools/checks.mk
 include flow/$(KIT)/config.mk
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(KIT)/$(GRADE).mk
+endif
 
 export KIT THREADS HB2_TAPS
 export TOP = raisin_dec
@@ -62,7 +66,7 @@ x-check: $(X_NETLIST)
 	for test in $(X_TESTS); do \
 	  log=$(CHECKS)/x_check/$$test.log; \
 	  $(call gate_simulation,raisin_dec_tb,$(cell_models),$(X_NETLIST) $(bench_files) scripts/x_monitor.sv \
-	    +test=$$test +pclk_ns=$(pclk_ns) +period_ns=$(clk_adc_ns)) > $$log 2>&1; \
+	    +test=$$test +pclk_ns=$(pclk_ns) +period_ns=$(clk_adc_ns) $(BENCH_ARGS)) > $$log 2>&1; \
 	  status=$$?; \
 	  { grep -E '^(XCHECK|BENCH) FAIL' $$log | head -5; \
 	    grep -E '^(XCHECK PASS|XCHECK FAIL [0-9]+ unknowns|BENCH PASS|BENCH FAIL [0-9]+ checks)' $$log; } | sed "s/^/$$test: /"; \

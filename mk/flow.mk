@@ -10,6 +10,13 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/$(KIT)/config.mk
 
+# A speed grade of the kit overrides some of its settings
+GRADE ?=
+GRADE_CONFIG = $(if $(GRADE),flow/$(KIT)/$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_CONFIG)
+endif
+
 export KIT THREADS HB2_TAPS
 export TOP = raisin_dec
 export SDC_FILE = constraints/raisin_dec.sdc
@@ -19,6 +26,9 @@ export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 export SCAN_EXCLUDE = adc_reset.* apb_reset.* cfg_reset.* crossings.*_sync.*
 
 BUILD ?= build/$(KIT)
+LEVEL ?= dec_$(KIT)
+# The starting utilization that the floorplan check allows
+START_UTILIZATION ?= 0.57 0.60
 LOGS = $(BUILD)/logs
 INPUTS = $(BUILD)/inputs
 export REPORT_DIR = $(BUILD)/reports
@@ -28,7 +38,7 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 FINAL = $(FINAL_DIR)/$(TOP)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 TOOL_FILES = tools/tools.mk $(wildcard tools/hooks/*.tcl)
-LAYOUT_INPUTS = flow/load.tcl flow/$(KIT)/config.mk $(CONSTRAINTS) $(TOOL_FILES)
+LAYOUT_INPUTS = flow/load.tcl flow/$(KIT)/config.mk $(GRADE_CONFIG) $(CONSTRAINTS) $(TOOL_FILES)
 SETTINGS = KIT=$(KIT) HB2_TAPS=$(HB2_TAPS) SCAN_EXCLUDE=$(SCAN_EXCLUDE)
 
 # Leakage recovery runs where the kit has threshold flavours to trade.
@@ -38,7 +48,7 @@ VIEWS = $(FINAL).lef $(FINAL).spef $(FINAL).sdc $(FINAL).v $(foreach corner,$(CO
 
 .PHONY: pictures synth floorplan grid scan global-place stitch detail-place place cts global-route \
   detail-route eco recover fill final views gds layouts early-signoff layout-picture \
-  layout-check layout-check-bad region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
+  layout-check layout-check-bad layout-check-bad-reference region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -80,7 +90,7 @@ layouts:
 # each stage depends on its hash file alone.
 # Synthesis takes only its own settings from the kit's file.
 SYNTH_SETTINGS = $(SETTINGS) $(foreach name,SLOW_LIB_FILES TECH_LEF CELL_LEFS SYNTH_DONT_USE TIE_HIGH TIE_LOW,$(name)=$($(name)))
-$(INPUTS)/synth.sha256: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+$(INPUTS)/synth.sha256: $(RTL_FILES) $(CONSTRAINTS) $(GRADE_CONFIG) tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
 	@python3 flow/hash_inputs.py $@ '$(SYNTH_SETTINGS)' $(filter-out FORCE,$^)
 
@@ -100,7 +110,7 @@ $(3): $(INPUTS)/$(1).sha256
 	  || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 TREE = CLOCK_TREE_BUILT=1
-$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb))
+$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb,$(FLOORPLAN_REFERENCE_DEF)))
 $(eval $(call stage,grid,$(BUILD)/floorplan.odb,$(BUILD)/grid.odb))
 $(eval $(call stage,scan,$(BUILD)/grid.odb,$(BUILD)/scan.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan.odb,$(BUILD)/global_place.odb))
@@ -152,9 +162,9 @@ $(REPORT_DIR)/power_%_typical.txt: $(BUILD)/%.odb flow/power.tcl
 CHECK_LAYOUT = python3 flow/check_layout.py --lef $(CELL_LEFS) \
   --top-signal-layer $(lastword $(subst -, ,$(ROUTING_LAYERS))) \
   --plain-flops '$(SCAN_SWAP_FROM)' --scan-enable-pin $(SCAN_ENABLE_PIN) \
-  --synchronizers '$(SCAN_EXCLUDE)'
+  --synchronizers '$(SCAN_EXCLUDE)' $(if $(FLOORPLAN_REFERENCE_DEF),--reference-def $(FLOORPLAN_REFERENCE_DEF))
 layout-check: $(BUILD)/detail_place.odb
-	$(CHECK_LAYOUT) --utilization 0.57 0.60 --region-utilization 0.65 $(BUILD)/scan.def
+	$(CHECK_LAYOUT) --utilization $(START_UTILIZATION) --region-utilization 0.65 $(BUILD)/scan.def
 	$(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/detail_place.def
 
 # Planned and final local utilization of each region; no region may end
@@ -182,6 +192,15 @@ layout-check-bad: $(BUILD)/detail_place.odb
 	! $(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/bad_aspect.def > $(BUILD)/bad_aspect.log 2>&1
 	grep 'FAIL the die is 4.500 times as wide as high' $(BUILD)/bad_aspect.log
 
+# With a reference layout, the check must also fail on a pin that moved: the
+# placed DEF with mod_valid one track step east.
+layout-check-bad-reference: $(BUILD)/detail_place.odb
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(- mod_valid \+ NET mod_valid .*?PLACED \( )(\d+)", lambda found: found.group(1) + str(int(found.group(2)) + 144), text, count=1, flags=re.S); \
+	  assert moved != text; open(sys.argv[2], "w").write(moved)' $(BUILD)/detail_place.def $(BUILD)/bad_pin.def
+	! $(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/bad_pin.def > $(BUILD)/bad_pin.log 2>&1
+	grep 'FAIL pin mod_valid is LAYER' $(BUILD)/bad_pin.log
+
 layout-picture: $(BUILD)/detail_place.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	IMAGE_IN=$(BUILD)/$*.def IMAGE_OUT=$@ IMAGE_WIDTH=680 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
@@ -194,7 +213,7 @@ pictures: $(BUILD)/detail_place.png $(BUILD)/final.png
 	cp $(BUILD)/final.png runs/$(KIT)_final.png
 
 early-signoff: $(BUILD)/detail_place.odb
-	signoff run signoff/dec_$(KIT).toml --early $(BUILD)/detail_place.def --out build/signoff_early/$(KIT)
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/detail_place.def --out build/signoff_early/$(LEVEL)
 
 equivalence: $(NETLIST)
 	$(EQUIVALENCE) $(NETLIST) $(SYNTH_DIR)/equivalence

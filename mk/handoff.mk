@@ -4,6 +4,10 @@
 KIT ?= asap7
 
 include flow/$(KIT)/config.mk
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(KIT)/$(GRADE).mk
+endif
 
 TOP = raisin_dec
 FINAL ?= build/$(KIT)/final/$(TOP)

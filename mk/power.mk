@@ -6,6 +6,10 @@ THREADS ?= 4
 
 include tools/power.mk
 include flow/$(KIT)/config.mk
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(KIT)/$(GRADE).mk
+endif
 
 TOP = raisin_dec
 
@@ -37,7 +41,7 @@ $(WORK)/workload.saif: $(NETLIST) $(bench_files) $(CASE).stim $(CASE).out $(CASE
 	@mkdir -p $(WORK)
 	@rm -f $@.part
 	@$(call activity_simulation,raisin_dec_tb,$(cell_models),$@.part,$(ACTIVITY_SCOPE),$(activity_from_ps), \
-	  $(NETLIST) $(bench_files) +test=workload +pclk_ns=$(pclk_ns) +period_ns=$(clk_adc_ns)) > $(WORK)/workload.log 2>&1; \
+	  $(NETLIST) $(bench_files) +test=workload +pclk_ns=$(pclk_ns) +period_ns=$(clk_adc_ns) $(BENCH_ARGS)) > $(WORK)/workload.log 2>&1; \
 	  status=$$?; grep -E '^(BENCH|FIGURE)' $(WORK)/workload.log | head -20; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $(WORK)/workload.log && ! grep -q 'BENCH FAIL' $(WORK)/workload.log \
 	  || { rm -f $@.part; echo "the workload run failed, see $(WORK)/workload.log"; exit 1; }

@@ -5,12 +5,15 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-define_corners typical slow
+define_corners typical slow fast
 foreach lib $::env(TYPICAL_LIB_FILES) {
     read_liberty -corner typical $lib
 }
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
 }
 read_def $::env(POWER_DEF)
 set block [ord::get_db_block]
@@ -20,7 +23,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
-foreach corner {typical slow} {
+foreach corner {typical slow fast} {
     read_spef -corner $corner $::env(POWER_SPEF)
 }
 
@@ -100,7 +103,7 @@ if {abs($window_ns - $::env(POWER_WINDOW_NS)) > 0.005} {
 }
 
 # Default activity
-foreach corner {typical slow} {
+foreach corner {typical slow fast} {
     puts "default activity, $corner"
     dict set default $corner [power_totals $corner]
 }
@@ -164,7 +167,7 @@ row "pins in all" pins [expr {$annotated + $unannotated}]
 row "share of pins annotated" % [format %.2f $coverage]
 
 # Power on the workload
-foreach corner {typical slow} {
+foreach corner {typical slow fast} {
     puts "workload activity, $corner"
     lassign [dict get $default $corner] default_leakage
     lassign [power_totals $corner] leakage total
