@@ -2,7 +2,7 @@
 KITS = asap7 ihp
 THREADS ?= 4
 
-.PHONY: test model-test cases coefs sim place final eco signoff checks eco-checks
+.PHONY: test model-test cases coefs sim place final eco grade signoff checks eco-checks grade-checks
 
 # What CI runs
 test:
@@ -42,17 +42,46 @@ eco: final
 eco-checks:
 	for kit in $(KITS); do $(MAKE) -f mk/eco.mk KIT=$$kit checks || exit 1; done
 
-# Every level from a clean checkout to GDS, ECO 1 included, then sign-off and
-# the own checks. The release levels are compared with their record, which
-# shows that the rebuilt start of the ECO is release 1.2's layout. One whole
-# sign-off runs at a time.
-signoff: final eco
+# The ASAP7 1.4 GHz grade: ECO 1's function hardened again from synthesis at
+# 714.2 ps, in the 1.2 GHz grade's floorplan
+GRADE_LEVEL = asap7_1400mhz
+GRADE_BUILD = build/$(GRADE_LEVEL)
+GRADE_VARS = KIT=asap7 GRADE=1400mhz THREADS=$(THREADS)
+grade:
+	$(MAKE) -f mk/flow.mk KIT=asap7 THREADS=$(THREADS) floorplan
+	$(MAKE) -f mk/grade.mk src
+	$(MAKE) -f mk/flow.mk $(GRADE_VARS) final
+
+# The grade's bench runs on its own cases, with pclk at 4.95 ns: at 5 ns the
+# pclk edges stay within a tenth of a clk_adc period of the clk_adc edges for
+# hundreds of cycles, where the model cannot place the cases' events.
+GRADE_CASES = build/$(GRADE_LEVEL)/src/tests/cases
+GRADE_BENCH = BENCH_ARGS=+cases=$(GRADE_CASES) pclk_ns=4.95 CASE=$(GRADE_CASES)/workload
+
+# Its own checks, and its abstract against the 1.2 GHz grade's
+grade-checks:
+	$(MAKE) -f mk/checks.mk $(GRADE_VARS) BUILD=$(GRADE_BUILD) CHECKS=build/checks/$(GRADE_LEVEL) \
+	  CLOCK_ACTIVITY=build/power/$(GRADE_LEVEL)/workload.saif WORK=build/power/$(GRADE_LEVEL) $(GRADE_BENCH) \
+	  scan-sim x-check clock-report layout-report
+	$(MAKE) -f mk/flow.mk $(GRADE_VARS) region-table
+	$(MAKE) -f mk/handoff.mk $(GRADE_VARS) FINAL=$(GRADE_BUILD)/final/raisin_dec WORK=build/handoff/$(GRADE_LEVEL) \
+	  handoff-check handoff-check-bad
+	python3 scripts/lef_compare.py build/eco1/asap7/final/raisin_dec.lef $(GRADE_BUILD)/final/raisin_dec.lef
+	$(MAKE) -f mk/power.mk $(GRADE_VARS) BUILD=$(GRADE_BUILD) WORK=build/power/$(GRADE_LEVEL) $(GRADE_BENCH) \
+	  workload-power
+
+# Every level from a clean checkout to GDS, ECO 1 and the 1.4 GHz grade
+# included, then sign-off and the own checks. The release levels are compared
+# with their record, which shows that the rebuilt start of the ECO is release
+# 1.2's layout. One whole sign-off runs at a time.
+signoff: final eco grade
 	status=0; \
-	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1); do \
+	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

@@ -20,30 +20,64 @@ step() {
     fi
 }
 
-# Both kits side by side, four threads each
+# Both kits side by side, four threads each. The ASAP7 1.4 GHz grade copies
+# the ASAP7 floorplan, so it starts once that is placed.
 kit_steps() {
     local kit=$1
+    local grade=""
     step "flow_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 detail_place
+    if [ "$kit" = asap7 ]; then
+        grade_steps &
+        grade=$!
+    fi
     step "layout_check_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 check
     step "layout_check_bad_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 layout-check-bad
     step "equivalence_$kit" make -f mk/checks.mk KIT="$kit" placed-equivalence
     step "x_check_$kit" make -f mk/checks.mk KIT="$kit" x-check
     step "early_$kit" signoff run "signoff/dec_$kit.toml" --early "build/$kit/detail_place.def" --out "build/tests/early_$kit"
     step "function_$kit" signoff run "signoff/dec_$kit.toml" --only lock,design,bench,mutants,coverage --out "build/tests/function_$kit"
+    if [ -n "$grade" ]; then
+        wait "$grade"
+    fi
 }
 
-# ECO 1: the patched copy, its model and the function checks on it
+# The ASAP7 1.4 GHz grade through placement. Its function is ECO 1's, whose
+# checks run on dec_asap7_eco1.
+grade_steps() {
+    local level=asap7_1400mhz
+    local settings="KIT=asap7 GRADE=1400mhz THREADS=4"
+    step "flow_$level" make -f mk/flow.mk $settings detail_place
+    step "layout_check_$level" make -f mk/flow.mk $settings check
+    step "layout_check_bad_$level" make -f mk/flow.mk $settings layout-check-bad-reference
+    step "equivalence_$level" make -f mk/checks.mk $settings BUILD="build/$level" CHECKS="build/checks/$level" \
+        placed-equivalence
+    step "early_$level" signoff run "signoff/dec_$level.toml" --early "build/$level/detail_place.def" \
+        --out "build/tests/early_$level"
+}
+
+# ECO 1: the patched copy's model and the function checks on it
 eco_steps() {
-    step eco_source make -f mk/eco.mk src
     step eco_model make -f mk/eco.mk model-test
     step function_asap7_eco1 signoff run signoff/dec_asap7_eco1.toml --only lock,design,bench,mutants,coverage \
         --out build/tests/function_asap7_eco1
 }
 
+# The grade's copy of the model and its cases at the grade's clocks, read by
+# the grade's bench
+grade_function_steps() {
+    step grade_model make -f mk/grade.mk model-test
+    step function_asap7_1400mhz signoff run signoff/dec_asap7_1400mhz.toml --only lock,design,bench \
+        --out build/tests/function_asap7_1400mhz
+}
+
 step model make -f mk/model.mk model-test
+# The patched copy, which ECO 1's checks and the 1.4 GHz grade read
+step eco_source make -f mk/eco.mk src
+step grade_source make -f mk/grade.mk src
 kit_steps asap7 &
 kit_steps ihp &
 eco_steps &
+grade_function_steps &
 step formal make -f mk/formal.mk mutant-proof
 step formal_bad make -f mk/formal.mk mutant-proof-bad
 step antenna_bad make -f mk/drc.mk antenna-strict-bad
