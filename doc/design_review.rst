@@ -552,3 +552,86 @@ reviewer who had no part in it, before the first patch was applied.
      - Buffers are passed on both sides when inputs are compared, and gates
        are also matched by function over the same registers and ports.
      - the patch's own counts, and ``cells_added`` of ``frozen``
+
+1.4 GHz grade review
+--------------------
+
+The plan of the 1.4 GHz grade (see :doc:`implementation`, 1.4 GHz speed grade)
+was given, with the requirements, the specification, the interface and the
+grade's limits and nothing else, to a reviewer who had no part in it, after
+the trial of run 17 had reached global routing and before the grade's first
+routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The setup budget leaves 519.2 ps after the launch register, but the
+       gap table's accumulator path (637.9 ps of cells with the launch's
+       105 ps taken off, plus 4.3 ps of wire) would then miss by 18 ps, not
+       110 ps. The two tables did not add up, and the LVT clock-to-output
+       was given as 90 ps where the Liberty gives 78 ps at 3 fF.
+     - medium
+     - The gap table's columns start after the launch register's output, so
+       its cells are the logic alone (608 to 654 ps on the arithmetic
+       classes, 90 to 135 ps over the budget). The plan now says so, sizes
+       the flavour change from that overrun, and gives 78 ps for LVT.
+     - ``scripts/path_classes.tcl`` on release 1.3 and on the grade's
+       layouts (runs 17 and 18)
+   * - G2
+     - The port budget gives a ``ddc_`` output 367.8 ps inside, and the
+       worst path has 164 ps of cells and wire, yet the gap table shows
+       +35.7 ps, not about +200 ps.
+     - medium
+     - The plan states the reference of the port budgets (the register
+       nearest the mean arrival, 143.4 ps at the slow corner) and works the
+       ``ddc_data`` path through: launch clock 173.4 ps, clock-to-output
+       138.0 ps, inverter and port buffer 163.8 ps, against 511.2 ps.
+     - sign-off's port budgets at every corner (``slack``) on the grade
+   * - G3
+     - The dither output's worst path runs from the reset flag through four
+       reset-tree buffers and carries the most wire of any class, which the
+       plan's "not one of distance" left out.
+     - low
+     - The plan names the exception. The trial's repairs split the flag's
+       fanout, and the path took 169 ps in four stages (+144 ps at global
+       routing).
+     - the path class table of each grade layout
+   * - G4
+     - The plan had no IR-drop figure: at a clock 1.17 times faster the
+       grade fails 2% if the 1.2 GHz grade dropped more than 1.71%, and
+       leakage before recovery is about three times release 1.3's.
+     - medium
+     - The plan gives release 1.3's drop (0.66% on VDD, 0.73% on VSS), the
+       expected 0.9%, and shows that leakage is under 1.5% of the power.
+     - sign-off's ``ir`` on the grade's sustained workload at 714.2 ps
+   * - G5
+     - Pins copied from the 1.2 GHz grade's final DEF make the grade's
+       floorplan wait for that grade's routed layout, which CI does not
+       build.
+     - medium
+     - The floorplan copies the die, the regions and the pins from the
+       1.2 GHz grade's floorplan DEF, where the pins are placed and never
+       move afterwards. The final LEFs are compared pin by pin.
+     - CI's floorplan check of the grade; ``scripts/lef_compare.py`` on the
+       final LEFs
+   * - G6
+     - The specification gave only the 1.2 GHz clock, 300 MS/s and a clock
+       ratio of 6.
+     - low
+     - The specification's clock table, output rate and handshake ratio
+       now give the grade (0.7142 ns, 350 MS/s, 7).
+     - the bench's workload run at 0.7142 ns (``FIGURE clocks_per_sample``)
+
+The reviewer could not check two cases from the documents it had. DELAY and
+the round trip are counted in ``clk_adc`` cycles, so a front end whose round
+trip is fixed in time needs 17% more cycles at 1.4 GHz, and a round trip over
+10.7 ns no longer fits the range of 0 to 15. The integration notes say so.
+The crossing bound follows the period, since the constraints take it as the
+smaller of the two clocks' periods.

@@ -801,3 +801,295 @@ registers are on a chain. On IHP the output region's leaves and the ``pclk``
 leaves near the register bus were full, so seven new registers hang on
 leaves of other regions (run 15), and ``pclk`` skew rose from 20.0 to
 141.7 ps.
+
+1.4 GHz speed grade
+-------------------
+
+Release 1.4 adds a faster bin of the ASAP7 block, level ``dec_asap7_1400mhz``.
+The modulator runs at 5.6 GS/s, so ``clk_adc`` is 1.4 GHz and the output is
+350 MS/s at one sample every four clocks. The SDC's period is 714.2 ps, under
+the specification's 0.7142 ns. The grade drops into the 1.2 GHz block's slot,
+so its die (181.17 x 36.18 um), its signal pins and its power pins are
+release 1.3's, and its function is release 1.3's: the frozen RTL with ECO 1's
+patch, as ``mk/eco.mk`` applies it. It is a new hardening from synthesis to
+GDS. Only the implementation differs: the period that synthesis and every
+repair aim at, the threshold flavours they pick, the regions sized from the
+grade's own netlist, and the clock settings below.
+
+The grade is a setting of the shared flow (``GRADE=1400mhz``, which reads
+``flow/asap7/1400mhz.mk``). It sets the period (``ADC_PERIOD``, read by the
+SDC) and the DEF whose die, regions and signal pins the floorplan copies
+(``FLOORPLAN_REFERENCE_DEF``, the 1.2 GHz grade's floorplan, which is where
+its pins are placed and never move afterwards). Without the setting the flow
+and the SDC do what they did in release 1.3, and the rebuilt release layouts
+are the same DEF for DEF.
+
+Gap at 714.2 ps
+~~~~~~~~~~~~~~~
+
+Release 1.3's routed ASAP7 layout, timed at 714.2 ps at the slow corner with
+its own extracted parasitics, gives the worst path of each class below
+(``scripts/path_classes.tcl``). The path starts at the launch register's
+output, so its clock arrival and clock-to-output (174.7 and 111.2 ps on the
+accumulator path) are left out of the two columns. Cell delay counts every
+later step into a driver pin, wire delay every step into a load pin.
+
+.. list-table:: Release 1.3 at 714.2 ps, slow corner (slack at 833.3 ps for comparison)
+   :header-rows: 1
+
+   * - class
+     - slack at 714.2
+     - slack at 833.3
+     - cells
+     - wire
+     - stages
+   * - correlator accumulate and dump
+     - -110.1 ps
+     - +9.0 ps
+     - 637.9 ps
+     - 4.3 ps
+     - 15
+   * - correlator term pre-sum
+     - -108.9 ps
+     - +10.2 ps
+     - 607.9 ps
+     - 3.3 ps
+     - 15
+   * - combiner lanes
+     - -109.0 ps
+     - +10.1 ps
+     - 654.2 ps
+     - 6.1 ps
+     - 15
+   * - coefficient broadcast to the lanes
+     - +110.5 ps
+     - +229.6 ps
+     - 345.4 ps
+     - 11.4 ps
+     - 5
+   * - cross-lane fine code
+     - -25.6 ps
+     - +93.5 ps
+     - 549.4 ps
+     - 13.4 ps
+     - 8
+   * - half-band tap lines
+     - -109.2 ps
+     - +9.9 ps
+     - 649.2 ps
+     - 2.1 ps
+     - 16
+   * - sinc4
+     - -108.7 ps
+     - +10.4 ps
+     - 630.8 ps
+     - 8.6 ps
+     - 14
+   * - modulator port to its registers
+     - +233.4 ps
+     - +304.8 ps
+     - 113.2 ps
+     - 0.3 ps
+     - 3
+   * - dither output port
+     - -60.6 ps
+     - +10.9 ps
+     - 363.4 ps
+     - 23.3 ps
+     - 7
+   * - ``ddc_`` output port
+     - +35.7 ps
+     - +101.3 ps
+     - 155.8 ps
+     - 8.3 ps
+     - 2
+   * - ``ddc_ready`` input port
+     - -44.0 ps
+     - +21.5 ps
+     - 324.9 ps
+     - 7.4 ps
+     - 6
+
+Every class is cell delay. The wire is under 1% of the arithmetic paths,
+because the strip is only 181 um long and each class stays inside its region.
+The arithmetic classes all sit at +9 to +10 ps at 833.3 ps because leakage
+recovery moved cells to RVT until the slack met its 10 ps floor (95.7% RVT).
+Their gap is therefore one of logic depth, threshold flavour and sizing,
+119 ps or 19% of the logic on the accumulator path, and not one of distance.
+The dither output is the exception. Its worst path starts at the reset
+synchronizer, whose registered flag gates the port, and passes four buffers
+of the reset tree, which also feeds every synchronous reset of the domain,
+before its gate, so it carries the most wire of any class (23 ps).
+
+A trial of the flow at 714.2 ps on the patched RTL, with the release's
+settings and only the die, pins and period changed, reached global routing
+with +22.2 ps of setup slack at the slow corner and +7.2 ps of hold at the
+fast one, one overflow track and 3.1% SLVT, 11.5% LVT and 85.3% RVT cells
+(run 17). Synthesis for the shorter period did most of the work by logic
+depth: the worst term pre-sum path took 520 ps in 12 stages against 608 ps in
+15. The repairs split the reset flag's fanout, so the dither output's path
+took 169 ps in four stages (+144 ps). That trial sets the plan below: the
+release's floorplan and clock structure stay, and the budget is met by the
+netlist that synthesis makes for the period and the flavours that the repairs
+choose.
+
+Budget
+~~~~~~
+
+.. list-table:: Setup budget of a register-to-register path at the slow corner
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 714.2
+   * - setup uncertainty
+     - 25.0
+   * - clock skew (target)
+     - 21.0
+   * - clock variation on the unshared leaf levels, 5% early and late on about 60 ps
+     - 6.0
+   * - launch clock-to-output, ``SDFHx1`` at 3 fF (LVT 78, RVT 105)
+     - 105.0
+   * - capture setup time
+     - 38.0
+   * - left for cells and wire, 5% late derate included
+     - 519.2
+
+In release 1.3's layout the arithmetic classes take 608 to 654 ps of logic
+after their launch register, 90 to 135 ps over this budget. At the slow corner
+an LVT cell is 22 to 25% faster than its RVT twin and an SLVT cell 37 to 40%,
+so flavour alone would need LVT on three quarters of each path's stages, or
+SLVT on half. A netlist synthesized for the period needs far less, since its
+paths are shallower (above). An LVT launch register gives back 27 ps. No class
+has wire to give back.
+
+The port budgets count from the mean clock arrival at the registers. The SDC
+measures it at a reference register, the one whose arrival is nearest the
+mean at each corner (143.4 ps early at the slow corner in release 1.3), so
+the time inside the block also holds the launch register's lateness against
+that reference. On release 1.3's worst ``ddc_data`` path at 714.2 ps, for
+example, the output register is clocked at 173.4 ps, its clock-to-output
+takes 138.0 ps, an inverter and the port buffer take 163.8 ps and the pin is
+reached at 475.5 ps, against 714.2 + 143.4 - 321.4 - 25.0 = 511.2 ps.
+
+.. list-table:: Port budgets at 714.2 ps
+   :header-rows: 1
+
+   * - port
+     - outside
+     - inside, less uncertainty
+     - what it must hold
+   * - ``mod_`` inputs
+     - 40%, 285.7 ps
+     - 403.5 ps
+     - input buffer, wire and the port register's setup
+   * - ``mod_dither`` outputs
+     - 40%, 285.7 ps
+     - 403.5 ps
+     - the launch register's lateness against the mean, its clock-to-output, the reset gate, the port buffer and wire
+   * - ``ddc_ready`` input
+     - 45%, 321.4 ps
+     - 367.8 ps
+     - input buffer, the select of the output and skid registers (fanout 40) and setup
+   * - ``ddc_`` outputs
+     - 45%, 321.4 ps
+     - 367.8 ps
+     - the output register's clock-to-output, the reset gate on ``ddc_valid``, the port buffer and wire
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Every step of the flow may use RVT, LVT and SLVT, and leakage recovery then
+brings the mix back towards RVT.
+
+- Synthesis maps onto all three flavours against the 714.2 ps period and
+  picks each cell by its delay model. The trial's netlist held 2.3% SLVT, 7.9%
+  LVT and 89.8% RVT cells.
+- Placement repair, the timing repairs after the clock tree, at global
+  routing and on the routed database may upsize and change flavour freely.
+- The clock tree keeps release 1.3's cells: LVT buffers in its upper levels
+  and ``BUFx6f_ASAP7_75t_R`` at the leaves. Recovery never swaps a cell that
+  drives a clock, so the tree keeps its balance.
+- Recovery on the routed database moves each cell, the most slack first, to
+  the slowest flavour whose swap leaves setup at least 10 ps and hold at least
+  5 ps, or the slack already there if less.
+
+SLVT must end at most 32% of the cells and RVT at least 30%, counted by the
+layout report (``scripts/layout_report.tcl``) over every standard cell but
+taps and fill. The trial's 3.1% SLVT and 85.3% RVT before recovery leave a
+wide margin, so no cap is put on SLVT during closure. Leakage of the
+sustained workload is reported before and after recovery at TT and SS.
+
+Leakage hardly moves the supply current. At the slow corner an LVT cell
+leaks about 7 times its RVT twin and an SLVT cell about 43 times, so the
+trial's mix would leak about 3 times release 1.3's. But release 1.3's
+workload leakage was 5.6 uW at TT and 57 uW at SS, against 12.2 mW of total
+power at TT, so even three times as much is under 1.5% of the total.
+
+Floorplan
+~~~~~~~~~
+
+The die, the core (179.01 x 34.02 um, 126 rows), the regions and the signal
+pins are the 1.2 GHz grade's. The floorplan copies the die, every region box
+and every signal pin's layer, shape and position from that grade's floorplan
+DEF, and the power pins follow from the same grid on the same die. The
+regions and their order along the strip therefore stay as in release 1.3:
+control, the lane band (port registers, lanes, correlators), sinc4,
+half-band 1, half-band 2 and the output block. The data flow has not changed,
+the ``mod_`` pins are spread over the lanes' boxes and the ``ddc_`` pins over
+the output block's, and with wire under 1% of every arithmetic path, moving
+or resizing a region would gain nothing. The grade's netlist is 1.1% larger in
+cell area (3,570 against 3,531 um2 with scan flops), so it starts at 58.6%
+against the 1.2 GHz grade's 58.0%, and its regions are planned at 51.8% to
+60.7%, under the 65% allowed.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The grid, its straps on M8 and M9 and the power pins are release 1.3's.
+Release 1.3's ASAP7 layout dropped 0.66% on VDD and 0.73% on VSS at 12.2 mW
+(sign-off's ``ir`` check at TT, run 16). Switching power scales with the
+clock, by 1.17, and the grade's cells are a few percent larger, so we expect
+about 0.9%, under the 2% allowed. Sign-off's ``ir`` check measures it on the
+grade's own sustained workload at 714.2 ps.
+
+Clocks
+~~~~~~
+
+The ``clk_adc`` structure is release 1.2's (spine drivers at the pin, region
+taps and large clock gates as roots, a tree from each root, roots balanced
+at the slow corner), with the same cells and bounds. At 833.3 ps it gave
+17.8 ps of skew at the slow corner. The grade's own target is 21 ps (3% of
+the period), measured by the clock report at every corner. If the first
+layout misses it, the balance tolerance (12 ps) is tightened first, since the
+roots' middles set the spread, and the tree builder's bound second. Insertion
+and clock power at SS, TT and FF are reported against release 1.3's. The
+clock report also gives each tree's largest distance from a leaf buffer to
+its sinks.
+
+``pclk`` keeps its plain tree from the west pin. Scan shift at 100 MHz and
+``pclk`` at 200 MHz are unchanged.
+
+Two changes followed the first layouts (run 17). With the copied floorplan
+the balance of the roots ended with their middles 19.5 ps apart, over its
+12 ps tolerance, because every delay cell added to one root also loads the
+spine net of its neighbours and moves them, so the aim kept moving. The flow
+now trims the roots one at a time after the balance (``CLOCK_BALANCE_TRIM``):
+the root furthest from the aim tries its chain as it is, one delay cell
+longer and one shorter, keeps the best, and is left alone once it stops
+improving. That brought the spread to 11.9 ps. The first final layout then
+had 27.9 ps of skew at the slow corner. Under half-band 1's region tap, the
+registers behind small clock gates arrived up to 28 ps after the tap's own
+registers, which the balance cannot see since it only measures the roots.
+A tighter tree-builder bound (15 and 10 ps) changed nothing. The grade
+therefore makes every clock gate a root of its own
+(``CLOCK_GATE_ROOT_MIN = 1``), so the balance sees and aligns those groups
+too, which gave 10.7 ps after the clock tree.
+
+The grade's bench and model copy use ``pclk`` at 4.95 ns instead of 5 ns.
+At 5 ns the clock ratio is 7.0008, so the ``pclk`` edges stay within a tenth
+of a ``clk_adc`` period of the ``clk_adc`` edges for hundreds of cycles, and
+the model cannot place the cases' register accesses and resets away from
+those edges. At 4.95 ns (202 MHz) the phase walks 1% of a period per cycle.
+The ``pclk`` constraint stays at 5 ns in the SDC.

@@ -5,9 +5,9 @@ Raisin-DEC is the digital back end of a noise-coupled, two-step SAR-assisted
 sigma-delta modulator. It takes four modulator samples per clock, corrects each
 for residue gain, inter-sample coupling and dither, learns those corrections in
 the background, and decimates the result by 16 into a 16-bit stream. The same
-RTL is hardened on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz. In both
-products the block's main clock ``clk_adc`` is the modulator clock divided by
-four, made outside the block.
+RTL is hardened on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz, and a
+faster ASAP7 grade runs at 1.4 GHz. In both products the block's main clock
+``clk_adc`` is the modulator clock divided by four, made outside the block.
 
 With the planned half-band 2 of 47 taps the block comes to about 19,000 cells
 on ASAP7 and about 30,000 on IHP SG13G2 after synthesis. These are the planned
@@ -28,17 +28,21 @@ Clocks, resets and time
 
    * - clock
      - ASAP7
+     - ASAP7, 1.4 GHz grade
      - IHP SG13G2
      - use
    * - ``clk_adc``
      - 1.2 GHz (0.8333 ns)
+     - 1.4 GHz (0.7142 ns)
      - 180 MHz (5.5555 ns)
      - datapath, decimator, configuration copy
    * - ``pclk``
      - 200 MHz (5 ns)
+     - 200 MHz (5 ns)
      - 50 MHz (20 ns)
      - APB registers, asynchronous to ``clk_adc``
    * - both, shift mode
+     - 100 MHz (10 ns)
      - 100 MHz (10 ns)
      - 25 MHz (40 ns)
      - scan shift
@@ -258,10 +262,10 @@ already held are kept, and the OVERFLOW status bit is set. Samples leave in
 order.
 
 With words every clock and ``ddc_ready`` high, one sample leaves every four
-clocks (300 MS/s on ASAP7, 45 MS/s on IHP). The sustained-workload run reports
-``FIGURE clocks_per_sample N``: the clock count from its first output transfer
-to its last, divided by the number of transfers less one. The target is at
-most 4.0.
+clocks (300 MS/s on ASAP7, 350 MS/s on its 1.4 GHz grade, 45 MS/s on IHP). The
+sustained-workload run reports ``FIGURE clocks_per_sample N``: the clock count
+from its first output transfer to its last, divided by the number of transfers
+less one. The target is at most 4.0.
 
 Configuration
 -------------
@@ -292,11 +296,12 @@ and ``c`` is current within two round trips, and reads never wait for
 the release.
 
 The handshakes rely on ``clk_adc`` being faster than ``pclk``, as it is in both
-products (a ratio of 6 on ASAP7 and 3.6 on IHP). Every handshake register is
-reset by ``presetn``, on each side through its own synchronizer, so a
-``clk_adc`` reset alone never cuts a transfer in half. A GAIN read returns the mirrored ``g`` and copies the mirrored
-``c`` into a holding register, which a COUPLING read returns, so a GAIN then
-COUPLING pair is never torn.
+products (a ratio of 6 on ASAP7, 7 on its 1.4 GHz grade and 3.6 on IHP). Every
+handshake register is reset by ``presetn``, on each side through its own
+synchronizer, so a ``clk_adc`` reset alone never cuts a transfer in half. A
+GAIN read returns the mirrored ``g`` and copies the mirrored ``c`` into a
+holding register, which a COUPLING read returns, so a GAIN then COUPLING pair
+is never torn.
 
 Resets of one domain alone
 --------------------------
