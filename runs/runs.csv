@@ -36,3 +36,11 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 16,asap7,"release run of release 1.3: make signoff in a fresh clone of 98537ef beside the working checkout; release 1.2's layout rebuilt (dec_asap7) and ECO 1 applied (dec_asap7_eco1)",GDS,0.014241,0,0.008396,3,0,6090,3704,"SIGNOFF PASS on dec_asap7 and dec_asap7_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",16_release_1_3.rst
 16,ihp,same (dec_ihp and dec_ihp_eco1),GDS,0.415438,0,0.029076,1,0,990945,614454,"SIGNOFF PASS on dec_ihp and dec_ihp_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",16_release_1_3.rst
 16,asap7,"DRC draws on the ECO 1 layout, seeds 31 to 35, 37, 38, 42 and 44",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),16_release_1_3.rst
+17,asap7,"1.4 GHz grade trial: ECO 1's patched RTL synthesized at 714.2 ps, release 1.3's die and pins, regions from the grade's netlist",global route,0.0222,,0.0072,1,,6090,,not signed off (trial),17_grade_1400mhz.rst
+17,asap7,"grade with release 1.3's regions copied as well: the clock root balance ended 19.46 ps apart, over its 12 ps tolerance",clock tree,,,,,,6090,,FAILED (clock balance),17_grade_1400mhz.rst
+17,asap7,"grade with the root trim: first final layout, clk_adc skew 27.9 ps at SS over the grade's 21 ps",GDS,,,,,,6090,,not signed off (skew missed),17_grade_1400mhz.rst
+17,asap7,"grade with every clock gate a root (kept settings, flow/asap7/1400mhz.mk): final layout in the working checkout",GDS,0.008058,0,0.006749,,0,6090,3758,SIGNOFF PASS (record run),17_grade_1400mhz.rst
+18,asap7,"release run of release 1.4: make signoff in a fresh clone of 9534c56 beside the working checkout; release 1.2's layout rebuilt (dec_asap7) and ECO 1 applied (dec_asap7_eco1)",GDS,0.014241,0,0.008396,3,0,6090,3704,"SIGNOFF PASS on dec_asap7 and dec_asap7_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",18_release_1_4.rst
+18,ihp,same (dec_ihp and dec_ihp_eco1),GDS,0.415438,0,0.029076,1,0,990945,614454,"SIGNOFF PASS on dec_ihp and dec_ihp_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",18_release_1_4.rst
+18,asap7,"same: the 1.4 GHz grade (dec_asap7_1400mhz) hardened from ECO 1's patched RTL at 714.2 ps",GDS,0.008058,0,0.006749,4,0,6090,3758,"SIGNOFF PASS (lock and record passing), release bars passed",18_release_1_4.rst
+18,asap7,"DRC draws on the grade's layout, seeds 31 to 45",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),18_release_1_4.rst
