@@ -1042,7 +1042,7 @@ the output block's, and with wire under 1% of every arithmetic path, moving
 or resizing a region would gain nothing. The grade's netlist is 1.1% larger in
 cell area (3,570 against 3,531 um2 with scan flops), so it starts at 58.6%
 against the 1.2 GHz grade's 58.0%, and its regions are planned at 51.8% to
-60.7%, under the 65% allowed.
+60.8%, under the 65% allowed.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -1093,3 +1093,67 @@ of a ``clk_adc`` period of the ``clk_adc`` edges for hundreds of cycles, and
 the model cannot place the cases' register accesses and resets away from
 those edges. At 4.95 ns (202 MHz) the phase walks 1% of a period per cycle.
 The ``pclk`` constraint stays at 5 ns in the SDC.
+
+Results
+~~~~~~~
+
+The grade met its targets on the first layout with every clock gate a root.
+The figures below are from the release run of release 1.4 (run 18, commit
+9534c56), against release 1.3's ASAP7 layout from the same run.
+
+.. list-table:: The 1.2 GHz grade (release 1.3) against the 1.4 GHz grade
+   :header-rows: 1
+
+   * - figure
+     - 1.2 GHz, 833.3 ps
+     - 1.4 GHz, 714.2 ps
+   * - setup at SS / TT / FF (sign-off)
+     - +14.2 / +155.7 / +224.9 ps
+     - +8.1 / +127.0 / +183.7 ps
+   * - hold at SS / TT / FF (sign-off)
+     - +22.4 / +14.6 / +8.4 ps
+     - +22.4 / +15.4 / +6.7 ps
+   * - ``clk_adc`` largest insertion at SS / TT / FF (own)
+     - 186.1 / 135.7 / 110.9 ps
+     - 191.7 / 143.7 / 118.1 ps
+   * - ``clk_adc`` skew at SS / TT / FF (own)
+     - 17.8 / 13.9 / 15.1 ps
+     - 11.7 / 14.9 / 17.5 ps
+   * - clock power at SS / TT / FF (own)
+     - 2.300 / 2.945 / 3.872 mW
+     - 2.719 / 3.496 / 4.601 mW
+   * - workload power at SS / TT / FF (own)
+     - 9.73 / 12.30 / 16.04 mW
+     - 11.54 / 14.59 / 19.03 mW
+   * - workload leakage at SS / TT / FF after recovery (own)
+     - 56.75 / 5.647 / 4.049 uW
+     - 62.77 / 6.313 / 4.415 uW
+   * - Vt mix SLVT / LVT / RVT (own)
+     - 1.1 / 3.2 / 95.7%
+     - 1.3 / 4.4 / 94.3%
+   * - cells after synthesis, placement, final (taps left out)
+     - 19,156 / 19,872 / 20,854
+     - 19,446 / 20,199 / 21,198
+   * - utilization at the floorplan, final; highest region
+     - 58.0%, 61.2%; 64.5%
+     - 58.6%, 62.0%; 65.5%
+   * - static IR drop, VDD / VSS (sign-off, TT)
+     - 0.66% / 0.73%
+     - 0.85% / 0.95%
+
+On the grade's routed database the arithmetic classes end at +10.1 to
++10.2 ps at SS with 500 to 567 ps of logic after the launch register (608 to
+654 ps in release 1.3), the cross-lane fine code at +16.5 ps, and the dither
+output port at +60.8 ps with 9.5 ps of wire (run 18, path classes). The
+shorter period cost 6 ps of setup margin at SS. Recovery swaps cells
+back to RVT until each path keeps a 10 ps floor, so both grades end near that
+floor. The latest register is clocked 5.6 ps later at SS than in release 1.3,
+with the 57 delay cells that the balance puts on the 32 roots. Skew fell from
+17.8 to 11.7 ps at SS, because the small gates under half-band 1's tap are now
+roots that the balance sees. The roots are balanced at SS alone, so at TT and
+FF, where delay cells and buffers scale differently, the skew is larger (14.9
+and 17.5 ps), still under the 21 ps target. Clock power and workload power
+grow with the clock (1.17 times) and the 1.6% more cells. Leakage after
+recovery is 12% higher at TT, because more cells keep LVT and SLVT (270 SLVT
+and 932 LVT against 220 and 667). Before recovery the mix was 3.1 / 11.6 /
+85.4%, and 2,002 cells were swapped.

@@ -82,6 +82,53 @@ tester drives both resets directly. ``scan_en`` shifts nine chains, eight on
 ``clk_adc`` and one on ``pclk``, through ``scan_in`` and ``scan_out`` on the west
 edge, and opens every clock gate.
 
+ASAP7 1.4 GHz grade
+-------------------
+
+Release 1.4 adds a second ASAP7 block for a modulator at 5.6 GS/s, with
+``clk_adc`` at 1.4 GHz and 350 MS/s at the output. Its die, LEF outline,
+signal pins (names, layers, shapes and positions) and power pins are release
+1.3's, so a chip floorplan made for the 1.2 GHz block takes it unchanged.
+Its registers, reset behaviour and output stream are release 1.3's too, and
+ID reads 0x5244_0101 on both grades, so software cannot tell them apart.
+What an integrator sees differ:
+
+.. list-table:: The two ASAP7 grades at the chip's boundary
+   :header-rows: 1
+
+   * - item
+     - 1.2 GHz (release 1.3)
+     - 1.4 GHz (release 1.4)
+   * - ``clk_adc`` period in the block's SDC
+     - 833.3 ps
+     - 714.2 ps
+   * - time outside the block on ``mod_`` (40%) and ``ddc_`` (45%)
+     - 333.3 and 375.0 ps
+     - 285.7 and 321.4 ps
+   * - longest front-end round trip that DELAY covers (15 edges)
+     - 12.5 ns
+     - 10.7 ns
+   * - ``clk_adc`` earliest to latest register in the Liberty views, slow / typical / fast
+     - 127 to 158, 93 to 117, 75 to 97 ps
+     - 129 to 158, 95 to 121, 76 to 101 ps
+   * - workload power at TT, static IR drop of the block's own grid
+     - 12.3 mW, 0.73%
+     - 14.6 mW, 0.95%
+   * - views
+     - ``build/eco1/asap7/final/``
+     - ``build/asap7_1400mhz/final/``
+
+DELAY counts ``clk_adc`` edges, so a front end whose round trip is fixed in
+time needs a larger DELAY on the faster grade: a round trip of 6 ns is 7.2
+edges at 1.2 GHz and 8.4 at 1.4 GHz. A round trip longer than 10.7 ns does not
+fit the faster grade's range. The ``pclk`` rate (200 MHz), the APB timing and
+scan shift (100 MHz) are the same on both. The block's own IR drop is still
+measured from its M9 pins, and the chip's grid down to them comes on top. The
+grade's views are built by ``make grade`` and read back by
+``make grade-checks``, with the same file names as the release's, and their
+ports against the flat timing differ by at most -18.1 ps (slow, an
+``apb_pwdata`` hold arc), inside the same -25 to +8 ps window (run 18).
+
 Hand-off
 --------
 

@@ -1,6 +1,134 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 9534c56. It adds a faster bin of the ASAP7 block, the
+1.4 GHz grade (level ``dec_asap7_1400mhz``), for a radio whose modulator runs
+at 5.6 GS/s. ``clk_adc`` is 1.4 GHz (constrained at 714.2 ps) and the output
+is 350 MS/s, one sample every four clocks. Its function is release 1.3's
+exactly: the frozen RTL with ECO 1's patch, as ``make`` applies it, and ID
+reads 0x5244_0101 on both grades. It is a new hardening from synthesis to GDS
+in release 1.3's die, with the same LEF outline, signal pins and power pins,
+so it drops into the 1.2 GHz block's slot. Only the implementation differs:
+synthesis and every repair aim at the shorter period and may pick LVT and
+SLVT cells, leakage recovery brings the mix back to RVT, and every clock gate
+is a root of the clock structure (:doc:`implementation`, 1.4 GHz speed
+grade). Releases 1.2 and 1.3 are unchanged and still built and signed off
+from the same checkout.
+
+.. list-table:: The 1.2 GHz grade (release 1.3) against the 1.4 GHz grade, ASAP7, run 18
+   :header-rows: 1
+
+   * - corner
+     - setup, hold (sign-off)
+     - ``clk_adc`` largest insertion, skew (own)
+     - clock power (own)
+     - workload power, leakage after recovery (own)
+   * - SS 0.63 V 100 C
+     - +14.2 / +8.1 ps, +22.4 / +22.4 ps
+     - 186.1 / 191.7 ps, 17.8 / 11.7 ps
+     - 2.300 / 2.719 mW
+     - 9.73 / 11.54 mW, 56.75 / 62.77 uW
+   * - TT 0.70 V 25 C
+     - +155.7 / +127.0 ps, +14.6 / +15.4 ps
+     - 135.7 / 143.7 ps, 13.9 / 14.9 ps
+     - 2.945 / 3.496 mW
+     - 12.30 / 14.59 mW, 5.647 / 6.313 uW
+   * - FF 0.77 V 0 C
+     - +224.9 / +183.7 ps, +8.4 / +6.7 ps
+     - 110.9 / 118.1 ps, 15.1 / 17.5 ps
+     - 3.872 / 4.601 mW
+     - 16.04 / 19.03 mW, 4.049 / 4.415 uW
+
+.. list-table:: Figures that do not depend on the corner (release 1.3 / grade)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - Vt mix SLVT / LVT / RVT after recovery
+     - 1.1 / 3.2 / 95.7% against 1.3 / 4.4 / 94.3% (the grade was 3.1 / 11.6 / 85.4% before)
+   * - workload leakage before recovery, TT and SS
+     - 10.53 and 90.66 uW against 11.12 and 95.37 uW
+   * - cells after synthesis, detailed placement and at the end (taps left out)
+     - 19,156, 19,872, 20,854 against 19,446, 20,199, 21,198
+   * - utilization at the floorplan and at the end, highest region
+     - 58.0%, 61.2%, 64.5% against 58.6%, 62.0%, 65.5%
+   * - static IR drop, VDD and VSS
+     - 0.66% and 0.73% against 0.85% and 0.95%
+   * - throughput
+     - 4.0 clocks a sample (300 MS/s) against 4.0 (350 MS/s)
+
+Release 1.3's workload leakage before recovery is that of release 1.2's
+recovery stage, on which ECO 1 was made, and its cell counts after synthesis
+and placement are release 1.2's.
+
+The release run (run 18 in ``runs/``) made a fresh clone of the commit beside
+the working checkout and ran ``make signoff``, which rebuilt all five levels
+from synthesis and ran the sign-off command and the project's own checks on
+each. The four release levels' ``record`` check found the figures of releases
+1.2 and 1.3 again, so the grade's settings in the shared flow left them as
+they were. The grade then passed the release bars (``--release``), and
+fifteen draws of its DRC item judged all 76 windows with no judged marker.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``dec_asap7``, ``dec_ihp`` (release 1.2)
+     - SIGNOFF PASS, 28 and 29 checks passed, ``lock`` and ``record`` among them
+   * - ``dec_asap7_eco1``, ``dec_ihp_eco1`` (release 1.3)
+     - SIGNOFF PASS, 29 and 30 checks passed, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - ``dec_asap7_1400mhz`` (release 1.4)
+     - SIGNOFF PASS, 28 checks passed, ``lock`` and ``record`` among them; release bars passed
+
+Release 1.4 also carries fixes from a review of release 1.3, none of which
+changes a layout. Both ECO configurations now count fourteen new registers.
+The ECO script lost two variables that nothing read, and it stops on a
+fanout report line that it cannot parse. The clock report gives each tree's
+largest distance from a leaf buffer to its registers. With it, the 800 um
+``pclk`` leaves of release 1.3's IHP layout were traced. In release 1.2 every
+``pclk`` leaf stands within 50 um of its registers. The two flops of the
+``presetn`` synchronizer (``apb_reset``) belong to no region and are not
+fixed, unlike those of ``rst_adc_n``, and the placer put them at the middle
+of the strip (x = 899 um) beside the ``rst_adc_n`` synchronizer, 800 um east
+of the register bus, each with a leaf of its own. ECO 1's two new ``pclk``
+registers, placed at the west end, found no leaf there with room and hang on
+those two leaves, 881 um from the farther one. The ECO layouts rebuilt after
+these edits are the same DEF for DEF as release 1.3's.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Every row of ``signoff/pending`` concerns the release 1.2 and 1.3 layouts.
+The grade has none.
+
+- ``clock_insertion``: ``clk_adc`` insertion at the slow corner is 177.3 ps
+  on ASAP7 against 170 ps and 1.214 ns on IHP against 1.20 ns (release 1.3).
+  The grade's is 191.7 ps at the slow corner by the same report, on which it
+  has no target.
+- ``clock_power``: ``clk_adc`` clock power at the slow corner is 2.300 mW on
+  ASAP7 against 2.0 mW and 8.112 mW on IHP against 7.8 mW (release 1.3).
+- ``clock_skew_ihp``: ``clk_adc`` skew at the IHP slow corner is 130.1 ps
+  against 110 ps (release 1.3).
+- ``eco1_scan``: 10 of the 14 registers that ECO 1 adds are on a scan chain;
+  the other 4 are synchronizer stages, which stay off the chains as every
+  synchronizer does.
+- ``eco1_clock_leaves_ihp``: on IHP 7 of the 14 registers that ECO 1 adds
+  hang on a clock leaf outside their own region.
+- The ``presetn`` synchronizer's placement on IHP, above, is left as it is,
+  since moving it would change release 1.2's layout.
+- The grade's bench and model copy run ``pclk`` at 4.95 ns, not 5 ns, so that
+  register accesses can be placed away from the ``clk_adc`` edges. The
+  constraint stays at 5 ns.
+- Release 1.2's other limitations stand on every level: the clock report
+  counts every clock net at the full rate, the coupling correlator's bias on
+  slow in-band tones (V1), the one surviving mutant of ``dec_lms.sv``, the
+  reset ports' Liberty arcs, no ASAP7 LVS deck, and no metal fill or IHP
+  density check.
+
 Release 1.3
 -----------
 

@@ -10,23 +10,60 @@ is hardened twice: on ASAP7 at 1.2 GHz and on IHP SG13G2 at 180 MHz.
 
 ![ASAP7 layout of release 1.3, 181.2 x 36.2 um](runs/asap7_eco1.png)
 
-Release 1.3 is signed off at commit 98537ef. It is release 1.2 with one
-functional change made by an ECO on the frozen layouts (ECO 1): STATUS bit 1
-(SATURATED) reports that the output saturator clipped a sample, and ID reads
-0x5244_0101. Its release run (run 16 in `runs/`) ran `make signoff` in a fresh
-clone beside the working checkout: both kits were rebuilt from the committed
-files to release 1.2's layouts, ECO 1 was applied to them, and the sign-off
-command gave SIGNOFF PASS on all four levels (`dec_asap7`, `dec_ihp`,
-`dec_asap7_eco1`, `dec_ihp_eco1`) with the locked limits, the locked testbench
-and the recorded figures compared. The project's own checks passed on all
-four layouts, and the ECO levels passed the release bars (`--release`).
-Release 1.2 (commit ec212e7) is still built from its own commit, and
-`make` in this checkout still rebuilds its layouts, since the ECO's RTL, model
-and testbench changes are patches in `eco/eco1` that `make` applies to a copy.
-The release notes are in `doc/releases.rst`, the ECO in
-`doc/implementation.rst` (ECO 1), and the tools that each step needs in
-`tools/README.rst`, with the `signoff` command, which the project does not
-contain.
+Release 1.4 is signed off at commit 9534c56. It adds a faster bin of the
+ASAP7 block, the 1.4 GHz grade (level `dec_asap7_1400mhz`): release 1.3's
+function, hardened again from synthesis at a `clk_adc` period of 714.2 ps in
+the 1.2 GHz block's die, pins and power pins. Its release run (run 18 in
+`runs/`) ran `make signoff` in a fresh clone beside the working checkout:
+every level was rebuilt from the committed files, and the sign-off command
+gave SIGNOFF PASS on all five levels (`dec_asap7`, `dec_ihp`,
+`dec_asap7_eco1`, `dec_ihp_eco1`, `dec_asap7_1400mhz`) with the locked limits,
+the locked testbench and the recorded figures compared. The project's own
+checks passed on all five layouts, and the grade passed the release bars
+(`--release`).
+
+Release 1.3 (commit 98537ef) is release 1.2 with one functional change made
+by an ECO on the frozen layouts (ECO 1): STATUS bit 1 (SATURATED) reports
+that the output saturator clipped a sample, and ID reads 0x5244_0101.
+Release 1.2 (commit ec212e7) is still built from its own commit, and `make`
+in this checkout still rebuilds its layouts, since the ECO's RTL, model and
+testbench changes are patches in `eco/eco1` that `make` applies to a copy.
+The release notes are in `doc/releases.rst`, the ECO and the grade in
+`doc/implementation.rst` (ECO 1, 1.4 GHz speed grade), and the tools that
+each step needs in `tools/README.rst`, with the `signoff` command, which the
+project does not contain.
+
+## 1.4 GHz grade targets
+
+Figures of the grade's final layout from run 18 at commit 9534c56: the
+sign-off command's checks, and the project's own reports ("own"). Release
+1.3's figures, from the same run, are given for comparison.
+
+| target | limit | 1.4 GHz grade (release 1.4) | 1.2 GHz grade (release 1.3) |
+|---|---|---|---|
+| sign-off, `lock` and `record` passing | SIGNOFF PASS | SIGNOFF PASS; release bars passed | SIGNOFF PASS |
+| `clk_adc` setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | 714.2 ps | +8.1 ps | +14.2 ps at 833.3 ps |
+| hold at SS, TT, FF | met | +22.4, +15.4, +6.7 ps | +22.4, +14.6, +8.4 ps |
+| `pclk` at 200 MHz, scan shift at 100 MHz | met | met, +4.25 ns shift setup | met, +4.21 ns |
+| port budgets (`mod_` 40%, `ddc_` 45%, `apb_` 50%) | met | met, port registers within 5.8 ps of the mean arrival (limit 35.7 ps) | met |
+| LEF outline and pins against release 1.3's (own) | the same | the same: 181.17 x 36.18 um, 170 pins on M4, M5 and M9 | |
+| layers | signal M1 to M7, power M8 and M9 | no signal wire above M7 | same |
+| utilization at the floorplan | reported against 58.0% | 58.6% | 58.0% |
+| regions at the final stage (own) | at most 75% | 61.4% to 65.5% | 60.6% to 64.5% |
+| `clk_adc` skew at SS (own) | at most 21 ps | 11.7 ps (14.9 at TT, 17.5 at FF) | 17.8 ps |
+| `clk_adc` largest insertion at SS, TT, FF (own) | reported | 191.7, 143.7, 118.1 ps | 186.1, 135.7, 110.9 ps |
+| clock power at SS, TT, FF (own) | reported | 2.719, 3.496, 4.601 mW | 2.300, 2.945, 3.872 mW |
+| Vt mix after recovery (own) | SLVT at most 32%, RVT at least 30% | SLVT 1.3%, LVT 4.4%, RVT 94.3% | 1.1%, 3.2%, 95.7% |
+| workload leakage before and after recovery (own) | reported at TT and SS | TT 11.12 and 6.313 uW, SS 95.37 and 62.77 uW | TT 10.53 and 5.647 uW, SS 90.66 and 56.75 uW |
+| workload power at SS, TT, FF (own) | reported | 11.54, 14.59, 19.03 mW | 9.73, 12.30, 16.04 mW |
+| static IR drop per rail | at most 2% | 0.85% VDD, 0.95% VSS | 0.66%, 0.73% |
+| throughput, clocks per output sample | at most 4.0 | 4.0 (350 MS/s) | 4.0 (300 MS/s) |
+| bench bit-exact on RTL, synthesized and final netlists | every run | 12 runs on each, netlists from three random starts and all ones | same |
+| coverage, mutants | 90%; 85% and 70% | 99.6% lines, 98.4% branches; 30 of 30 and 19 of 20 | same RTL |
+| scan shift through nine chains, four-state reset check (own) | pass | 9 chains, 1,330 shifts; no unknown control output | pass |
+| DRC, LVS | stock block's classes only; as the 1.2 GHz level | 0 judged markers, all 76 windows judged over 15 draws; metal traced to cell pins | same |
+| hand-off views read back, Liberty against flat timing (own) | within -25 to +8 ps | pass, largest -18.1 ps at SS | pass |
+| cells after synthesis, detailed placement (taps left out) | reported | 19,446 and 20,199 | 19,156 and 19,872 |
 
 ## ECO 1 targets
 
@@ -91,16 +128,17 @@ by the project's scripts, because the sign-off command does not measure them.
 
 The project's clock report and workload power report, and the sign-off
 command's slack, on the release layouts of runs 12 and 14 (release 1.1 /
-release 1.2). The workload's power is computed at typical and slow only.
+release 1.2). Release 1.1's workload power was computed at typical and slow
+only; release 1.2's at the fast corner is from run 18, on the same layouts.
 
 | kit, corner | `clk_adc` insertion | skew | clock wire | clock power | workload power, leakage | Vt mix SLVT/LVT/RVT | setup, hold slack |
 |---|---|---|---|---|---|---|---|
 | ASAP7 SS | 202.9 / 177.3 ps | 35.5 / 17.8 ps | 6.57 / 6.56 mm | 2.768 / 2.297 mW | 9.95 / 9.72 mW, 73.6 / 56.7 uW | 1.1/4.8/94.1 / 1.1/3.2/95.7% | +7.4 / +14.3 ps, +29.8 / +22.4 ps |
 | ASAP7 TT | 146.3 / 129.9 ps | 29.4 / 13.9 ps | same | 3.464 / 2.941 mW | 12.52 / 12.29 mW, 7.63 / 5.64 uW | same | +151.6 / +155.8 ps, +18.2 / +14.6 ps |
-| ASAP7 FF | 114.7 / 104.2 ps | 26.2 / 15.1 ps | same | 4.604 / 3.867 mW | not computed | same | +219.4 / +224.8 ps, +9.6 / +8.4 ps |
+| ASAP7 FF | 114.7 / 104.2 ps | 26.2 / 15.1 ps | same | 4.604 / 3.867 mW | not computed / 16.02 mW, 4.05 uW | same | +219.4 / +224.8 ps, +9.6 / +8.4 ps |
 | IHP slow | 1.347 / 1.212 ns | 216.9 / 129.7 ps | 99.6 / 100.2 mm | 9.812 / 8.086 mW | 44.8 / 42.8 mW, 26.4 / 25.6 uW | one flavour | +254 / +416 ps, +214 / +157 ps |
 | IHP typical | 0.865 / 0.778 ns | 135.3 / 85.8 ps | same | 12.574 / 10.369 mW | 54.5 / 52.0 mW, 7.89 / 7.69 uW | one flavour | +1.782 / +1.759 ns, +127 / +81 ps |
-| IHP fast | 0.585 / 0.522 ns | 93.7 / 62.4 ps | same | 15.950 / 13.160 mW | not computed | one flavour | +2.197 / +2.167 ns, +63 / +29 ps |
+| IHP fast | 0.585 / 0.522 ns | 93.7 / 62.4 ps | same | 15.950 / 13.160 mW | not computed / 64.33 mW, 13.44 uW | one flavour | +2.197 / +2.167 ns, +63 / +29 ps |
 
 ## Status
 
@@ -114,7 +152,10 @@ the clock gates' share and enable duty, IHP's antennas judged layer by layer,
 DRC of every ASAP7 window, a proof for the one surviving mutant, the
 release sign-off, and ECO 1 (release 1.3) with its specification, review
 (findings E1 to E10), patched model, two new bench runs, gate-level patch,
-layout script, sign-off levels and release run. The RTL has been frozen since
+layout script, sign-off levels and release run, and the ASAP7 1.4 GHz grade
+(release 1.4) with its plan, review (findings G1 to G6), model copy and cases
+at its clock ratio, layout, sign-off level, release bars and DRC of every
+window. The RTL has been frozen since
 commit 3b3fc97, and the testbench and test cases are the locked ones. Release
 1.3's changes to them are the patches in `eco/eco1`, applied to a copy under
 `build/`.
@@ -152,13 +193,19 @@ Open and noticed:
 - The block carries no metal fill, and the sign-off command notes that IHP's
   density rules were not checked (`[decks] density` is off). Fill and its
   density check are left to the chip.
-- The workload's power is computed at the typical and slow corners only.
 - ECO 1 on IHP: every leaf of the output region's clock tree held eight sinks,
   the Liberty fanout limit, so all five new `clk_adc` registers of the
   output stage hang on halfband leaves and stand among their sinks, and
-  two new `pclk` registers hang on leaves 800 um from the register bus.
-  `pclk` skew at the slow corner rose from 20.0 to 141.7 ps, on which no
-  target is set (run 15).
+  two new `pclk` registers hang on leaves 881 um from them. Those are the
+  one-sink leaves of the `presetn` synchronizer's two flops, which belong to
+  no region, are not fixed as the `rst_adc_n` ones are, and were placed at
+  the middle of the strip, 800 um east of the register bus (release 1.4
+  notes). `pclk` skew at the slow corner rose from 20.0 to 141.7 ps, on
+  which no target is set (run 15). Moving those flops would change release
+  1.2's layout, so they are left as they are.
+- The 1.4 GHz grade's bench and model copy run `pclk` at 4.95 ns instead of
+  5 ns, so that the cases' register accesses and resets can be placed away
+  from the `clk_adc` edges. The SDC keeps `pclk` at 5 ns.
 - ECO 1: the four new synchronizer stages stay off the scan chains, as every
   synchronizer of the release does, so 10 of the 14 new registers are on a
   chain rather than all of them.
@@ -175,11 +222,12 @@ IHP SG13G2 kits are read where the machine installs them (`$FLOW_HOME`,
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`.ci/run`): the model's tests, both kits through detailed placement with the floorplan check (and its failing 4.5:1 case), equivalence of the placed netlist, the four-state reset check, the early sign-off, the function checks (bench, coverage, mutants), the proof for the surviving mutant with its bad variants, and the antenna test layout |
+| `make test` | the test command that CI runs (`.ci/run`): the model's tests, both kits through detailed placement with the floorplan check (and its failing 4.5:1 case), equivalence of the placed netlist, the four-state reset check, the early sign-off, the function checks (bench, coverage, mutants), the proof for the surviving mutant with its bad variants, the antenna test layout, and the 1.4 GHz grade through detailed placement with the floorplan and reference-pin checks, equivalence, the early sign-off and its model, lock, design and bench checks |
 | `make sim` | the ten testbench runs on the RTL for both kits |
 | `make place` | both kits through detailed placement |
 | `make final` | both kits to GDS with the hand-off views |
-| `make signoff` | rebuilds both kits from a clean checkout, then runs `signoff` and the project's own checks on each |
+| `make signoff` | rebuilds every level from a clean checkout (both kits, ECO 1 on each, the 1.4 GHz grade), then runs `signoff` and the project's own checks on each |
+| `make grade`, `make grade-checks` | the ASAP7 1.4 GHz grade to GDS with its views in `build/asap7_1400mhz/final/`, and its own checks with its LEF against release 1.3's |
 | `make checks` | the own checks on the final layouts: scan shift, four-state reset check, clock and layout reports, region table, hand-off read-back, workload power |
 | `make -f mk/drc.mk drc-draws SEEDS="1 2"` | further draws of the ASAP7 DRC windows, with the windows each one judged |
 | `make -f mk/drc.mk antenna-kit antenna-strict antenna-strict-bad` | IHP's antenna deck as shipped, a copy that judges each layer on the net as built up to it, and the test layout that the copy must fail |
