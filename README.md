@@ -69,7 +69,8 @@ sign-off command's checks, and the project's own reports ("own"). Release
 
 Figures of the ECO layouts, from run 16 at commit 98537ef: the sign-off
 command's `frozen` and slack checks, and the project's clock and layout
-reports ("own").
+reports ("own"). Run 18 rebuilt them at commit 9534c56 and the
+sign-off command's `record` check found the same figures.
 
 | target | ASAP7 | result | IHP SG13G2 | result |
 |---|---|---|---|---|
@@ -92,7 +93,7 @@ reports ("own").
 
 The table gives release 1.2's layouts, on which release 1.3 is built. Every
 figure comes from run 14 at commit ec212e7, the release run of release 1.2,
-unless the row names another run; run 16 rebuilt those layouts and found the
+unless the row names another run; runs 16 and 18 rebuilt those layouts and found the
 same recorded figures. Rows marked "own" are measured
 by the project's scripts, because the sign-off command does not measure them.
 
