@@ -117,7 +117,7 @@ Ports
      - 1
      - ``pclk``
      - west
-     - the address is not in the map
+     - the address is not in the map, or the access writes a read-only register
    * - ``test_mode``
      - in
      - 1
@@ -194,8 +194,9 @@ Register map
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
 ignore writes. An address outside the map, or one with ``apb_paddr[1:0]``
-nonzero, answers with ``apb_pslverr = 1``, reads 0 and ignores writes. Writes to
-read-only registers are ignored without an error.
+nonzero, answers with ``apb_pslverr = 1``, reads 0 and ignores writes. A write
+to a read-only register (RO below) also answers with ``apb_pslverr = 1`` and
+changes nothing (see Read-only registers).
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +211,8 @@ read-only registers are ignored without an error.
      - ID
      - 31:0
      - RO
-     - 0x5244_0101
-     - block identifier (release 1.2 and earlier read 0x5244_0100)
+     - 0x5244_0102
+     - block identifier (ECO 1's function reads 0x5244_0101, release 1.2 and earlier 0x5244_0100)
    * - 0x04
      - STEP
      - 4:0
@@ -272,6 +273,44 @@ register bit and the output stream are the same.
 Each STATUS bit is cleared by writing 1 to it alone, so a write of 0x1 clears
 OVERFLOW and leaves SATURATED as it is, and a write of 0x2 does the opposite.
 
+Read-only registers
+-------------------
+
+ECO 2 differs from ECO 1 at this interface in two places only: a write to ID,
+GAIN or COUPLING answers with an error, and ID reads 0x5244_0102. The 1.2 GHz
+ASAP7 and the IHP products, and the 1.4 GHz grade of release 1.4, carry ECO 1's
+function, in which such a write is ignored without an error. The 1.4 GHz
+grade's ECO 2 level carries ECO 2's. Reads of the three registers, writes to
+STATUS and every access to the other registers are the same in both.
+
+.. list-table:: A write to a read-only register, from ECO 2
+   :header-rows: 1
+
+   * - address
+     - ``apb_pslverr``
+     - ``apb_prdata``
+     - state after the write
+   * - 0x00 (ID)
+     - 1
+     - 0x5244_0102, not to be used
+     - nothing changed
+   * - 0x14 (GAIN)
+     - 1
+     - the mirror of ``g``, not to be used
+     - nothing changed; the holding register keeps the ``c`` of the last GAIN read
+   * - 0x18 (COUPLING)
+     - 1
+     - the holding register, not to be used
+     - nothing changed
+
+"Nothing changed" covers STEP, DUMP, DELAY, FREEZE, the flag that starts a
+bank transfer, the holding register and both STATUS bits, whatever the write
+data. Such a write gets the wait states of any access in the same place: none
+in normal operation, and after a ``presetn`` release as the last rows of the
+next table give. On every write the block registers into ``apb_prdata`` what
+a read of the address would return. APB gives read data no meaning on a
+write, so software must not use it.
+
 Where requests meet
 -------------------
 
@@ -290,6 +329,8 @@ Where requests meet
      - the set wins and the bit reads 1
    * - set of SATURATED meeting a write-1 clear in the same cycle
      - the set wins and the bit reads 1
+   * - set of OVERFLOW or SATURATED meeting a write to ID, GAIN or COUPLING in the same cycle (ECO 2)
+     - the set takes effect and the bit reads 1; the write answers with ``apb_pslverr = 1`` and changes nothing, whatever its data
    * - clipped samples while a saturation request is out
      - kept in one pending flag and sent as one more request when the acknowledge returns, so the bit is set once more even if it was cleared in between
    * - a clipped sample arriving at a full output buffer with no transfer
@@ -310,3 +351,5 @@ Where requests meet
      - the bank is loaded and becomes active at once, and applies from word ``n = 0``
    * - APB access in the first cycle after ``presetn`` is released
      - answered with no wait state if its setup edge is the first active edge, with one wait state if the setup phase fell in reset
+   * - write to ID, GAIN or COUPLING in the first cycle after ``presetn`` is released, or set up while ``presetn`` is asserted (ECO 2)
+     - the wait states of any access there, as in the row above; then ``apb_pslverr = 1``, and every register keeps its reset value

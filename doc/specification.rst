@@ -20,6 +20,12 @@ testbench. Ports and registers are tabled in :doc:`interface`, the floorplan
 and hardening choices in :doc:`implementation`, and chip-level use in
 :doc:`integration`.
 
+It describes the latest function, that of ECO 2, which the ECO 2 level of the
+1.4 GHz grade (``dec_asap7_1400mhz_eco2``) carries. The 1.2 GHz ASAP7 and the
+IHP products carry ECO 1's function (release 1.3), as does the 1.4 GHz
+grade's base (``dec_asap7_1400mhz``), from which ECO 2 is made in metal. The two functions differ only at the register bus (see
+Read-only registers).
+
 Clocks, resets and time
 -----------------------
 
@@ -382,6 +388,23 @@ again if it reaches the output buffer at the third ``clk_adc`` edge after
 Release 1.3 changes nothing else: ID reads 0x5244_0101 (release 1.2 read
 0x5244_0100), and every other register bit, the ports and the output stream
 are bit-exact to release 1.2.
+
+Read-only registers
+-------------------
+
+ID, GAIN and COUPLING are read-only. From ECO 2 a write to any of them answers
+with ``apb_pslverr = 1`` and changes nothing, as a write outside the map does.
+It is answered at the same edge and with the same wait states as any other
+access, also in the first cycle after ``presetn`` is released. It leaves the
+configuration bank, the coupling holding register and both STATUS bits as they
+are, so a STATUS set in the same ``pclk`` cycle takes effect and nothing is
+cleared, whatever the write data.
+
+Reads of the three registers, writes to STATUS (write 1 to clear) and every
+access to the other registers are unchanged. ID reads 0x5244_0102 from ECO 2
+(0x5244_0101 with ECO 1's function). The port list, every other register bit,
+the crossings and the output stream are bit-exact to ECO 1. With ECO 1's
+function a write to a read-only register is ignored without an error.
 
 Verification
 ------------

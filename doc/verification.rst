@@ -65,6 +65,36 @@ command runs them on the grade's RTL, synthesized and final netlists. The
 workload's throughput figure is taken at the grade's period, and its activity
 gives the grade's power.
 
+ECO 2 on the 1.4 GHz grade (level ``dec_asap7_1400mhz_eco2``) runs the same
+testbench unchanged, at the same clock periods, on cases that ECO 2's copy of
+the grade's model writes (``eco/eco2/model.patch``, applied by
+``make -f mk/eco2.mk src``). The sign-off command takes twelve runs at most
+and the grade already has twelve, so the read-only writes are added to three
+runs instead of new ones. Every case is regenerated. ID reads 0x5244_0102 in
+``workload``, ``registers`` and ``apb_reset``, and the writes to ID, GAIN and
+COUPLING that ``registers`` and ``lms`` made before now expect
+``apb_pslverr = 1``. Every write below carries 0xFFFF_FFFF, so a write that
+reached the bank or STATUS would show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ECO 2 adds
+   * - ``test=registers``
+     - in traffic, with OVERFLOW set by a stall, every register is read, then ID, GAIN and COUPLING are written in turn, each followed by reads of every register that must match the first ones; a write of 1 then clears STATUS, and STEP is written and read back; once the first window has moved ``c``, GAIN and COUPLING are written between a GAIN read and the COUPLING reads, which return the ``c`` of that GAIN read; the run grows from 3,000 to 4,500 cycles
+   * - ``test=apb_reset``
+     - a write to ID set up while ``presetn`` is low (four wait states), and writes to ID, GAIN and COUPLING from the first cycle after two releases, at the ``pclk`` phases that give the first of them one and two wait states; after each, every register reads its reset value
+   * - ``test=saturation``
+     - ID, GAIN and COUPLING each written on the ``pclk`` edge where a clip sets SATURATED and again four edges later, with STATUS read two edges before the set (0) and two and six edges after it (2); the run grows from 5,200 to 5,800 cycles
+
+The bench does not check ``apb_prdata`` on a write, since a case gives the
+write data in that field. The new sections were seen to fail on copies of the
+RTL with ID left at 0x5244_0101, with the new error term removed, with one
+address left out of its decode, and with a STATUS clear or the coupling
+capture that ignores the address. The STATUS clears are caught only by the
+new sections of ``registers`` (OVERFLOW) and ``saturation`` (SATURATED).
+
 Case files
 ----------
 
@@ -122,7 +152,10 @@ Checks outside the bench
 
 The model's own tests (``pytest model``) check the filter responses, the
 convergence of gain and coupling from a known mismatch, and that the case files
-on disk are the ones the generator writes.
+on disk are the ones the generator writes. ECO 2's copy adds
+``tests/test_readonly.py``, which checks the error of a write at every address,
+that the read-only writes load no bank, and that each new section lands where
+the table above says.
 
 On the final layouts, ``make checks`` adds what the sign-off command leaves
 to the project. A scan shift simulation pushes a pattern through all nine
