@@ -635,3 +635,156 @@ trip is fixed in time needs 17% more cycles at 1.4 GHz, and a round trip over
 10.7 ns no longer fits the range of 0 to 15. The integration notes say so.
 The crossing bound follows the period, since the constraints take it as the
 smaller of the two clocks' periods.
+
+Spare cells and ECO 2 review
+----------------------------
+
+The plan of the spare cells and of ECO 2 (see :doc:`implementation`, Spare
+cells and ECO 2) was given, with the requirements, the specification and the
+interface and nothing else, to a reviewer who had no part in it, after the
+trial of run 19 and before the base with spares was laid out for the release.
+The reviewer checked the cluster's size and area, the shares by region, the
+wire cost and ECO 2's logic (correct in all 49,152 cases of address, read or
+write, accept, reset and held value, given true-polarity D nets) before
+reporting the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Every ASAP7 scan flop gives out QN only. If the three registers' D
+       nets held the complement of the next state, the plan's gates would
+       leave ID at 0x5244_0101 and take the error from a write outside the
+       map.
+     - high
+     - None to the gates: the flops store D and the port's inverter follows
+       QN, so each D net is the next state in true polarity. The plan now
+       says so, and that ``eco2.tcl`` stops if a named base net is missing.
+     - sign-off's ``equiv`` and ``rtl`` on ``dec_asap7_1400mhz_eco2``; the
+       patched bench on the ECO's final netlist (``gatesim``)
+   * - M2
+     - Whole nets are routed again and the ECO stops on a touched net with
+       wire on M5. Address bit 4 already had some, and a spare flop's clock
+       leaf runs on M5 to M7, so such a change is impossible under the
+       rule.
+     - high
+     - ``eco2.tcl`` checks every touched base net, not one. ECO 2 takes bit
+       4 from the decode's own inverted net, on M1 to M4. The plan states
+       that a change which must load a net with wire from M5 up either finds
+       an equal net lower down or takes those masks too, and that a spare
+       flop's change redraws M5 to M7.
+     - ``eco2.tcl``'s layer check (all 11 touched base nets on M1 to M4,
+       run 19); ``frozen`` layers M5 to M9
+   * - M3
+     - The reach arithmetic gives 25 um, not 23, ignores the 5% derate and
+       detours, and leaves the distance measure undefined; a register 20 um
+       from a centre plus the cluster's half-length had 1.6 ps to spare.
+     - medium
+     - Manhattan distance, the derate on the added delay and a route of 1.2
+       times the Manhattan distance: 16.5 um from a register to a cluster's
+       centre (``SPARE_DISTANCE``).
+     - the layout check and ``scripts/spare_report.tcl`` on the placed and
+       final layouts
+   * - M4
+     - Shares by register count on each region's largest box do not bound
+       the distance: a 48 x 2.7 um front box with one cluster leaves its end
+       registers 24 um from it, and registers outside any region get none.
+     - medium
+     - The distance is measured where it is decided, on the placed layout,
+       for every register in a region or not, against every cluster, and the
+       check fails above 16.5 um.
+     - the layout check in CI; ``spare-report`` in the own checks
+   * - M5
+     - The 2.2% share is inconsistent with a 1.7-point rise of the
+       floorplan's utilization, and the 3% limit names no denominator or
+       stage.
+     - medium
+     - The denominator is every standard cell with scan flops and taps, fill
+       left out, at the floorplan and again at the final stage. Counted the
+       same way, release 1.4 started at 58.9%, not the 58.6% that the
+       floorplan log gives before taps, so the rise is 1.4 points.
+     - the layout check's spare share at the floorplan and placement;
+       ``spare-report`` at the final stage
+   * - M6
+     - Counting spares in the Vt mix lets SLVT reach 33.1% of the working
+       cells.
+     - medium
+     - The budget is the product's, so the mix stays counted over all cells,
+       and is also given over the working cells alone; both are far from
+       the limits.
+     - the layout report and the release notes
+   * - M7
+     - A layer compare of the top cell misses a moved, flipped or swapped
+       cell, or a changed cell layout.
+     - medium
+     - None needed: ``mask_compare.py`` compares every layer and datatype
+       through the whole hierarchy, each shape as placed, so such a change
+       shows on the device layers. The plan now says so.
+     - ``mask-check`` (device layers unchanged, run 19) and
+       ``mask-check-bad``
+   * - M8
+     - A ``pclk`` spare flop spliced into the nearest chain can land on a
+       ``clk_adc`` chain, with no lockup latch.
+     - medium
+     - A spare flop joins the nearest chain of its own clock.
+     - the scan check, which fails a chain with flops of another clock
+   * - M9
+     - ``spare_report.tcl`` only reports, so it cannot fail.
+     - low
+     - It fails on a spare in use with an input still tied, a free spare
+       with an input off its tie net, and a register out of reach.
+     - ``spare-report`` in the base's and the ECO's own checks
+   * - M10
+     - ``frozen`` only counts added cells and names no orientation.
+     - low
+     - None: ``base_layers`` fails on any added cell, and on a cell not in
+       its place, orientation included.
+     - ``frozen`` on ``dec_asap7_1400mhz_eco2``
+   * - M11
+     - "Well under 1 ps" for a spare flop on a leaf and "2% more clock pins"
+       are unsupported.
+     - low
+     - The plan gives 45 flops as 0.8% of the registers and about 1.5 ps at
+       the leaf (1.5 fF on a ``BUFx6f`` at about 1 ps/fF), which a flop
+       change must time. A spare clock gate on the tree was not taken, since
+       it would put 45 idle sinks on the tree again.
+     - a flop change's own sign-off
+   * - M12
+     - A flop with a tied clock can trip the unconstrained-endpoint check,
+       and the chain check sees 45 scan flops on no chain.
+     - low
+     - The plan lists how each check treats spares: the flow's constraint
+       check passes over their clock pins alone, the scan check requires
+       them off the chains.
+     - CI's placement of the grade; ``scan-sim``; sign-off's
+       ``constrained``
+   * - M13
+     - The plan does not say whether ECO 1 is in the base or applied to it.
+     - low
+     - The base is synthesized from ECO 1's patched RTL, so it reads ID
+       0x5244_0101, and ECO 2 is made on that layout alone.
+     - ``frozen`` against the base's final DEF
+   * - M14
+     - ``presetn`` has two synchronizers, into ``pclk`` and into
+       ``clk_adc``; the plan fixes one.
+     - low
+     - Both pairs stand fixed in the rows at the ``presetn`` pin.
+     - the base's DEF; the clock and timing reports
+   * - M15
+     - The cost table gives hold at SS only.
+     - low
+     - It gives hold at SS and FF.
+     - sign-off's ``slack``
+   * - M16
+     - The requirements ask that every cell serve the function, and 720
+       spares do not.
+     - low
+     - The plan and the release notes give the reason: the spares are what
+       later changes in metal alone are made from.
+     - release notes

@@ -1157,3 +1157,324 @@ grow with the clock (1.17 times) and the 1.6% more cells. Leakage after
 recovery is 12% higher at TT, because more cells keep LVT and SLVT (270 SLVT
 and 932 LVT against 220 and 667). Before recovery the mix was 3.1 / 11.6 /
 85.4%, and 2,002 cells were swapped.
+
+Spare cells and ECO 2
+---------------------
+
+Release 1.5 rebuilds the 1.4 GHz grade with spare cells in its base layers,
+so that a later change can be made in metal alone, and then makes the first
+such change, ECO 2 (see :doc:`specification`, Read-only registers). The
+grade keeps its level name, its locked limits, its die, pins, regions and
+clock structure, and its function is still release 1.3's, so the base reads
+ID 0x5244_0101 and ECO 2 is made on that layout alone. The 1.2 GHz ASAP7 and
+IHP layouts keep release 1.2's bases and have no spares. Without the grade's
+settings the flow builds exactly what it built before, and release 1.4's
+spare-free grade is still built from its own commit (9534c56).
+
+The requirements ask that every cell serve the function. The spares serve
+the function's later changes: they are the cells that a change in metal
+alone is made from, and the release notes list them as such.
+
+Spare population
+~~~~~~~~~~~~~~~~
+
+A cluster is one row segment of 16 cells, 6.59 um long and 1.78 um2. Its tie
+cell drives every input of the other 15, and their outputs stay open.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - number
+     - what a change uses it for
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a longer wire, a split load
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - any function, with the inverters
+   * - AND-OR, OR-AND
+     - ``AO21x1``, ``AO22x1``, ``OA21x2``, ``OA22x2`` (RVT)
+     - 1 each
+     - a term added to or taken from a register's next state, a 2:1 select
+   * - XOR, XNOR
+     - ``XOR2x1_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_R``
+     - 1 each
+     - compares and parity
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a new state bit
+   * - tie low, tie high
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - the tie of the cluster's inputs; a constant 1 for a change
+
+Every spare is RVT. A spare leaks for the life of the part while it waits,
+and RVT leaks least (about a seventh of LVT at SS). A flavour is a base
+layer, so a spare can never be swapped later, and the reach below is
+therefore worked out with RVT delays.
+
+The reach of a cluster follows from what a spare costs on a path. At SS an
+RVT NAND2 with 40 ps of input slew and 1.44 fF of load takes 32.5 ps and an
+AO21 38 ps. Wire adds 0.173 fF and 32 ohm a micron, which costs a driver
+about 1.1 ps a micron (6.5 ps/fF), so a spare at a routed distance d from
+the path adds about 2.25 d ps for the wire there and back, plus 0.006 d^2 ps
+of RC. Distances below are Manhattan, and a route is taken as 1.2 times the
+Manhattan distance.
+
+- ``clk_adc`` at 714.2 ps: the closed paths end at the 10 ps floor of the
+  leakage recovery, so no change can add a gate to them. A change is planned
+  for a path with 100 ps (14% of the period) of slack. With the 5% late
+  derate on the added delay, 95.2 ps are left, 57 ps of them for the wire of
+  an AO21. That gives d = 23.9 um of route, or 19.9 um Manhattan from the
+  register to the spare. A cluster spreads 3.3 um either side of its centre,
+  so no register may lie more than 16.5 um from the nearest cluster's
+  centre (``SPARE_DISTANCE``).
+- ``pclk`` at 200 MHz: the register bus has half of the 5 ns period inside
+  the block, and its longest path, from ``apb_paddr[7]`` through the map
+  decode into ``cfg_dump[0]``, takes 0.67 ns at SS (1.77 ns of slack in
+  release 1.5's trial). Three spares 100 um away add about 0.4 ns, so
+  ``pclk`` sets no bound.
+
+The clusters are spread by query from the floorplan's regions. Each region
+gets a share of 44 clusters in proportion to the registers it holds, at
+least one, which gives 45 after rounding. They stand on an even grid of the
+region's largest box, two rows of clusters where the box is taller than a
+third of its width. Each cluster goes into the row nearest its grid point,
+east of any tap or fixed cell there. A narrow box (the front region, 48 x
+2.7 um) gets one cluster, and its end registers are served by the lane
+clusters just north of it. The reach is therefore checked where it is
+decided, on the placed layout: the layout check measures every register, in
+a region or not, against the nearest cluster's centre and fails above
+16.5 um.
+
+The spares stand fixed (FIRM) and do-not-touch, their tie nets too, so that
+placement, repair, the clock tree and leakage recovery leave them as drawn.
+They carry an instance property that the flow's own checks and the ECO read,
+and a DEF read back gets it again from the names (``spare_REGION_N_KIND_I``).
+The total is 720 cells and 80.0 um2, 2.2% of the cell area at the floorplan
+(standard cells with scan flops, taps included, fill left out), under the 3%
+allowed, and 60.3% against 58.9% of the core counted the same way in
+release 1.4.
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+
+   * - region
+     - registers
+     - clusters
+   * - control
+     - 950
+     - 8
+   * - front
+     - 146
+     - 1
+   * - lane0 to lane3
+     - 220 each
+     - 2 each
+   * - correlators
+     - 216
+     - 2
+   * - sinc4
+     - 487
+     - 4
+   * - halfband1
+     - 914
+     - 7
+   * - halfband2
+     - 1,712
+     - 14
+   * - output
+     - 132
+     - 1
+
+How each check treats the spares:
+
+- The flow's constraint check passes over the clock pins of spare flops,
+  which are tied off, and fails on anything else unconstrained or unclocked.
+- The layout check (``flow/check_layout.py``) holds every spare fixed, with
+  each input on a tie cell and no output on a net, the spare area under 3%
+  of the cell area and every register within 16.5 um of a cluster's centre.
+  Spare flops are left out of its scan-enable check.
+- The scan check (``scripts/scan_chains.py``) requires spare flops to be on
+  no chain, and every other scan flop on one.
+- ``scripts/spare_report.tcl`` gives the spares by kind, flavour and region,
+  their area and their leakage at TT and SS, the spares in use and the
+  farthest register, and fails if a spare in use keeps an input on a tie
+  net, a free spare has an input off its own tie net, or a register lies out
+  of reach.
+- The Vt mix is counted over every standard cell, spares included, as the
+  leakage budget is stated for the product, and is also given over the
+  working cells alone.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock, data, scan input and scan enable all hang on its
+cluster's tie-low net in the base, so it is on no clock net and in no chain.
+On the tree it would be one more sink to balance and would draw clock power
+on every edge for nothing (45 flops, 0.8% of the registers), and in a chain
+it would change the chains' lengths and the tester's patterns for a bit that
+holds nothing.
+
+A change that needs one wires it in metal: its ``CLK`` moves from the tie
+net to the nearest leaf net of its clock in the same region, its ``SE`` to
+the ``scan_en`` buffer net that serves its neighbours, and its ``SI`` and
+``QN`` are spliced into the nearest chain of its own clock (chain 8 for
+``pclk``, one of chains 0 to 7 for ``clk_adc``), between two flops of that
+chain, whose order file is written again. The leaf buffers are
+``BUFx6f_ASAP7_75t_R`` at about 1 ps/fF at SS, so one more pin and 5 um of
+wire (1.5 fF) move that leaf's arrival by about 1.5 ps; the change must time
+that leaf's paths. Clock leaves run on M5 to M7, so such a change redraws
+those masks too, unlike ECO 2, and adds a sink to the clock tree, so its
+sign-off lists the flop under ``[frozen] except``. ECO 2 needs no flop.
+
+Cost
+~~~~
+
+A trial of the base with spares (run 19) against release 1.4's grade (run 18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - with spares, trial
+   * - utilization at the floorplan, with scan flops and taps
+     - 58.9%
+     - 60.3%
+   * - regions planned, final
+     - 51.8 to 60.8%, 61.4 to 65.5%
+     - 53.4 to 63.0%, 62.4 to 68.5%
+   * - setup at SS, hold at SS and FF (sign-off)
+     - +8.1, +22.4, +6.7 ps
+     - +8.1 ps, met, +7.0 ps
+   * - spare leakage at TT / SS
+     - none
+     - 0.08 / 0.95 uW, 1.3 / 1.5% of the layout's
+   * - share of the cells
+     - none
+     - 720 of 21,868, all RVT
+
+The front region ends highest, at 68.5%, under the 75% allowed.
+
+presetn synchronizers
+~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` enters through two synchronizers: ``apb_reset`` into ``pclk``,
+for the register bus and the ``apb_pready`` gate, and ``cfg_reset`` into
+``clk_adc``, for the adc side of the configuration bank and the handshakes.
+In release 1.4 neither belonged to a region, and the placer put
+``apb_reset`` 62 um east of the register bus. The grade now fixes all four
+flops in the four rows at the ``presetn`` pin, at the west edge of the
+control region (``APB_RESET_AT_PIN``), as ``rst_adc_n``'s flops have been at
+their pin since release 1.1. The register bus and the handshakes are in the
+same region, within the strip's first 28 um.
+
+ECO 2 at gate level
+~~~~~~~~~~~~~~~~~~~
+
+The change touches three registers of the register bus: ``apb_pslverr`` and
+bits 0 and 1 of ``apb_prdata``. The base maps them on ``DFFHQN`` flops,
+swapped for ``SDFHx1`` scan flops, which store D and give out QN, and the
+port's inverter after QN gives the stored value. The net on each D pin is
+therefore the register's next state in true polarity, and the change adds
+one term to it. ``accept`` below is the net on the ``ready`` register's D
+pin (``apb_psel`` with no response pending, out of reset), so every term is
+also 0 in reset. ``unmapped`` (``registers._029_``) is the OR of address bits
+0, 1, 5, 6 and 7 that the map decode already has, and ``a4_n``
+(``registers._020_``) the decode's own inverted address bit 4. The
+buffered bit 4 runs on M5, which the change keeps, so it takes no load.
+These names come from the frozen synthesis, which gives the same netlist on
+every build, and ``eco2.tcl`` stops if one is missing. The equivalence
+checks (``equiv`` against the patched RTL's synthesis, ``rtl`` against the
+patched RTL) prove the result.
+
+.. list-table:: ECO 2 in spares
+   :header-rows: 1
+
+   * - gate
+     - kind
+     - function
+   * - ``index_32_zero``
+     - NOR2
+     - not a3 and not a2
+   * - ``index_32_differ``
+     - XOR2
+     - a3 xor a2
+   * - ``index_4_high``
+     - INV
+     - a4
+   * - ``read_only``
+     - AO22
+     - a4_n and index_32_zero, or a4 and index_32_differ: index 0, 5 or 6
+   * - ``read_only_write_n``, ``read_only_write``
+     - NAND2, INV
+     - pwrite and read_only
+   * - ``pslverr_next``
+     - AO21
+     - accept and read_only_write, or the base's next state
+   * - ``id_low``, ``id_n``, ``id``
+     - NOR2, NAND2, INV
+     - not unmapped, not a4, index_32_zero: address 0x00
+   * - ``accept_n``
+     - INV
+     - not accept
+   * - ``prdata_1_next``
+     - AO21
+     - accept and id, or the base's next state (bit 1 rises)
+   * - ``prdata_0_next``
+     - OA21
+     - id_n or accept_n, and the base's next state (bit 0 falls)
+
+That is four inverters, two NAND2, two NOR2, two AO21 and one each of AO22,
+OA21 and XOR2: 13 gates. The control region's eight clusters hold 16
+inverters and 8 of each complex kind, so two of its clusters suffice.
+``eco/eco2/gates.tcl`` lists the gates, and ``eco/eco2/eco2.tcl`` takes for
+each the free spare of its kind nearest the three registers.
+
+Routing in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only nets whose connections change are routed again: the 13 new nets, the
+base nets that gain a spare's input or lose a register's D pin, and the two
+clusters' tie nets. Their old wires are removed and drawn again whole. A
+base net routed again must therefore lie wholly on M1 to M4, and
+``eco2.tcl`` checks every touched base net and stops if one does not, so no
+wire on M5 or above is ever redrawn. This is a rule of the change, not of
+the router: a change that must load a net with wire from M5 up (a clock
+leaf, for a spare flop) either finds a logically equal net on the lower
+layers, as ECO 2 did for address bit 4, or takes those masks too.
+
+The router moves neighbouring wires to make way and redraws any net that
+has wire above its top layer, so it cannot be run on the layout as it is.
+``flow/route_held.tcl`` reads the patched layout from DEF into a scratch
+session, makes every routed net special, with its own wires and vias as
+special shapes that the router must keep, and routes the open nets alone on
+M2 to M4 (pins on M1). ``flow/splice_nets.py`` then copies those nets'
+wiring into the patched DEF and checks that each joins the same pins and that
+no other net is open. The release's own final stage writes the views from
+that layout, and the GDS is merged as for the base.
+
+Three checks prove the change metal-only.
+
+- Sign-off's ``frozen`` check with ``base_layers`` (every cell of the base,
+  fill included, in its place with its master, and no cell added),
+  ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and
+  ``layers`` M5 to M9 and V4 to V9 unchanged. Its figures count cells added,
+  moved, removed and resized and nets rerouted.
+- ``scripts/mask_compare.py`` compares the GDS with the base's layer by
+  layer, every layer and datatype, through the whole hierarchy (each shape
+  of each cell instance, as placed), so a moved, flipped or swapped cell
+  shows on its device layers. It lists the layers that differ and fails on
+  any outside M1 to M4 and V1 to V3.
+- ``scripts/spare_report.tcl`` lists each spare in use with its kind and
+  place, and fails on a spare wired only in part.

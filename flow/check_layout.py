@@ -103,6 +103,13 @@ def main():
     parser.add_argument("--scan-enable-pin", required=True)
     parser.add_argument("--synchronizers", default="",
                         help="glob patterns of the synchronizer flops, which stay plain")
+    parser.add_argument("--spares", help="glob pattern of the spare cells, named CLUSTER_KIND_INDEX")
+    parser.add_argument("--spare-area", type=float, default=0.03,
+                        help="largest share of the cell area that the spares may take")
+    parser.add_argument("--spare-distance", type=float,
+                        help="largest distance in um from a register to the nearest spare cluster")
+    parser.add_argument("--registers", default=r"(S?DFF|SDF).*",
+                        help="regular expression of the register masters")
     parser.add_argument("--reference-def",
                         help="a layout whose die and signal pins this one must repeat exactly")
     args = parser.parse_args()
@@ -122,6 +129,7 @@ def main():
     masters = {}
     places = {}
     placed = False
+    fixed = {}
     for tokens in statements(args.def_file, "COMPONENTS"):
         name, master = tokens[1], tokens[2]
         masters[name] = master
@@ -130,6 +138,7 @@ def main():
                 at = tokens.index(status)
                 places[name] = (float(tokens[at + 2]) / units, float(tokens[at + 3]) / units)
                 placed |= status == "PLACED"
+                fixed[name] = status == "FIXED"
     unplaced = [name for name in masters if name not in places]
     if placed and unplaced:
         faults.append(f"{len(unplaced)} cells are not placed, such as {unplaced[0]}")
@@ -279,6 +288,52 @@ def main():
             net = net_of[(instance, inputs[0])]
         return False
 
+    # Spares
+    # Each stands fixed with every input on a tie cell and every output open,
+    # until a change wires it in, and keeps off the scan chains.
+    spares = set()
+    if args.spares:
+        spares = {name for name in masters if fnmatch.fnmatchcase(name, args.spares)}
+        if not spares:
+            faults.append(f"no cell matches the spare pattern {args.spares}")
+        spare_area = sum(sizes[masters[name]] for name in spares)
+        clusters = {}
+        for name in spares:
+            clusters.setdefault(name.rsplit("_", 2)[0], []).append(name)
+        print(f"spares {len(spares)} cells in {len(clusters)} clusters, "
+              f"{spare_area:.1f} um2, {100 * spare_area / cell_area:.2f}% of the cell area")
+        if spare_area > args.spare_area * cell_area:
+            faults.append(f"spares take {100 * spare_area / cell_area:.2f}% of the cell area, "
+                          f"more than {100 * args.spare_area:g}%")
+        loose = [name for name in spares if not fixed.get(name)]
+        if loose:
+            faults.append(f"{len(loose)} spare cells are not fixed, such as {loose[0]}")
+        ties = {net for net, (instance, _) in drivers.items()
+                if instance != "PIN" and re.match(r"TIE", masters[instance])}
+        untied = [f"{name}/{pin}" for name in spares if not re.match(r"TIE", masters[name])
+                  for pin, net in loads.get(name, []) if net not in ties]
+        if untied:
+            faults.append(f"{len(untied)} spare inputs are not tied, such as {untied[0]}")
+        driving = [f"{instance}/{pin}" for net, (instance, pin) in drivers.items()
+                   if instance in spares and not re.match(r"TIE", masters[instance])]
+        if driving:
+            faults.append(f"{len(driving)} spare outputs drive a net, such as {driving[0]}")
+        if args.spare_distance is not None and clusters:
+            centres = []
+            for cells in clusters.values():
+                xs = [places[name][0] for name in cells]
+                ys = [places[name][1] for name in cells]
+                centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+            registers = [name for name, master in masters.items()
+                         if name not in spares and re.fullmatch(args.registers, master) and name in places]
+            farthest, register = max((min(abs(places[name][0] - x) + abs(places[name][1] - y)
+                                          for x, y in centres), name) for name in registers)
+            print(f"spares: {len(registers)} registers, the farthest ({register}) lies {farthest:.1f} um "
+                  f"from the nearest cluster")
+            if farthest > args.spare_distance:
+                faults.append(f"register {register} lies {farthest:.1f} um from the nearest spare cluster, "
+                              f"more than {args.spare_distance:g} um")
+
     synchronizers = args.synchronizers.split()
     plain = [name for name, master in masters.items() if re.fullmatch(args.plain_flops, master)
              and not any(fnmatch.fnmatchcase(name, pattern) for pattern in synchronizers)]
@@ -287,8 +342,8 @@ def main():
     scan_flops = [name for name in masters
                   if args.scan_enable_pin in directions[masters[name]]
                   and "gclk" not in [pin.lower() for pin in directions[masters[name]]]]
-    astray = [name for name in scan_flops
-              if not reaches_scan_enable(net_of.get((name, args.scan_enable_pin), ""))]
+    astray = [name for name in scan_flops if name not in spares
+              and not reaches_scan_enable(net_of.get((name, args.scan_enable_pin), ""))]
     print(f"scan flops {len(scan_flops)}, {len(astray)} without scan_en")
     if astray:
         faults.append(f"{len(astray)} scan flops are not enabled by scan_en, such as {astray[0]}")

@@ -382,5 +382,47 @@ foreach pattern {adc_reset.meta* adc_reset.held*} {
     incr row_index
 }
 
+# presetn synchronizers
+# Where a grade asks for it, the flops of both, into pclk and into clk_adc,
+# stand fixed in the rows at the presetn pin, in the register bus's region at
+# the west edge, so that the reset reaches the bus, the apb_pready gate and
+# the handshakes over a few microns.
+if {[info exists ::env(APB_RESET_AT_PIN)] && $::env(APB_RESET_AT_PIN)} {
+    set reset_pin [[lindex [[$block findBTerm presetn] getBPins] 0] getBBox]
+    set reset_y [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
+    set row_index 0
+    foreach entry $core_rows {
+        if {[lindex $entry 0] <= $reset_y} {
+            set row_index [lsearch -exact $core_rows $entry]
+        }
+    }
+    foreach pattern {apb_reset.meta* apb_reset.held* cfg_reset.meta* cfg_reset.held*} {
+        set inst [sta::sta_to_db_inst [get_cells $pattern]]
+        set row [lindex $core_rows $row_index 1]
+        set y [lindex [$row getOrigin] 1]
+        set width [[$inst getMaster] getWidth]
+        set x [lindex [$row getOrigin] 0]
+        # Step east past the end cap and any tap cell in the way
+        for {set step 0} {$step < 4} {incr step} {
+            foreach other [$block getInsts] {
+                set box [$other getBBox]
+                if {[$other isPlaced] && [$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+                    set x [expr {$x + (([$box xMax] - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+                }
+            }
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        [$block findGroup control] addInst $inst
+        incr row_index
+    }
+}
+
+# Spare cells, where the layout asks for them
+if {[info exists ::env(SPARE_CLUSTERS)] && $::env(SPARE_CLUSTERS) > 0} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 check_constraints
 save_stage

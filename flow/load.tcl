@@ -10,13 +10,17 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 
-if {[file extension $::env(STAGE_IN)] eq ".v"} {
+if {[file extension $::env(STAGE_IN)] in {.v .def}} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef
     }
-    read_verilog $::env(STAGE_IN)
-    link_design $::env(TOP)
+    if {[file extension $::env(STAGE_IN)] eq ".def"} {
+        read_def $::env(STAGE_IN)
+    } else {
+        read_verilog $::env(STAGE_IN)
+        link_design $::env(TOP)
+    }
 } else {
     read_db $::env(STAGE_IN)
 }
@@ -82,11 +86,20 @@ proc check_supplies {} {
     }
 }
 
-# check_setup clean, but for the scan inputs that wait for the chains
+# check_setup clean, but for the scan inputs that wait for the chains and
+# the clock pins of spare flops, which are tied off until a change uses them
 proc check_constraints {} {
     global block
     set open {}
+    set spare_clocks {}
     foreach inst [$block getInsts] {
+        if {[odb::dbBoolProperty_find $inst spare] ne "NULL" && [[$inst getMaster] isSequential]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    dict set spare_clocks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+                }
+            }
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
                 set name "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -105,12 +118,13 @@ proc check_constraints {} {
         }
         set object [string trim $line]
         if {$section eq "" || ![string match " *" $line] || $object eq ""
-            || ([string match "*unconstrained*" $section] && [dict exists $open $object])} {
+            || ([string match "*unconstrained*" $section] && [dict exists $open $object])
+            || ([string match "*unclocked*" $section] && [dict exists $spare_clocks $object])} {
             continue
         }
         lappend faults "$section: $object"
     }
-    puts "check_setup: [dict size $open] open scan inputs, [llength $faults] faults"
+    puts "check_setup: [dict size $open] open scan inputs, [dict size $spare_clocks] spare flop pins, [llength $faults] faults"
     if {[llength $faults]} {
         puts [join [lrange $faults 0 19] \n]
         error "the constraints leave [llength $faults] objects unchecked"

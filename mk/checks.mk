@@ -22,7 +22,7 @@ SYNTH_DIR = $(BUILD)/synth
 FINAL = $(BUILD)/final/$(TOP)
 design_query = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON))
 
-.PHONY: scan-sim x-check placed-equivalence clock-report layout-report
+.PHONY: scan-sim x-check placed-equivalence clock-report layout-report spare-report
 .DELETE_ON_ERROR:
 
 # Netlists written from the layout databases
@@ -47,6 +47,7 @@ scan-sim: $(NETLIST)
 	@mkdir -p $(CHECKS)/scan_sim
 	python3 scripts/scan_chains.py $(NETLIST) --liberty $(SLOW_LIB_FILES) --scan-in-pin $(SCAN_IN_PIN) \
 	  --scan-enable-pin $(SCAN_ENABLE_PIN) --clock clk_adc=0-7 --clock pclk=8 --exclude $(SCAN_EXCLUDE) \
+	  $(if $(SPARE_CLUSTERS),--spares 'spare_*') \
 	  $(addprefix --description ,$(SCAN_DESCRIPTION)) --plusargs $(CHECKS)/scan_sim/chains.args
 	@$(call gate_simulation,scan_shift_tb,$(cell_models),$(NETLIST) scripts/scan_shift_tb.sv \
 	  $$(cat $(CHECKS)/scan_sim/chains.args) +period_ns=$(SCAN_PERIOD_NS_$(KIT))) > $(scan_log) 2>&1; \
@@ -124,3 +125,12 @@ layout-report: $(LAYOUT_DB)
 	  status=$$?; \
 	  if [ -s $(layout_report) ]; then cat $(layout_report); else tail -20 $(CHECKS)/layout_report.log; fi; \
 	  exit $$status
+
+# Spare cells of a layout that has them, and the farthest register from them
+spare_report = $(CHECKS)/spare_report.txt
+spare-report: $(FINAL).odb
+	@mkdir -p $(CHECKS)
+	@SPARE_DB=$(FINAL).odb SPARE_SPEF=$(FINAL).spef REPORT_FILE=$(spare_report) SDC_FILE=constraints/raisin_dec.sdc \
+	  $(LAYOUT) scripts/spare_report.tcl > $(CHECKS)/spare_report.log 2>&1 \
+	  || { tail -20 $(CHECKS)/spare_report.log; exit 1; }
+	@cat $(spare_report)

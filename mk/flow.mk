@@ -110,7 +110,7 @@ $(3): $(INPUTS)/$(1).sha256
 	  || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 TREE = CLOCK_TREE_BUILT=1
-$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb,$(FLOORPLAN_REFERENCE_DEF)))
+$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb,$(FLOORPLAN_REFERENCE_DEF) flow/spares.tcl))
 $(eval $(call stage,grid,$(BUILD)/floorplan.odb,$(BUILD)/grid.odb))
 $(eval $(call stage,scan,$(BUILD)/grid.odb,$(BUILD)/scan.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan.odb,$(BUILD)/global_place.odb))
@@ -162,7 +162,8 @@ $(REPORT_DIR)/power_%_typical.txt: $(BUILD)/%.odb flow/power.tcl
 CHECK_LAYOUT = python3 flow/check_layout.py --lef $(CELL_LEFS) \
   --top-signal-layer $(lastword $(subst -, ,$(ROUTING_LAYERS))) \
   --plain-flops '$(SCAN_SWAP_FROM)' --scan-enable-pin $(SCAN_ENABLE_PIN) \
-  --synchronizers '$(SCAN_EXCLUDE)' $(if $(FLOORPLAN_REFERENCE_DEF),--reference-def $(FLOORPLAN_REFERENCE_DEF))
+  --synchronizers '$(SCAN_EXCLUDE)' $(if $(FLOORPLAN_REFERENCE_DEF),--reference-def $(FLOORPLAN_REFERENCE_DEF)) \
+  $(if $(SPARE_CLUSTERS),--spares 'spare_*' --spare-distance $(SPARE_DISTANCE))
 layout-check: $(BUILD)/detail_place.odb
 	$(CHECK_LAYOUT) --utilization $(START_UTILIZATION) --region-utilization 0.65 $(BUILD)/scan.def
 	$(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/detail_place.def

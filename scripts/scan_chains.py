@@ -17,6 +17,7 @@ parser.add_argument("--scan-in-pin", required=True)
 parser.add_argument("--scan-enable-pin", required=True)
 parser.add_argument("--clock", action="append", required=True, help="PORT=FIRST-LAST, the chains that it shifts")
 parser.add_argument("--exclude", nargs="*", default=[], help="flops that stay off the chains")
+parser.add_argument("--spares", help="spare flops, which stay off the chains until a change wires them in")
 parser.add_argument("--description", help="the chains as the layout flow wrote them down, for the tester")
 parser.add_argument("--plusargs", help="file for the lengths and inversions of the chains")
 args = parser.parse_args()
@@ -196,12 +197,17 @@ for chain in range(chain_count):
 # Full scan
 flop_count = 0
 excluded = 0
+spares = 0
 for instance in module.instances:
     cell = cells.get(instance.cell)
     if cell is None or not cell.sequential:
         continue
     flop_count += 1
-    if any(fnmatch.fnmatchcase(netlist.plain(instance.name), pattern) for pattern in args.exclude):
+    if args.spares and fnmatch.fnmatchcase(netlist.plain(instance.name), args.spares):
+        spares += 1
+        if instance.name in on_chain:
+            faults.append(f"spare flop {netlist.plain(instance.name)} is on chain {on_chain[instance.name]}")
+    elif any(fnmatch.fnmatchcase(netlist.plain(instance.name), pattern) for pattern in args.exclude):
         excluded += 1
         if instance.name in on_chain:
             faults.append(f"flop {netlist.plain(instance.name)} is excluded but on chain {on_chain[instance.name]}")
@@ -236,7 +242,7 @@ print(f"{'chain':>5} {'flops':>6} {'inverted':>8}  clock    first flop -> last f
 for chain, length, inverted, clock, flops in chains:
     ends = f"{netlist.plain(flops[0].name)} -> {netlist.plain(flops[-1].name)}" if flops else "-"
     print(f"{chain:>5} {length:>6} {'yes' if inverted else 'no':>8}  {clock:8} {ends}")
-print(f"{len(on_chain)} of {flop_count} flops on the chains, {excluded} excluded")
+print(f"{len(on_chain)} of {flop_count} flops on the chains, {excluded} excluded, {spares} spares")
 
 if args.plusargs and not faults:
     with open(args.plusargs, "w") as plusargs:

@@ -22,3 +22,16 @@ START_UTILIZATION = 0.57 0.65
 # roots are trimmed one at a time afterwards.
 export CLOCK_GATE_ROOT_MIN = 1
 export CLOCK_BALANCE_TRIM = 40
+
+# Both presetn synchronizers at the pin, beside the register bus
+export APB_RESET_AT_PIN = 1
+
+# Spare cells
+# Clusters in proportion to each region's registers; doc/implementation.rst
+# derives the kinds, the count and the distance that they must keep.
+export SPARE_CLUSTERS = 44
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS = $(foreach cell,INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO21x1 AO22x1 OA21x2 OA22x2 \
+  XOR2x1 XNOR2x1 SDFHx1 TIEHIx1,$(cell)_ASAP7_75t_R)
+# The farthest a register may lie from a cluster's centre, in um
+export SPARE_DISTANCE = 16.5
