@@ -2,7 +2,7 @@
 KITS = asap7 ihp
 THREADS ?= 4
 
-.PHONY: test model-test cases coefs sim place final eco grade signoff checks eco-checks grade-checks
+.PHONY: test model-test cases coefs sim place final eco grade eco2 signoff checks eco-checks grade-checks eco2-checks
 
 # What CI runs
 test:
@@ -62,7 +62,7 @@ GRADE_BENCH = BENCH_ARGS=+cases=$(GRADE_CASES) pclk_ns=4.95 CASE=$(GRADE_CASES)/
 grade-checks:
 	$(MAKE) -f mk/checks.mk $(GRADE_VARS) BUILD=$(GRADE_BUILD) CHECKS=build/checks/$(GRADE_LEVEL) \
 	  CLOCK_ACTIVITY=build/power/$(GRADE_LEVEL)/workload.saif WORK=build/power/$(GRADE_LEVEL) $(GRADE_BENCH) \
-	  scan-sim x-check clock-report layout-report
+	  scan-sim x-check clock-report layout-report spare-report
 	$(MAKE) -f mk/flow.mk $(GRADE_VARS) region-table
 	$(MAKE) -f mk/handoff.mk $(GRADE_VARS) FINAL=$(GRADE_BUILD)/final/raisin_dec WORK=build/handoff/$(GRADE_LEVEL) \
 	  handoff-check handoff-check-bad
@@ -70,18 +70,27 @@ grade-checks:
 	$(MAKE) -f mk/power.mk $(GRADE_VARS) BUILD=$(GRADE_BUILD) WORK=build/power/$(GRADE_LEVEL) $(GRADE_BENCH) \
 	  workload-power
 
-# Every level from a clean checkout to GDS, ECO 1 and the 1.4 GHz grade
+# ECO 2 in metal alone on the grade's base with its spares
+eco2: grade
+	$(MAKE) -f mk/eco2.mk THREADS=$(THREADS) src synth final
+
+eco2-checks:
+	$(MAKE) -f mk/eco2.mk THREADS=$(THREADS) checks
+
+# Every level from a clean checkout to GDS, both ECOs and the 1.4 GHz grade
 # included, then sign-off and the own checks. The release levels are compared
-# with their record, which shows that the rebuilt start of the ECO is release
-# 1.2's layout. One whole sign-off runs at a time.
-signoff: final eco grade
+# with their record, which shows that the rebuilt start of each ECO is the
+# layout it was made on. One whole sign-off runs at a time.
+signoff: final eco grade eco2
 	status=0; \
-	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL); do \
+	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL) \
+	  dec_$(GRADE_LEVEL)_eco2; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) grade-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

@@ -41,8 +41,8 @@ kit_steps() {
     fi
 }
 
-# The ASAP7 1.4 GHz grade through placement. Its function is ECO 1's, whose
-# checks run on dec_asap7_eco1.
+# The ASAP7 1.4 GHz grade through placement, with its spare cells. Its
+# function is ECO 1's, whose checks run on dec_asap7_eco1.
 grade_steps() {
     local level=asap7_1400mhz
     local settings="KIT=asap7 GRADE=1400mhz THREADS=4"
@@ -70,14 +70,23 @@ grade_function_steps() {
         --out build/tests/function_asap7_1400mhz
 }
 
+# ECO 2: its patched copy's model and the function checks on it
+eco2_steps() {
+    step eco2_model make -f mk/eco2.mk model-test
+    step function_asap7_1400mhz_eco2 signoff run signoff/dec_asap7_1400mhz_eco2.toml \
+        --only lock,design,bench,mutants,coverage --out build/tests/function_asap7_1400mhz_eco2
+}
+
 step model make -f mk/model.mk model-test
 # The patched copy, which ECO 1's checks and the 1.4 GHz grade read
 step eco_source make -f mk/eco.mk src
 step grade_source make -f mk/grade.mk src
+step eco2_source make -f mk/eco2.mk src
 kit_steps asap7 &
 kit_steps ihp &
 eco_steps &
 grade_function_steps &
+eco2_steps &
 step formal make -f mk/formal.mk mutant-proof
 step formal_bad make -f mk/formal.mk mutant-proof-bad
 step antenna_bad make -f mk/drc.mk antenna-strict-bad
