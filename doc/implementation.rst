@@ -964,6 +964,46 @@ SLVT on half. A netlist synthesized for the period needs far less, since its
 paths are shallower (above). An LVT launch register gives back 27 ps. No class
 has wire to give back.
 
+The budget is a plan for a typical path. The routed grade's paths carry more
+logic than its 519.2 ps, because the figures around the logic come out
+better on the paths that need it. The longest logic of any class in the base
+of release 1.5 (run 20, sign-off's parasitics at SS) is on the correlator
+accumulator, from ``coupling_correlator.accumulator.sign`` to
+``coupling_correlator.accumulator.upper[15]``, with 548.5 ps of cells and
+wire at +10.2 ps:
+
+.. list-table:: The routed grade's longest logic path against the budget, SS
+   :header-rows: 1
+
+   * - item
+     - budget, ps
+     - path, ps
+   * - period less setup uncertainty
+     - 689.2
+     - 689.2
+   * - launch clock at the register (late), capture clock (early), and the
+       pessimism given back on their shared trunk
+     - 27.0 lost (skew and variation)
+     - 8.2 lost: 188.5 late, 153.3 early, 27.0 back
+   * - launch clock-to-output
+     - 105.0 (RVT)
+     - 87.7 (SLVT launch register at 6 fF)
+   * - capture setup time
+     - 38.0
+     - 34.6
+   * - slack
+     - 0
+     - 10.2
+   * - left for cells and wire
+     - 519.2
+     - 548.5
+
+The two registers hang on leaves of the same region tap, so the clock
+difference that the budget sets at 27 ps is 8.2 ps here, the launch
+register kept SLVT through leakage recovery, and the capture register's setup
+time is 3.4 ps under the budget's. Together that is 39.5 ps: 10.2 ps stay as
+slack and 29.3 ps carry logic beyond the budget.
+
 The port budgets count from the mean clock arrival at the registers. The SDC
 measures it at a reference register, the one whose arrival is nearest the
 mean at each corner (143.4 ps early at the slow corner in release 1.3), so

@@ -15,20 +15,35 @@ dec_asap7,synth_cells,19156
 dec_asap7,timed_endpoints,21760
 dec_asap7,wire_length_um,82723.8
 dec_asap7_1400mhz,bench_clocks_per_sample,4
-dec_asap7_1400mhz,cell_area_um2,3757.7
+dec_asap7_1400mhz,cell_area_um2,3840.5
 dec_asap7_1400mhz,core_area_um2,6089.92
 dec_asap7_1400mhz,die_area_um2,6554.73
 dec_asap7_1400mhz,die_aspect,5.00746
 dec_asap7_1400mhz,excepted_endpoints,4992
 dec_asap7_1400mhz,exceptions,12
-dec_asap7_1400mhz,hold_slack_ns,0.006749
+dec_asap7_1400mhz,hold_slack_ns,0.009529
 dec_asap7_1400mhz,max_delays_ns,10.7142
 dec_asap7_1400mhz,period_ns,0.7142
-dec_asap7_1400mhz,power_mw,14.4368
-dec_asap7_1400mhz,setup_slack_ns,0.008058
+dec_asap7_1400mhz,power_mw,14.5483
+dec_asap7_1400mhz,setup_slack_ns,0.010825
 dec_asap7_1400mhz,synth_cells,19446
 dec_asap7_1400mhz,timed_endpoints,21808
-dec_asap7_1400mhz,wire_length_um,86110.4
+dec_asap7_1400mhz,wire_length_um,88072.7
+dec_asap7_1400mhz_eco2,bench_clocks_per_sample,4
+dec_asap7_1400mhz_eco2,cell_area_um2,3840.5
+dec_asap7_1400mhz_eco2,core_area_um2,6089.92
+dec_asap7_1400mhz_eco2,die_area_um2,6554.73
+dec_asap7_1400mhz_eco2,die_aspect,5.00746
+dec_asap7_1400mhz_eco2,excepted_endpoints,4992
+dec_asap7_1400mhz_eco2,exceptions,12
+dec_asap7_1400mhz_eco2,hold_slack_ns,0.009536
+dec_asap7_1400mhz_eco2,max_delays_ns,10.7142
+dec_asap7_1400mhz_eco2,period_ns,0.7142
+dec_asap7_1400mhz_eco2,power_mw,14.5484
+dec_asap7_1400mhz_eco2,setup_slack_ns,0.010825
+dec_asap7_1400mhz_eco2,synth_cells,19557
+dec_asap7_1400mhz_eco2,timed_endpoints,21808
+dec_asap7_1400mhz_eco2,wire_length_um,88202
 dec_asap7_eco1,bench_clocks_per_sample,4
 dec_asap7_eco1,cell_area_um2,3703.6
 dec_asap7_eco1,core_area_um2,6089.92
