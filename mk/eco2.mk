@@ -25,7 +25,7 @@ GRADE_SRC = build/asap7_1400mhz/src
 ECO_SRC = build/$(ECO)/src
 PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 
-.PHONY: src model-test base synth wired route final checks mask-check mask-check-bad FORCE
+.PHONY: src model-test base synth wired route final checks mask-check mask-check-bad pictures FORCE
 .DELETE_ON_ERROR:
 
 src: $(ECO_SRC)/.patched
@@ -130,5 +130,11 @@ checks: $(ECO_SRC)/.patched
 	python3 scripts/lef_compare.py $(BASE).lef $(FINAL).lef
 	$(MAKE) -f mk/eco2.mk mask-check mask-check-bad
 	$(MAKE) -f mk/power.mk $(ECO_CHECK_VARS) WORK=$(ECO_POWER) $(ECO_BENCH) POWER_DATABASES=$(FINAL) workload-power
+
+# The pictures kept with the run records: the base with its spares, and the
+# ECO with the spares in use
+pictures: $(FINAL).gds
+	python3 scripts/spare_picture.py $(BASE).gds $(BASE).def runs/asap7_1400mhz_spares.png
+	python3 scripts/spare_picture.py $(FINAL).gds $(FINAL).def runs/asap7_1400mhz_eco2.png
 
 FORCE:
