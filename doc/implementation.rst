@@ -1518,3 +1518,47 @@ Three checks prove the change metal-only.
   any outside M1 to M4 and V1 to V3.
 - ``scripts/spare_report.tcl`` lists each spare in use with its kind and
   place, and fails on a spare wired only in part.
+
+Results
+~~~~~~~
+
+The base with spares met every target of release 1.4 again, and ECO 2 was
+made on it with no cell added, moved, removed or resized (run 20, and the
+release run 21 at commit b477c4e, which found the same figures).
+
+.. list-table:: The plan against the result
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - result
+   * - spares
+     - 45 clusters, 720 RVT cells, at most 3% of the cell area
+     - 720 cells, 80.0 um2, 2.1% at the end (2.2% at the floorplan)
+   * - farthest register from a cluster's centre
+     - at most 16.5 um
+     - 15.7 um at placement, 15.5 um at the end
+   * - spare leakage at TT and SS
+     - a few percent of the layout's
+     - 0.081 and 0.953 uW, 1.2% and 1.5%
+   * - regions at the end
+     - at most 75%
+     - 62.8% to 69.6% (front highest)
+   * - ``clk_adc`` skew at SS
+     - at most 21 ps
+     - 19.3 ps (21.6 at TT and 22.1 at FF, where no target applies)
+   * - ECO 2 spares
+     - 13 from two control clusters
+     - 13 from three control clusters (``spare_control_1``, ``_2`` and ``_3``), each within 9.5 um of the nearest of the three registers
+   * - nets rerouted, masks changed
+     - changed nets only, M1 to M4 and V1 to V3
+     - 25 nets; M2, M3, M4, V1, V2 and V3
+   * - ``clk_adc`` slack after ECO 2
+     - within 1 ps of the base's
+     - the base's at SS, TT and FF to 0.1 ps
+
+The nearest-first choice took one inverter pair from ``spare_control_3`` and
+one AO21 from ``spare_control_1``, because ``spare_control_2``'s two
+inverters and one AO21 were already taken; the plan's count of two clusters
+holds for kinds, not for places. The figures of both levels at every corner
+are in :doc:`releases`, Release 1.5.

@@ -129,6 +129,39 @@ grade's views are built by ``make grade`` and read back by
 ports against the flat timing differ by at most -18.1 ps (slow, an
 ``apb_pwdata`` hold arc), inside the same -25 to +8 ps window (run 18).
 
+ECO 2 on the 1.4 GHz grade
+--------------------------
+
+From release 1.5 the 1.4 GHz grade is built with spare cells in its base
+layers, and ECO 2 (``dec_asap7_1400mhz_eco2``) is made on that base in metal
+alone: only M1 to M4 and V1 to V3 differ from the base's masks. The die, LEF
+outline, pins and power pins stay release 1.3's, so the chip floorplan is
+unchanged, and a chip that has taped out with the base can take ECO 2 as a
+metal re-spin.
+
+What the chip sees change with ECO 2:
+
+- Software: a write to ID (0x00), GAIN (0x14) or COUPLING (0x18) now ends
+  with ``apb_pslverr = 1``. It changed nothing before and changes nothing now.
+  A driver that wrote to these addresses and checked the error must expect
+  it. ID reads 0x5244_0102, so software can tell ECO 2 from the base
+  (0x5244_0101) and from release 1.2 (0x5244_0100).
+- Timing: ``clk_adc`` slack is the base's at every corner. The ``pclk``
+  paths into the three changed registers are up to 18 ps longer at SS, with
+  1.76 ns of setup slack left, and the Liberty views are written from the
+  ECO's own layout.
+- Views: built by ``make eco2`` in ``build/eco2/asap7_1400mhz/final/`` and
+  read back by ``make eco2-checks``, with a LEF equal to the base's.
+- Test: the nine scan chains and their order are the base's. The 45 spare
+  scan flops are on no chain, and the test program does not change.
+
+The 720 spare cells (2.1% of the cell area) leak about 1 uW at SS, 1.5% of
+the block's leakage. The grade's base without ECO 2 is still built by
+``make grade`` and reads ID 0x5244_0101. Release 1.4's grade, without
+spares, is built from its own commit (9534c56); its layout differs from the
+base's inside the block only, not at its boundary. The 1.2 GHz ASAP7 and
+the IHP blocks have no spares, so any change to them needs new base layers.
+
 Hand-off
 --------
 

@@ -1,6 +1,172 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit b477c4e. It rebuilds the 1.4 GHz grade with 720 spare
+cells designed into its base layers and makes the first change on that base
+in metal alone, ECO 2: a write to ID, GAIN or COUPLING now answers with
+``apb_pslverr = 1`` and changes nothing, and ID reads 0x5244_0102 (see
+:doc:`specification`, Read-only registers). The grade's level
+``dec_asap7_1400mhz`` is the base with spares, with release 1.3's function,
+and the new level ``dec_asap7_1400mhz_eco2`` is ECO 2 on it. Both
+``presetn`` synchronizers of the grade now stand fixed at their pin beside
+the register bus. Release 1.4's grade, without spares, is still built from its
+own commit (9534c56). The 1.2 GHz ASAP7 and IHP layouts of releases 1.2 and
+1.3 are unchanged: rebuilt from this commit they are the same DEF for DEF as
+from release 1.4's commit, and so are their final netlists.
+
+.. list-table:: Spares of the base, by region (each cluster: two each of INV, NAND2 and NOR2; one each of BUF, AO21, AO22, OA21, OA22, XOR2, XNOR2, SDFH, TIEHI and TIELO; all RVT)
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - cells
+   * - control
+     - 8
+     - 128
+   * - front, output
+     - 1 each
+     - 16 each
+   * - lane0 to lane3, correlators
+     - 2 each
+     - 32 each
+   * - sinc4
+     - 4
+     - 64
+   * - halfband1
+     - 7
+     - 112
+   * - halfband2
+     - 14
+     - 224
+   * - total
+     - 45
+     - 720 cells, 80.0 um2, 2.1% of the cell area
+
+Every register lies within 15.5 um of a cluster's centre, against the 16.5 um
+that the plan derives. The spares leak 0.081 uW at TT and 0.953 uW at SS,
+1.2% and 1.5% of the layout's leakage.
+
+.. list-table:: Release 1.4's grade against the base with spares, run 21
+   :header-rows: 1
+
+   * - corner
+     - setup, hold (sign-off)
+     - ``clk_adc`` largest insertion, skew (own)
+     - clock power (own)
+     - workload power, leakage after recovery (own)
+   * - SS 0.63 V 100 C
+     - +8.1 / +10.8 ps, +22.4 / +26.2 ps
+     - 191.7 / 195.9 ps, 11.7 / 19.3 ps
+     - 2.719 / 2.806 mW
+     - 11.54 / 11.64 mW, 62.77 / 66.07 uW
+   * - TT 0.70 V 25 C
+     - +127.0 / +128.1 ps, +15.4 / +15.8 ps
+     - 143.7 / 147.2 ps, 14.9 / 21.6 ps
+     - 3.496 / 3.606 mW
+     - 14.59 / 14.70 mW, 6.313 / 6.844 uW
+   * - FF 0.77 V 0 C
+     - +183.7 / +185.1 ps, +6.7 / +9.5 ps
+     - 118.1 / 119.7 ps, 17.5 / 22.1 ps
+     - 4.601 / 4.745 mW
+     - 19.03 / 19.17 mW, 4.415 / 4.781 uW
+
+.. list-table:: Figures that do not depend on the corner (release 1.4 / base with spares)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - Vt mix SLVT / LVT / RVT after recovery, all cells
+     - 1.3 / 4.4 / 94.3% against 1.3 / 4.6 / 94.1% (1.3 / 4.8 / 93.9% over the working cells alone)
+   * - workload leakage before recovery, TT and SS
+     - 11.12 and 95.37 uW against 12.24 and 103.5 uW
+   * - utilization at the floorplan (taps counted) and at the end, highest region
+     - 58.9%, 62.0%, 65.5% against 60.3%, 63.4%, 69.6%
+   * - static IR drop, VDD and VSS
+     - 0.85% and 0.95% against 0.89% and 0.80%
+   * - LEF outline and pins
+     - the same as release 1.3's on both
+
+The skew met its 21 ps target at SS with less margin than in release 1.4,
+and at TT and FF, where no target applies, it is over 21 ps (run 20).
+
+.. list-table:: ECO 2 on the base
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spares used
+     - 13, all in the control region: 4 INV, 2 NAND2, 2 NOR2, 2 AO21, 1 AO22, 1 OA21, 1 XOR2 (listed by instance and place in run 20)
+   * - cells added, moved, removed, resized (``frozen``)
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 25: 13 new, 10 base signal nets, 2 tie nets
+   * - masks that differ from the base's
+     - M2, M3, M4, V1, V2, V3; M1, M5 to M9, V4 to V9 and every base layer unchanged
+   * - ``clk_adc`` setup and hold, SS, TT and FF
+     - the base's, to 0.1 ps
+   * - ``pclk`` setup at SS
+     - +1.764 ns against the base's +1.782 ns
+   * - bench, coverage, mutants on the patched RTL
+     - 12 runs bit-exact on the RTL, the synthesized and the final netlists; 99.6% lines, 98.4% branches; 30 of 30 and 19 of 20
+
+The release run (run 21 in ``runs/``) made a fresh clone of the commit beside
+the working checkout and ran ``make signoff``, which rebuilt all six levels
+from synthesis and ran the sign-off command and the project's own checks on
+each.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``dec_asap7``, ``dec_ihp`` (release 1.2)
+     - SIGNOFF PASS, ``lock`` and ``record`` among the checks passed
+   * - ``dec_asap7_eco1``, ``dec_ihp_eco1`` (release 1.3)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - ``dec_asap7_1400mhz`` (release 1.5, base with spares)
+     - SIGNOFF PASS, ``lock`` and ``record`` among them; release bars passed
+   * - ``dec_asap7_1400mhz_eco2`` (release 1.5, ECO 2)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them; release bars passed
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Every row of ``signoff/pending`` concerns the release 1.2 and 1.3 layouts,
+and is unchanged. The grade and ECO 2 add none.
+
+- ``clock_insertion``: ``clk_adc`` insertion at the slow corner is 177.3 ps
+  on ASAP7 against 170 ps and 1.214 ns on IHP against 1.20 ns (release 1.3).
+- ``clock_power``: ``clk_adc`` clock power at the slow corner is 2.300 mW on
+  ASAP7 against 2.0 mW and 8.112 mW on IHP against 7.8 mW (release 1.3).
+- ``clock_skew_ihp``: ``clk_adc`` skew at the IHP slow corner is 130.1 ps
+  against 110 ps (release 1.3).
+- ``eco1_scan``: 10 of the 14 registers that ECO 1 adds are on a scan chain;
+  the other 4 are synchronizer stages.
+- ``eco1_clock_leaves_ihp``: on IHP 7 of the 14 registers that ECO 1 adds
+  hang on a clock leaf outside their own region.
+- Only the 1.4 GHz grade has spare cells. The 1.2 GHz ASAP7 and the IHP
+  blocks have none, so a change to them needs new base layers, as ECO 1 did.
+- A change that needs a spare flop must wire its clock to a leaf net, which
+  runs on M5 to M7, so it redraws those masks too. ECO 2 needed none.
+- The IHP ``presetn`` synchronizer stays where release 1.2 put it, since
+  moving it would change that layout; only the grade's are fixed.
+- The grade's bench and model copies run ``pclk`` at 4.95 ns, not 5 ns; the
+  constraint stays at 5 ns.
+- ECO 2's read-only writes are sections of three existing bench runs
+  (``registers``, ``apb_reset``, ``saturation``), not runs of their own,
+  because the sign-off command takes at most twelve runs and the grade has
+  twelve. No run writes a read-only register on the exact edge of an
+  OVERFLOW set (SATURATED's is run) or while ``presetn`` falls, and the bench
+  does not check ``apb_prdata`` after a write.
+- Release 1.2's other limitations stand on every level: the clock report
+  counts every clock net at the full rate, the coupling correlator's bias on
+  slow in-band tones (V1), the one surviving mutant of ``dec_lms.sv``, the
+  reset ports' Liberty arcs, no ASAP7 LVS deck, and no metal fill or IHP
+  density check.
+
 Release 1.4
 -----------
 

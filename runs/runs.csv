@@ -44,3 +44,12 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 18,ihp,same (dec_ihp and dec_ihp_eco1),GDS,0.415438,0,0.029076,1,0,990945,614454,"SIGNOFF PASS on dec_ihp and dec_ihp_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",18_release_1_4.rst
 18,asap7,"same: the 1.4 GHz grade (dec_asap7_1400mhz) hardened from ECO 1's patched RTL at 714.2 ps",GDS,0.008058,0,0.006749,4,0,6090,3758,"SIGNOFF PASS (lock and record passing), release bars passed",18_release_1_4.rst
 18,asap7,"DRC draws on the grade's layout, seeds 31 to 45",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged),18_release_1_4.rst
+19,asap7,"trial of the grade's base with 45 spare clusters and the presetn synchronizer into pclk at its pin",GDS,0.008051,0,0.006981,,0,6090,3836,"FAIL on record alone (figures moved from release 1.4's)",19_spares_trial.rst
+19,asap7,"ECO 2 trial on that base: the first try stopped on address bit 4's M5 wire, the second wired 13 spares and rerouted 24 nets on M2 to M4",GDS,,,,,,6090,,"PARTIAL: frozen, structure, equiv, crossings and rtl passed (--only)",19_spares_trial.rst
+20,asap7,"base with spares after the review: 16.5 um reach, both presetn synchronizers at the pin",GDS,0.010825,0,0.009529,4,0,6090,3841,SIGNOFF PASS (record run),20_spares_eco2.rst
+20,asap7,"ECO 2 on that base in metal alone: 13 spares, 25 nets rerouted, M2 to M4 and V1 to V3 changed",GDS,0.010825,0,0.009536,,0,6090,3841,"SIGNOFF PASS (record run); frozen: 0 cells added, moved, removed or resized",20_spares_eco2.rst
+21,asap7,"release run of release 1.5: make signoff in a fresh clone of b477c4e beside the working checkout; release 1.2's layout rebuilt (dec_asap7) and ECO 1 applied (dec_asap7_eco1)",GDS,0.014241,0,0.008396,3,0,6090,3704,"SIGNOFF PASS on dec_asap7 and dec_asap7_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",21_release_1_5.rst
+21,ihp,same (dec_ihp and dec_ihp_eco1),GDS,0.415438,0,0.029076,1,0,990945,614454,"SIGNOFF PASS on dec_ihp and dec_ihp_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",21_release_1_5.rst
+21,asap7,"same: the 1.4 GHz grade's base with spares (dec_asap7_1400mhz)",GDS,0.010825,0,0.009529,4,0,6090,3841,"SIGNOFF PASS (lock and record passing), release bars passed",21_release_1_5.rst
+21,asap7,"same: ECO 2 on the base in metal alone (dec_asap7_1400mhz_eco2)",GDS,0.010825,0,0.009536,,0,6090,3841,"SIGNOFF PASS (lock, record, frozen, equiv and rtl passing), release bars passed",21_release_1_5.rst
+21,asap7,"DRC draws on both grade levels, seeds 51 to 62 and 76 on the base, 71 to 82 on ECO 2",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged on each),21_release_1_5.rst
