@@ -64,7 +64,7 @@ and IHP SG13G2 kits are read where the machine installs them.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, every level through placement with the floorplan checks, equivalence, the early sign-off, and the function checks of every level |
+| `make test` | what CI runs (`.ci/run`): the model tests of each copy, both kits and the 1.4 GHz grade with its spares through placement with the floorplan checks, equivalence and the early sign-off, and the function checks (bench, coverage, mutants) of the release RTL, ECO 1 and ECO 2 |
 | `make signoff` | every level rebuilt from a clean checkout to GDS, then the sign-off command and the own checks on each |
 | `make final`, `make eco`, `make grade`, `make eco2` | the release 1.2 layouts, ECO 1 on them, the 1.4 GHz grade's base, ECO 2 on it |
 | `make checks`, `make eco-checks`, `make grade-checks`, `make eco2-checks` | the own checks of each: scan shift, four-state run, clock, layout and spare reports, hand-off views read back, masks, workload power |
