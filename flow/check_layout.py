@@ -112,6 +112,9 @@ def main():
                         help="regular expression of the register masters")
     parser.add_argument("--reference-def",
                         help="a layout whose die and signal pins this one must repeat exactly")
+    parser.add_argument("--order-reference-def",
+                        help="a layout whose signal pins this one must repeat by side, layer and order "
+                             "along each edge, wherever they stand")
     args = parser.parse_args()
 
     faults = []
@@ -246,6 +249,45 @@ def main():
                 faults.append(f"pin {name} is {' '.join(pins.get(name, ['missing']))}, "
                               f"the reference's {' '.join(reference_pins.get(name, ['missing']))}")
         print(f"reference {args.reference_def}: {len(reference_pins)} signal pins compared")
+
+    # Another layout's pin order: each signal pin on the same edge and layer,
+    # and each edge's pins in the same order along it
+    if args.order_reference_def:
+        def pin_edges(path):
+            _, box, _ = header(path)
+            edges = {}
+            for tokens in statements(path, "PINS"):
+                if "SPECIAL" in tokens:
+                    continue
+                layer = tokens[tokens.index("LAYER") + 1]
+                at = tokens.index("PLACED") if "PLACED" in tokens else tokens.index("FIXED")
+                x, y = (float(tokens[at + index]) / units for index in (2, 3))
+                distances = {"west": x - box[0], "east": box[2] - x, "south": y - box[1], "north": box[3] - y}
+                edge = min(distances, key=distances.get)
+                edges[tokens[1]] = (edge, layer, x if edge in ("north", "south") else y)
+            return edges
+
+        reference_edges = pin_edges(args.order_reference_def)
+        edges = pin_edges(args.def_file)
+        for name in sorted(set(reference_edges) | set(edges)):
+            if name not in edges or name not in reference_edges:
+                faults.append(f"pin {name} is in one layout only")
+            elif edges[name][:2] != reference_edges[name][:2]:
+                faults.append(f"pin {name} is on the {edges[name][0]} edge on {edges[name][1]}, the reference's "
+                              f"on the {reference_edges[name][0]} edge on {reference_edges[name][1]}")
+        for edge in ("west", "south", "east", "north"):
+            def along(table):
+                return [name for name, entry in sorted(table.items(), key=lambda item: (item[1][2], item[0]))
+                        if entry[0] == edge and name in edges and name in reference_edges]
+            order, reference_order = along(edges), along(reference_edges)
+            if order != reference_order:
+                first = next(index for index, (one, other) in enumerate(zip(order, reference_order))
+                             if one != other)
+                faults.append(f"the {edge} edge's pins leave the reference's order at position {first}: "
+                              f"{order[first]} where the reference has {reference_order[first]}")
+            elif order:
+                print(f"{edge} edge: {len(order)} pins in the reference's order")
+        print(f"order reference {args.order_reference_def}: {len(reference_edges)} signal pins compared")
 
     # Signal wires and the scan enable
     drivers = {}

@@ -22,7 +22,7 @@ SYNTH_DIR = $(BUILD)/synth
 FINAL = $(BUILD)/final/$(TOP)
 design_query = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON))
 
-.PHONY: scan-sim x-check placed-equivalence clock-report layout-report spare-report
+.PHONY: scan-sim x-check placed-equivalence clock-report clock-trial layout-report spare-report
 .DELETE_ON_ERROR:
 
 # Netlists written from the layout databases
@@ -104,6 +104,18 @@ clock-report: $(CLOCK_DESIGN).odb $(CLOCK_DESIGN).sdc $(CLOCK_DESIGN).spef $(CLO
 	  $(LAYOUT) scripts/clock_report.tcl > $(CHECKS)/clock_$(corner).log 2>&1 \
 	  || { rm -f $(CHECKS)/clock_$(corner).txt; tail -20 $(CHECKS)/clock_$(corner).log; exit 1; }; \
 	  cat $(CHECKS)/clock_$(corner).txt; echo;)
+
+# The same arrivals on the clock tree stage's database, with the wires
+# estimated from the placement, for trials before routing
+clock-trial: $(BUILD)/cts.odb
+	@mkdir -p $(CHECKS)/cts
+	@$(foreach corner,$(CLOCK_CORNERS), \
+	  rm -f $(CHECKS)/cts/clock_$(corner).txt; \
+	  CLOCK_TREE_BUILT=1 CLOCK_DB=$(BUILD)/cts.odb CLOCK_SDC=constraints/raisin_dec.sdc CLOCK_SPEF= \
+	  CLOCK_CORNER=$(corner) CLOCK_LIB_FILES='$(corner_libs_$(corner))' CLOCK_WORK=$(CHECKS)/cts \
+	  $(LAYOUT) scripts/clock_report.tcl > $(CHECKS)/cts/clock_$(corner).log 2>&1 \
+	  || { rm -f $(CHECKS)/cts/clock_$(corner).txt; tail -20 $(CHECKS)/cts/clock_$(corner).log; exit 1; }; \
+	  head -4 $(CHECKS)/cts/clock_$(corner).txt; echo;)
 
 # The gates' enable nets are named as in the netlist written with the
 # database, so a newer netlist makes the activity again.

@@ -14,13 +14,23 @@ set corner $::env(CLOCK_CORNER)
 set file [open $::env(CLOCK_SDC)]
 set constraints [read $file]
 close $file
-regsub -all -- {-library \S+ } $constraints {} constraints
-set copy [file join $::env(CLOCK_WORK) clock_$corner.sdc]
-set file [open $copy w]
-puts -nonewline $file $constraints
-close $file
-read_sdc $copy
-read_spef $::env(CLOCK_SPEF)
+if {[regsub -all -- {-library \S+ } $constraints {} constraints]} {
+    set copy [file join $::env(CLOCK_WORK) clock_$corner.sdc]
+    set file [open $copy w]
+    puts -nonewline $file $constraints
+    close $file
+    read_sdc $copy
+} else {
+    read_sdc $::env(CLOCK_SDC)
+}
+# Without a SPEF (a trial before routing) the wires are estimated from the
+# placement, and the report ends after the arrivals.
+set estimated [expr {$::env(CLOCK_SPEF) eq ""}]
+if {$estimated} {
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(CLOCK_SPEF)
+}
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
 set report [open [file join $::env(CLOCK_WORK) clock_$corner.txt] w]
@@ -55,6 +65,12 @@ foreach clock [get_clocks *] {
     set high [lindex $late end]
     puts $report [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %9.1f %10.1f" $corner $name [llength $pins] \
         $low [expr {$sum / [llength $late]}] $high [expr {$high - $low}] [lindex [lsort -real $early] 0]]
+}
+
+if {$estimated} {
+    puts $report "\n$corner   parasitics estimated from the placement"
+    close $report
+    exit
 }
 
 # Clock wire: every net from a clock port through buffers, inverters and

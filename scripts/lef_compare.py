@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""Usage: lef_compare.py REFERENCE.lef CANDIDATE.lef
+"""Usage: lef_compare.py [--order] REFERENCE.lef CANDIDATE.lef
 
 Fails unless the two abstracts have the same macro outline and the same pins:
 names, direction, use, layers and every rectangle. Obstructions may differ.
+With --order the outline and the rectangles may differ: every pin must keep
+its name, direction, use and layers, each signal pin its edge, and each
+edge's signal pins their order along it. The outlines and the pins' places
+are listed.
 """
 import re
 import sys
@@ -39,21 +43,79 @@ def read_abstract(path):
     return name, (float(size.group(1)), float(size.group(2))), pins
 
 
+def edge_places(size, pins):
+    """The edge of each signal pin and its place along that edge."""
+    width, height = size
+    places = {}
+    for pin, (_, use, shapes) in pins.items():
+        if use not in ("SIGNAL", "CLOCK"):
+            continue
+        _, (x0, y0, x1, y1) = shapes[0]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(distances, key=distances.get)
+        places[pin] = (edge, x if edge in ("south", "north") else y)
+    return places
+
+
+def compare_order(reference, ref_size, ref_pins, new_size, new_pins, faults):
+    print(f"outline {new_size[0]} x {new_size[1]} um, reference {ref_size[0]} x {ref_size[1]} um")
+    for pin in sorted(set(ref_pins) & set(new_pins)):
+        (ref_direction, ref_use, ref_shapes), (direction, use, shapes) = ref_pins[pin], new_pins[pin]
+        if (ref_direction, ref_use) != (direction, use):
+            faults.append(f"{pin}: {direction} {use}, reference {ref_direction} {ref_use}")
+        ref_layers = sorted({layer for layer, _ in ref_shapes})
+        layers = sorted({layer for layer, _ in shapes})
+        if ref_layers != layers:
+            faults.append(f"{pin}: on {' '.join(layers)}, reference on {' '.join(ref_layers)}")
+    ref_places = edge_places(ref_size, ref_pins)
+    places = edge_places(new_size, new_pins)
+    for pin in sorted(set(ref_places) & set(places)):
+        if ref_places[pin][0] != places[pin][0]:
+            faults.append(f"{pin}: on the {places[pin][0]} edge, reference on the {ref_places[pin][0]}")
+    for edge in ("west", "south", "east", "north"):
+        def along(table):
+            return [pin for pin, (side, at) in sorted(table.items(), key=lambda item: (item[1][1], item[0]))
+                    if side == edge and pin in ref_places and pin in places]
+        order, ref_order = along(places), along(ref_places)
+        if order != ref_order:
+            first = next(index for index, (one, other) in enumerate(zip(order, ref_order)) if one != other)
+            faults.append(f"{edge} edge: {order[first]} at position {first}, reference {ref_order[first]}")
+        elif order:
+            moves = [places[pin][1] - ref_places[pin][1] for pin in order]
+            print(f"{edge} edge: {len(order)} pins in the reference's order, "
+                  f"from {places[order[0]][1]:.3f} to {places[order[-1]][1]:.3f} um "
+                  f"(reference {ref_places[ref_order[0]][1]:.3f} to {ref_places[ref_order[-1]][1]:.3f}), "
+                  f"moved {min(moves):.3f} to {max(moves):.3f} um")
+    for pin in sorted(set(new_pins) - set(places)):
+        print(f"{pin}: {new_pins[pin][1]}, {len(new_pins[pin][2])} shapes "
+              f"(reference {len(ref_pins.get(pin, (0, 0, []))[2])})")
+
+
 def main():
-    if len(sys.argv) != 3:
+    order = "--order" in sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--order"]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    reference, candidate = sys.argv[1:]
+    reference, candidate = arguments
     ref_name, ref_size, ref_pins = read_abstract(reference)
     new_name, new_size, new_pins = read_abstract(candidate)
     faults = []
     if ref_name != new_name:
         faults.append(f"macro {new_name}, reference {ref_name}")
+    for pin in sorted(set(ref_pins) ^ set(new_pins)):
+        faults.append(f"{pin}: {'missing' if pin in ref_pins else 'not in the reference'}")
+    if order:
+        compare_order(reference, ref_size, ref_pins, new_size, new_pins, faults)
+        for fault in faults:
+            print(f"FAULT {fault}")
+        if faults:
+            print(f"LEF COMPARE FAIL {len(faults)} differences in pins, layers, edges or order against {reference}")
+            return 1
+        print(f"LEF COMPARE PASS pins, layers, edges and order against {reference}")
+        return 0
     if ref_size != new_size:
         faults.append(f"outline {new_size[0]} x {new_size[1]} um, reference {ref_size[0]} x {ref_size[1]} um")
-    for pin in sorted(set(ref_pins) - set(new_pins)):
-        faults.append(f"{pin}: missing")
-    for pin in sorted(set(new_pins) - set(ref_pins)):
-        faults.append(f"{pin}: not in the reference")
     for pin in sorted(set(ref_pins) & set(new_pins)):
         (ref_direction, ref_use, ref_shapes), (direction, use, shapes) = ref_pins[pin], new_pins[pin]
         if (ref_direction, ref_use) != (direction, use):
