@@ -22,19 +22,25 @@ proc cell_area {inst} {
 }
 
 # Blocks and the cells of each, by instance path
-set block_cells {
-    control     {registers.* crossings.* lms.*}
-    front       {modulator.* dither.*}
-    lane0       {lanes\[0\].combiner.*}
-    lane1       {lanes\[1\].combiner.*}
-    lane2       {lanes\[2\].combiner.*}
-    lane3       {lanes\[3\].combiner.*}
-    correlators {gain_correlator.* coupling_correlator.*}
-    sinc4       {sinc.*}
-    halfband1   {first_half.*}
-    halfband2   {second_half.*}
-    output      {link.*}
+# The LMS unit sits with the register bus unless LMS_BLOCK names the
+# correlators' tier.
+set lms_block [expr {[info exists ::env(LMS_BLOCK)] ? $::env(LMS_BLOCK) : "control"}]
+if {$lms_block ni {control correlators}} {
+    error "LMS_BLOCK is $lms_block, not control or correlators"
 }
+set block_cells [list \
+    control     [concat {registers.* crossings.*} [expr {$lms_block eq "control" ? "lms.*" : ""}]] \
+    front       {modulator.* dither.*} \
+    lane0       {lanes\[0\].combiner.*} \
+    lane1       {lanes\[1\].combiner.*} \
+    lane2       {lanes\[2\].combiner.*} \
+    lane3       {lanes\[3\].combiner.*} \
+    correlators [concat {gain_correlator.* coupling_correlator.*} [expr {$lms_block eq "correlators" ? "lms.*" : ""}]] \
+    sinc4       {sinc.*} \
+    halfband1   {first_half.*} \
+    halfband2   {second_half.*} \
+    output      {link.*} \
+]
 set total_area 0
 foreach inst [$block getInsts] {
     set total_area [expr {$total_area + [cell_area $inst]}]
@@ -62,7 +68,8 @@ set total_area [expr {double($total_area) / $dbu / $dbu}]
 # Die and core
 # The die is the outline that the chip places, so the die is 5:1. The core
 # lies inside it by the margin that the pins need, and its height is the
-# whole number of rows that brings the die nearest 5:1 with the core at 58%.
+# whole number of rows that brings the die nearest 5:1 with the core at the
+# starting utilization (58% unless FLOORPLAN_UTILIZATION says otherwise).
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(SITE)]
     if {$site ne "NULL"} {
@@ -71,14 +78,45 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set utilization 0.58
+set utilization [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : 0.58}]
 set aspect 5.0
 set margin $::env(CORE_MARGIN)
-set core_area [expr {$total_area / $utilization}]
+
+# Where the layout has spare cells and a width step, the utilization counts
+# the spares and the taps too, and the core's width is the whole number of
+# steps (the power grid's strap pitch) that keeps it at or above that
+# utilization.
+set fixed_area 0.0
+set tap_area 0.0
+set width_step $site_width
+set cluster_width 0.0
+if {[info exists ::env(FLOORPLAN_WIDTH_STEP)] && $::env(FLOORPLAN_WIDTH_STEP) ne ""} {
+    set width_step $::env(FLOORPLAN_WIDTH_STEP)
+    foreach name [concat $::env(SPARE_CELLS) $::env(SPARE_TIE_LOW)] {
+        set master [$db findMaster $name]
+        set fixed_area [expr {$fixed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cluster_width [expr {$cluster_width + double([$master getWidth]) / $dbu}]
+    }
+    set fixed_area [expr {$fixed_area * ($::env(SPARE_CLUSTERS) + 1)}]
+    set tap [$db findMaster $::env(TAP_CELL)]
+    set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($total_area + $fixed_area) / $utilization}]
 set best_error 1.0
 for {set rows 4} {$rows * $row_height < sqrt($core_area)} {incr rows} {
     set height [expr {$rows * $row_height}]
-    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+    # Taps: an end cap at each end of every row and a tap every
+    # TAP_DISTANCE in every other row
+    set needed $core_area
+    if {$tap_area > 0} {
+        set taps [expr {$rows * 2 + ceil($rows / 2.0) * floor($core_area / $height / $::env(TAP_DISTANCE))}]
+        set needed [expr {$core_area + $taps * $tap_area / $utilization}]
+    }
+    if {$width_step == $site_width} {
+        set width [expr {ceil($needed / $height / $width_step) * $width_step}]
+    } else {
+        set width [expr {floor($needed / $height / $width_step) * $width_step}]
+    }
     set error [expr {abs(($width + 2 * $margin) / ($height + 2 * $margin) / $aspect - 1)}]
     if {$error < $best_error} {
         set best_error $error
@@ -143,6 +181,16 @@ dict for {name area} $areas {
 set channel [expr {round($::env(CHANNEL_WIDTH) / $site_width) * $site_width}]
 set fenced_area [expr {($core_width - 4 * $channel) * $core_height}]
 set final_utilization [expr {$final_area / $fenced_area}]
+
+# A column held to a spare cluster's width takes more than its share, and
+# the others share what is left.
+foreach column {control sinc4 halfband1} {
+    set content [expr {[dict get $areas $column] * [dict get $growth $column]}]
+    if {$content / $final_utilization / $core_height < $cluster_width + 1.0} {
+        set column_area [expr {($cluster_width + 1.0) * $core_height}]
+        set final_utilization [expr {($final_area - $content) / ($fenced_area - $column_area)}]
+    }
+}
 puts [format "regions: %.1f%% planned at the end of the flow, channels %.3f um" \
     [expr {100 * $final_utilization}] $channel]
 
@@ -228,7 +276,9 @@ if {$reference ne ""} {
             }
             make_region correlators [list [list $x $y1 [expr {$x + $width}] $core_height]]
         } else {
-            set width [snap_site [expr {[box_area $column] / $core_height}]]
+            # A column is at least a spare cluster and a tap wide, so that a
+            # cluster fits in one of its rows.
+            set width [snap_site [expr {max([box_area $column] / $core_height, $cluster_width + 1.0)}]]
             make_region $column [list [list $x 0 [expr {$x + $width}] $core_height]]
         }
         set x [expr {$x + $width + $channel}]
@@ -288,6 +338,41 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set ddc_pins [port_names {ddc_*}]
 set_io_pin_constraint -pin_names $ddc_pins \
     -region top:[edge_span [expr {0.86 * $core_width}] [expr {0.94 * $core_width}]]
+
+# A derivative that keeps another layout's pin order takes the order of the
+# west and north pins from that layout's DEF (PIN_ORDER_REFERENCE_DEF). The
+# south pins keep theirs through the lanes' groups above.
+if {[info exists ::env(PIN_ORDER_REFERENCE_DEF)] && $::env(PIN_ORDER_REFERENCE_DEF) ne ""} {
+    set file [open $::env(PIN_ORDER_REFERENCE_DEF)]
+    set order_text [read $file]
+    close $file
+    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $order_text -> pins_text]} {
+        error "no PINS section in $::env(PIN_ORDER_REFERENCE_DEF)"
+    }
+    set west_order {}
+    set north_order {}
+    foreach entry [lrange [split [string map {"\n    - " "\x01"} "\n$pins_text"] \x01] 1 end] {
+        if {[string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^(\S+) .*\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $entry -> name x y]} {
+            error "pin entry not understood: [string range $entry 0 120]"
+        }
+        if {$name in $west_pins} {
+            lappend west_order [list $y $name]
+        } elseif {$name in $ddc_pins} {
+            lappend north_order [list $x $name]
+        }
+    }
+    foreach {name order pins} [list west $west_order $west_pins north $north_order $ddc_pins] {
+        if {[llength $order] != [llength $pins]} {
+            error "the reference has [llength $order] $name pins, the design [llength $pins]"
+        }
+        set ordered [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
+        set_io_pin_constraint -pin_names $ordered -group -order
+    }
+    puts "pins: west and north order from $::env(PIN_ORDER_REFERENCE_DEF)"
+}
 
 # A speed grade in another's slot copies that layout's signal pins, shape for
 # shape; otherwise the pins follow the constraints above.

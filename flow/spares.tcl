@@ -151,7 +151,8 @@ proc place_cluster {name group x y box} {
 }
 
 # Clusters of each region on a grid of its largest box: two rows of clusters
-# where the box is taller than a third of its width, else one
+# where the box is taller than a third of its width, else one, and more rows
+# where a row of the box can't hold its columns side by side
 set spare_count 0
 set cluster_count 0
 foreach region [$block getRegions] {
@@ -168,6 +169,8 @@ foreach region [$block getRegions] {
     }
     lassign $box x0 y0 x1 y1
     set grid_rows [expr {($y1 - $y0) * 3 > ($x1 - $x0) && $share > 1 ? 2 : 1}]
+    set most_columns [expr {max(1, ($x1 - $x0) / $cluster_width)}]
+    set grid_rows [expr {max($grid_rows, ($share + $most_columns - 1) / $most_columns)}]
     set grid_columns [expr {($share + $grid_rows - 1) / $grid_rows}]
     set group [lindex [$region getGroups] 0]
     for {set index 0} {$index < $share} {incr index} {

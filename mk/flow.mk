@@ -27,8 +27,13 @@ export SCAN_EXCLUDE = adc_reset.* apb_reset.* cfg_reset.* crossings.*_sync.*
 
 BUILD ?= build/$(KIT)
 LEVEL ?= dec_$(KIT)
-# The starting utilization that the floorplan check allows
+# The starting utilization that the floorplan check allows, the placed
+# utilization, and the most that a region may hold as planned, placed and at
+# the end
 START_UTILIZATION ?= 0.57 0.60
+PLACED_UTILIZATION ?= 0.55 0.70
+PLANNED_REGION_UTILIZATION ?= 0.65
+FINAL_REGION_UTILIZATION ?= 0.75
 LOGS = $(BUILD)/logs
 INPUTS = $(BUILD)/inputs
 export REPORT_DIR = $(BUILD)/reports
@@ -48,7 +53,7 @@ VIEWS = $(FINAL).lef $(FINAL).spef $(FINAL).sdc $(FINAL).v $(foreach corner,$(CO
 
 .PHONY: pictures synth floorplan grid scan global-place stitch detail-place place cts global-route \
   detail-route eco recover fill final views gds layouts early-signoff layout-picture \
-  layout-check layout-check-bad layout-check-bad-reference region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
+  layout-check layout-check-bad layout-check-bad-reference layout-check-bad-order region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -110,7 +115,7 @@ $(3): $(INPUTS)/$(1).sha256
 	  || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 TREE = CLOCK_TREE_BUILT=1
-$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb,$(FLOORPLAN_REFERENCE_DEF) flow/spares.tcl))
+$(eval $(call stage,floorplan,$(NETLIST),$(BUILD)/floorplan.odb,$(FLOORPLAN_REFERENCE_DEF) $(PIN_ORDER_REFERENCE_DEF) flow/spares.tcl))
 $(eval $(call stage,grid,$(BUILD)/floorplan.odb,$(BUILD)/grid.odb))
 $(eval $(call stage,scan,$(BUILD)/grid.odb,$(BUILD)/scan.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan.odb,$(BUILD)/global_place.odb))
@@ -163,16 +168,17 @@ CHECK_LAYOUT = python3 flow/check_layout.py --lef $(CELL_LEFS) \
   --top-signal-layer $(lastword $(subst -, ,$(ROUTING_LAYERS))) \
   --plain-flops '$(SCAN_SWAP_FROM)' --scan-enable-pin $(SCAN_ENABLE_PIN) \
   --synchronizers '$(SCAN_EXCLUDE)' $(if $(FLOORPLAN_REFERENCE_DEF),--reference-def $(FLOORPLAN_REFERENCE_DEF)) \
+  $(if $(PIN_ORDER_REFERENCE_DEF),--order-reference-def $(PIN_ORDER_REFERENCE_DEF)) \
   $(if $(SPARE_CLUSTERS),--spares 'spare_*' --spare-distance $(SPARE_DISTANCE))
 layout-check: $(BUILD)/detail_place.odb
-	$(CHECK_LAYOUT) --utilization $(START_UTILIZATION) --region-utilization 0.65 $(BUILD)/scan.def
-	$(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/detail_place.def
+	$(CHECK_LAYOUT) --utilization $(START_UTILIZATION) --region-utilization $(PLANNED_REGION_UTILIZATION) $(BUILD)/scan.def
+	$(CHECK_LAYOUT) --utilization $(PLACED_UTILIZATION) --region-utilization $(FINAL_REGION_UTILIZATION) $(BUILD)/detail_place.def
 
 # Planned and final local utilization of each region; no region may end
-# above 75%.
+# above FINAL_REGION_UTILIZATION.
 region-table: $(REPORT_DIR)/regions.txt
 $(REPORT_DIR)/regions.txt: $(FINAL).odb scripts/region_table.py
-	python3 scripts/region_table.py $(BUILD)/scan.def $(FINAL).def --lef $(CELL_LEFS) --most 0.75 \
+	python3 scripts/region_table.py $(BUILD)/scan.def $(FINAL).def --lef $(CELL_LEFS) --most $(FINAL_REGION_UTILIZATION) \
 	  --rst $(REPORT_DIR)/regions.rst --title '$(KIT_NAME): local utilization by region' \
 	  > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
@@ -190,7 +196,7 @@ layout-check-bad: $(BUILD)/detail_place.odb
 	  short = f"DIEAREA ( {x0} {y0} ) ( {x0 + int(4.5 * (y1 - y0))} {y1} )"; \
 	  open(sys.argv[2], "w").write(re.sub(r"DIEAREA [^;]*", short + " ", text, count=1))' \
 	  $(BUILD)/detail_place.def $(BUILD)/bad_aspect.def
-	! $(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/bad_aspect.def > $(BUILD)/bad_aspect.log 2>&1
+	! $(CHECK_LAYOUT) --utilization $(PLACED_UTILIZATION) --region-utilization $(FINAL_REGION_UTILIZATION) $(BUILD)/bad_aspect.def > $(BUILD)/bad_aspect.log 2>&1
 	grep 'FAIL the die is 4.500 times as wide as high' $(BUILD)/bad_aspect.log
 
 # With a reference layout, the check must also fail on a pin that moved: the
@@ -199,8 +205,21 @@ layout-check-bad-reference: $(BUILD)/detail_place.odb
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  moved = re.sub(r"(- mod_valid \+ NET mod_valid .*?PLACED \( )(\d+)", lambda found: found.group(1) + str(int(found.group(2)) + 144), text, count=1, flags=re.S); \
 	  assert moved != text; open(sys.argv[2], "w").write(moved)' $(BUILD)/detail_place.def $(BUILD)/bad_pin.def
-	! $(CHECK_LAYOUT) --utilization 0.55 0.70 --region-utilization 0.75 $(BUILD)/bad_pin.def > $(BUILD)/bad_pin.log 2>&1
+	! $(CHECK_LAYOUT) --utilization $(PLACED_UTILIZATION) --region-utilization $(FINAL_REGION_UTILIZATION) $(BUILD)/bad_pin.def > $(BUILD)/bad_pin.log 2>&1
 	grep 'FAIL pin mod_valid is LAYER' $(BUILD)/bad_pin.log
+
+# With an order reference, the check must fail on two west pins whose places
+# are swapped: the placed DEF with pclk and presetn exchanged.
+layout-check-bad-order: $(BUILD)/detail_place.odb
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  places = {name: re.search(r"- " + name + r" \+ NET " + name + r" .*?PLACED \( -?\d+ -?\d+ \)", text, re.S) for name in ("pclk", "presetn")}; \
+	  spot = {name: re.search(r"PLACED \( -?\d+ -?\d+ \)", found.group(0)).group(0) for name, found in places.items()}; \
+	  assert spot["pclk"] != spot["presetn"]; \
+	  swapped = {name: found.group(0).replace(spot[name], spot["presetn" if name == "pclk" else "pclk"]) for name, found in places.items()}; \
+	  text = text.replace(places["pclk"].group(0), swapped["pclk"]).replace(places["presetn"].group(0), swapped["presetn"]); \
+	  open(sys.argv[2], "w").write(text)' $(BUILD)/detail_place.def $(BUILD)/bad_order.def
+	! $(CHECK_LAYOUT) --utilization $(PLACED_UTILIZATION) --region-utilization $(FINAL_REGION_UTILIZATION) $(BUILD)/bad_order.def > $(BUILD)/bad_order.log 2>&1
+	grep "FAIL the west edge's pins leave the reference's order" $(BUILD)/bad_order.log
 
 layout-picture: $(BUILD)/detail_place.png
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
