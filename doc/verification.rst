@@ -70,30 +70,35 @@ testbench unchanged, at the same clock periods, on cases that ECO 2's copy of
 the grade's model writes (``eco/eco2/model.patch``, applied by
 ``make -f mk/eco2.mk src``). The sign-off command takes twelve runs at most
 and the grade already has twelve, so the read-only writes are added to three
-runs instead of new ones. Every case is regenerated. ID reads 0x5244_0102 in
-``workload``, ``registers`` and ``apb_reset``, and the writes to ID, GAIN and
-COUPLING that ``registers`` and ``lms`` made before now expect
-``apb_pslverr = 1``. Every write below carries 0xFFFF_FFFF, so a write that
-reached the bank or STATUS would show.
+runs instead of new ones. Every case is regenerated. ID reads 0x5244_0102,
+and the writes to ID, GAIN and COUPLING that ``registers`` and ``lms`` made
+before now expect ``apb_pslverr = 1``. Every write to one of the three is
+followed by reads of the register written and of STEP, DUMP, DELAY, FREEZE
+and STATUS, before any other register is written and before a reset could
+clear what the write changed. Every write added by ECO 2 carries
+0xFFFF_FFFF, so a write that reached the bank or STATUS would show.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what ECO 2 adds
+   * - ``test=lms``
+     - every register read after the write to GAIN, COUPLING first
    * - ``test=registers``
-     - in traffic, with OVERFLOW set by a stall, every register is read, then ID, GAIN and COUPLING are written in turn, each followed by reads of every register that must match the first ones; a write of 1 then clears STATUS, and STEP is written and read back; once the first window has moved ``c``, GAIN and COUPLING are written between a GAIN read and the COUPLING reads, which return the ``c`` of that GAIN read; the run grows from 3,000 to 4,500 cycles
+     - every register read after each of the earlier writes to ID, GAIN and COUPLING, with the same values each time; in traffic, with OVERFLOW set by a stall, every register is read, then ID, GAIN and COUPLING are written in turn, each followed by reads of every register that must match the first ones; a write of 1 then clears STATUS, and STEP is written and read back; once the first window has moved ``c``, GAIN and then COUPLING are written after a GAIN read, each followed by reads of every register with COUPLING first, which returns the ``c`` of the last GAIN read; the run grows from 3,000 to 4,500 cycles
    * - ``test=apb_reset``
-     - a write to ID set up while ``presetn`` is low (four wait states), and writes to ID, GAIN and COUPLING from the first cycle after two releases, at the ``pclk`` phases that give the first of them one and two wait states; after each, every register reads its reset value
+     - with OVERFLOW set by a stall and STEP at 7, a write to ID with ``presetn`` falling in its setup phase, answered at the next ``pclk`` edge with ``apb_pslverr = 1`` and no wait state, because ``apb_pready`` falls only at the second edge after ``presetn``; a write to ID set up while ``presetn`` is low (four wait states); writes to ID, GAIN and COUPLING from the first cycle after two releases, at the ``pclk`` phases that give the first of them one and two wait states; after each reset, every register reads its reset value
    * - ``test=saturation``
-     - ID, GAIN and COUPLING each written on the ``pclk`` edge where a clip sets SATURATED and again four edges later, with STATUS read two edges before the set (0) and two and six edges after it (2); the run grows from 5,200 to 5,800 cycles
+     - ID, GAIN and COUPLING each written on the ``pclk`` edge where a clip sets SATURATED and again four edges later, with STATUS read two edges before the set (0) and two and six edges after it (2), then the register written, STEP, DUMP, DELAY and FREEZE read; the same on the edge where a sample dropped alone at a full buffer sets OVERFLOW, written once, with STATUS reading 0 before and 1 after; the run grows from 5,200 to 6,100 cycles
 
 The bench does not check ``apb_prdata`` on a write, since a case gives the
 write data in that field. The new sections were seen to fail on copies of the
 RTL with ID left at 0x5244_0101, with the new error term removed, with one
 address left out of its decode, and with a STATUS clear or the coupling
-capture that ignores the address. The STATUS clears are caught only by the
-new sections of ``registers`` (OVERFLOW) and ``saturation`` (SATURATED).
+capture that ignores the address. The STATUS clears were caught by the
+sections of ``registers`` (OVERFLOW) and ``saturation`` (SATURATED) that set
+a bit before the writes.
 
 Case files
 ----------
@@ -154,8 +159,10 @@ The model's own tests (``pytest model``) check the filter responses, the
 convergence of gain and coupling from a known mismatch, and that the case files
 on disk are the ones the generator writes. ECO 2's copy adds
 ``tests/test_readonly.py``, which checks the error of a write at every address,
-that the read-only writes load no bank, and that each new section lands where
-the table above says.
+that the read-only writes load no bank, that every write to ID, GAIN or
+COUPLING in the cases is read back as described above on every kit and with
+``pclk`` moved a little either way, and that each new section lands where the
+table above says.
 
 On the final layouts, ``make checks`` adds what the sign-off command leaves
 to the project. A scan shift simulation pushes a pattern through all nine
