@@ -65,6 +65,56 @@ foreach {name patterns} $block_cells {
 }
 set total_area [expr {double($total_area) / $dbu / $dbu}]
 
+# Registers that feed one lane alone can stand in that lane (LANE_REGISTERS):
+# the LMS unit's copies of the lane's coefficients, whose bits each load the
+# lane's products, and for lane 0 the last fine code of the previous word,
+# which lane 3's pins deliver. The long wire is then a path from register to
+# register.
+if {[info exists ::env(LANE_REGISTERS)] && $::env(LANE_REGISTERS)} {
+    set claimed {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set patterns {}
+        for {set bit 0} {$bit < 18} {incr bit} {
+            lappend patterns "lms.lane_g\\\[[expr {18 * $lane + $bit}]\\\]*"
+        }
+        for {set bit 0} {$bit < 16} {incr bit} {
+            lappend patterns "lms.lane_c\\\[[expr {16 * $lane + $bit}]\\\]*"
+        }
+        if {$lane == 0} {
+            lappend patterns "modulator.fine_last*"
+        }
+        foreach pattern $patterns {
+            set cells [get_cells -quiet $pattern]
+            if {![llength $cells]} {
+                error "no cells match $pattern for lane $lane"
+            }
+            foreach cell $cells {
+                dict set claimed [sta::sta_to_db_inst $cell] lane$lane
+            }
+        }
+    }
+    dict for {name insts} $members {
+        set kept {}
+        foreach inst $insts {
+            if {![dict exists $claimed $inst]} {
+                lappend kept $inst
+            }
+        }
+        dict set members $name $kept
+    }
+    dict for {inst name} $claimed {
+        dict lappend members $name $inst
+    }
+    dict for {name insts} $members {
+        set area 0
+        foreach inst $insts {
+            set area [expr {$area + [cell_area $inst]}]
+        }
+        dict set areas $name [expr {double($area) / $dbu / $dbu}]
+    }
+    puts "lanes: [dict size $claimed] registers of the LMS unit and the port stand in their lanes"
+}
+
 # Die and core
 # The die is the outline that the chip places, so the die is 5:1. The core
 # lies inside it by the margin that the pins need, and its height is the
@@ -235,7 +285,8 @@ foreach lane {lane0 lane1 lane2 lane3} {
 set band_area [expr {[box_area front] + $lanes_area + [box_area correlators]}]
 set band_width [expr {ceil($band_area / $core_height / $site_width / 4) * $site_width * 4}]
 set lane_width [expr {$band_width / 4}]
-set front_height [expr {max([snap_row [expr {$core_height * [box_area front] / $band_area}]], 2 * $row_height)}]
+set front_rows [expr {[info exists ::env(FRONT_MIN_ROWS)] ? $::env(FRONT_MIN_ROWS) : 2}]
+set front_height [expr {max([snap_row [expr {$core_height * [box_area front] / $band_area}]], $front_rows * $row_height)}]
 set lane_height [snap_row [expr {$core_height * $lanes_area / $band_area}]]
 
 # The output block takes the north-east corner under the ddc_ pins, from 85%
@@ -339,41 +390,6 @@ set ddc_pins [port_names {ddc_*}]
 set_io_pin_constraint -pin_names $ddc_pins \
     -region top:[edge_span [expr {0.86 * $core_width}] [expr {0.94 * $core_width}]]
 
-# A derivative that keeps another layout's pin order takes the order of the
-# west and north pins from that layout's DEF (PIN_ORDER_REFERENCE_DEF). The
-# south pins keep theirs through the lanes' groups above.
-if {[info exists ::env(PIN_ORDER_REFERENCE_DEF)] && $::env(PIN_ORDER_REFERENCE_DEF) ne ""} {
-    set file [open $::env(PIN_ORDER_REFERENCE_DEF)]
-    set order_text [read $file]
-    close $file
-    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $order_text -> pins_text]} {
-        error "no PINS section in $::env(PIN_ORDER_REFERENCE_DEF)"
-    }
-    set west_order {}
-    set north_order {}
-    foreach entry [lrange [split [string map {"\n    - " "\x01"} "\n$pins_text"] \x01] 1 end] {
-        if {[string match "*+ SPECIAL*" $entry]} {
-            continue
-        }
-        if {![regexp {^(\S+) .*\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $entry -> name x y]} {
-            error "pin entry not understood: [string range $entry 0 120]"
-        }
-        if {$name in $west_pins} {
-            lappend west_order [list $y $name]
-        } elseif {$name in $ddc_pins} {
-            lappend north_order [list $x $name]
-        }
-    }
-    foreach {name order pins} [list west $west_order $west_pins north $north_order $ddc_pins] {
-        if {[llength $order] != [llength $pins]} {
-            error "the reference has [llength $order] $name pins, the design [llength $pins]"
-        }
-        set ordered [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
-        set_io_pin_constraint -pin_names $ordered -group -order
-    }
-    puts "pins: west and north order from $::env(PIN_ORDER_REFERENCE_DEF)"
-}
-
 # A speed grade in another's slot copies that layout's signal pins, shape for
 # shape; otherwise the pins follow the constraints above.
 if {$reference ne ""} {
@@ -411,6 +427,84 @@ if {$reference ne ""} {
     puts "pins: $copied copied from $::env(FLOORPLAN_REFERENCE_DEF)"
 } else {
     place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+}
+
+# A derivative that keeps another layout's pin order (PIN_ORDER_REFERENCE_DEF)
+# takes its west and north pins from that layout, each at the same share of
+# the core's height or length, on the same layer and track grid, and at
+# least two tracks from the one before. The pins keep their order and spread
+# over the shorter edges. The south pins keep theirs through the lanes'
+# groups above.
+if {[info exists ::env(PIN_ORDER_REFERENCE_DEF)] && $::env(PIN_ORDER_REFERENCE_DEF) ne ""} {
+    set file [open $::env(PIN_ORDER_REFERENCE_DEF)]
+    set order_text [read $file]
+    close $file
+    if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $order_text -> reference_width reference_height]} {
+        error "no DIEAREA from the origin in $::env(PIN_ORDER_REFERENCE_DEF)"
+    }
+    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $order_text -> pins_text]} {
+        error "no PINS section in $::env(PIN_ORDER_REFERENCE_DEF)"
+    }
+    set margin_dbu [expr {round($margin * $dbu)}]
+    set reference_core [list [expr {$reference_width - 2 * $margin_dbu}] [expr {$reference_height - 2 * $margin_dbu}]]
+    set core [list [expr {round($core_width * $dbu)}] [expr {round($core_height * $dbu)}]]
+    set die_height_dbu [expr {round($die_height * $dbu)}]
+    set moved {west {} north {}}
+    foreach entry [lrange [split [string map {"\n    - " "\x01"} "\n$pins_text"] \x01] 1 end] {
+        if {[string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> name layer_name x0 y0 x1 y1 x y]} {
+            error "pin entry not understood: [string range $entry 0 120]"
+        }
+        if {$name in $west_pins} {
+            dict lappend moved west [list $y $name $layer_name $x0 $y0 $x1 $y1 $x]
+        } elseif {$name in $ddc_pins} {
+            dict lappend moved north [list $x $name $layer_name $x0 $y0 $x1 $y1 $y]
+        }
+    }
+    foreach {edge pins} [list west $west_pins north $ddc_pins] {
+        set entries [lsort -integer -index 0 [dict get $moved $edge]]
+        if {[llength $entries] != [llength $pins]} {
+            error "the reference has [llength $entries] $edge pins, the design [llength $pins]"
+        }
+        set axis [expr {$edge eq "west" ? 1 : 0}]
+        set scale [expr {double([lindex $core $axis]) / [lindex $reference_core $axis]}]
+        set pitch [[[$db getTech] findLayer [lindex $entries 0 2]] getPitch]
+        set offset [expr {[lindex $entries 0 0] % $pitch}]
+        set previous ""
+        set first ""
+        foreach entry $entries {
+            lassign $entry along name layer_name x0 y0 x1 y1 across
+            set at [expr {$margin_dbu + round(($along - $margin_dbu) * $scale)}]
+            set at [expr {round(double($at - $offset) / $pitch) * $pitch + $offset}]
+            if {$previous ne "" && $at < $previous + 2 * $pitch} {
+                set at [expr {$previous + 2 * $pitch}]
+            }
+            set previous $at
+            if {$first eq ""} {
+                set first $at
+            }
+            if {$edge eq "north"} {
+                set across [expr {$die_height_dbu - ($reference_height - $across)}]
+                set point [list $at $across]
+            } else {
+                set point [list $across $at]
+            }
+            set bterm [$block findBTerm $name]
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            lassign $point px py
+            odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] \
+                [expr {$px + $x0}] [expr {$py + $y0}] [expr {$px + $x1}] [expr {$py + $y1}]
+            $bpin setPlacementStatus PLACED
+        }
+        puts [format "pins: %d %s pins from %s, %.3f to %.3f um" [llength $entries] $edge \
+            $::env(PIN_ORDER_REFERENCE_DEF) [expr {double($first) / $dbu}] [expr {double($previous) / $dbu}]]
+    }
 }
 
 # Reset synchronizer

@@ -18,6 +18,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+# Where a layout asks for it (POWER_RECOVERY), cells on paths with slack to
+# spare are sized down for power, keeping POWER_RECOVERY_MARGIN of setup
+# slack for the routes to come. Threshold flavours are left to the leakage
+# recovery on the routed database.
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""} {
+    repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_RECOVERY_MARGIN) -skip_vt_swap
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+}
 adopt_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
