@@ -2,7 +2,8 @@
 KITS = asap7 ihp
 THREADS ?= 4
 
-.PHONY: test model-test cases coefs sim place final eco grade eco2 signoff checks eco-checks grade-checks eco2-checks
+.PHONY: test model-test cases coefs sim place final eco grade eco2 compact signoff checks eco-checks grade-checks eco2-checks \
+  compact-checks compact-pictures
 
 # What CI runs
 test:
@@ -77,20 +78,60 @@ eco2: grade
 eco2-checks:
 	$(MAKE) -f mk/eco2.mk THREADS=$(THREADS) checks
 
-# Every level from a clean checkout to GDS, both ECOs and the 1.4 GHz grade
-# included, then sign-off and the own checks. The release levels are compared
-# with their record, which shows that the rebuilt start of each ECO is the
-# layout it was made on. One whole sign-off runs at a time.
-signoff: final eco grade eco2
+# The compact ASAP7 derivative at 1.2 GHz: ECO 2's function on release 1.3's,
+# from synthesis in a smaller strip with spare cells, keeping release 1.3's
+# pin order
+COMPACT_LEVEL = asap7_compact
+COMPACT_BUILD = build/$(COMPACT_LEVEL)
+COMPACT_VARS = KIT=asap7 GRADE=compact THREADS=$(THREADS)
+compact:
+	$(MAKE) -f mk/flow.mk KIT=asap7 THREADS=$(THREADS) floorplan
+	$(MAKE) -f mk/compact.mk src
+	$(MAKE) -f mk/flow.mk $(COMPACT_VARS) final
+
+COMPACT_CASES = $(COMPACT_BUILD)/src/tests/cases
+COMPACT_BENCH = BENCH_ARGS=+cases=$(COMPACT_CASES) pclk_ns=5.0 CASE=$(COMPACT_CASES)/workload
+
+# Its own checks, and its abstract against release 1.3's 1.2 GHz abstract:
+# the same pins, layers, edges and order, another outline
+compact-checks: eco
+	$(MAKE) -f mk/checks.mk $(COMPACT_VARS) BUILD=$(COMPACT_BUILD) CHECKS=build/checks/$(COMPACT_LEVEL) \
+	  CLOCK_ACTIVITY=build/power/$(COMPACT_LEVEL)/workload.saif WORK=build/power/$(COMPACT_LEVEL) $(COMPACT_BENCH) \
+	  scan-sim x-check clock-report layout-report spare-report
+	$(MAKE) -f mk/flow.mk $(COMPACT_VARS) region-table
+	$(MAKE) -f mk/handoff.mk $(COMPACT_VARS) FINAL=$(COMPACT_BUILD)/final/raisin_dec WORK=build/handoff/$(COMPACT_LEVEL) \
+	  handoff-check handoff-check-bad
+	python3 scripts/lef_compare.py --order build/eco1/asap7/final/raisin_dec.lef $(COMPACT_BUILD)/final/raisin_dec.lef
+	python3 scripts/lef_order_bad.py build/eco1/asap7/final/raisin_dec.lef $(COMPACT_BUILD)/final/raisin_dec.lef
+	$(MAKE) -f mk/power.mk $(COMPACT_VARS) BUILD=$(COMPACT_BUILD) WORK=build/power/$(COMPACT_LEVEL) $(COMPACT_BENCH) \
+	  workload-power
+
+# Pictures kept with the run records: the layout, and the global routes'
+# congestion over the placement that enters routing
+CONGESTION_PITCHES = M2=0.039H M3=0.036V M4=0.048H M5=0.048V M6=0.064H M7=0.064V
+compact-pictures:
+	$(MAKE) -f mk/flow.mk $(COMPACT_VARS) script SCRIPT=scripts/congestion_guides.tcl STAGE=cts \
+	  GUIDES_OUT=$(COMPACT_BUILD)/cts.guide > $(COMPACT_BUILD)/logs/guides.log 2>&1
+	python3 scripts/congestion_map.py $(COMPACT_BUILD)/cts.guide $(COMPACT_BUILD)/cts.def \
+	  runs/asap7_compact_congestion.png --pitch $(CONGESTION_PITCHES)
+	cp $(COMPACT_BUILD)/final.png runs/asap7_compact_final.png
+
+# Every level from a clean checkout to GDS, both ECOs, the 1.4 GHz grade and
+# the compact derivative included, then sign-off and the own checks. The
+# release levels are compared with their record, which shows that the
+# rebuilt start of each ECO is the layout it was made on. One whole sign-off
+# runs at a time.
+signoff: final eco grade eco2 compact
 	status=0; \
 	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL) \
-	  dec_$(GRADE_LEVEL)_eco2; do \
+	  dec_$(GRADE_LEVEL)_eco2 dec_$(COMPACT_LEVEL); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) compact-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

@@ -26,9 +26,12 @@ kit_steps() {
     local kit=$1
     local grade=""
     step "flow_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 detail_place
+    local compact=""
     if [ "$kit" = asap7 ]; then
         grade_steps &
         grade=$!
+        compact_steps &
+        compact=$!
     fi
     step "layout_check_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 check
     step "layout_check_bad_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 layout-check-bad
@@ -38,6 +41,7 @@ kit_steps() {
     step "function_$kit" signoff run "signoff/dec_$kit.toml" --only lock,design,bench,mutants,coverage --out "build/tests/function_$kit"
     if [ -n "$grade" ]; then
         wait "$grade"
+        wait "$compact"
     fi
 }
 
@@ -53,6 +57,23 @@ grade_steps() {
         placed-equivalence
     step "early_$level" signoff run "signoff/dec_$level.toml" --early "build/$level/detail_place.def" \
         --out "build/tests/early_$level"
+}
+
+# The compact derivative through placement, with its spare cells and
+# release 1.3's pin order, and the function checks of its copy
+compact_steps() {
+    local level=asap7_compact
+    local settings="KIT=asap7 GRADE=compact THREADS=4"
+    step "flow_$level" make -f mk/flow.mk $settings detail_place
+    step "layout_check_$level" make -f mk/flow.mk $settings check
+    step "layout_check_bad_$level" make -f mk/flow.mk $settings layout-check-bad-order
+    step "equivalence_$level" make -f mk/checks.mk $settings BUILD="build/$level" CHECKS="build/checks/$level" \
+        placed-equivalence
+    step "early_$level" signoff run "signoff/dec_$level.toml" --early "build/$level/detail_place.def" \
+        --out "build/tests/early_$level"
+    step compact_model make -f mk/compact.mk model-test
+    step "function_$level" signoff run "signoff/dec_$level.toml" --only lock,design,bench \
+        --out "build/tests/function_$level"
 }
 
 # ECO 1: the patched copy's model and the function checks on it
@@ -82,6 +103,7 @@ step model make -f mk/model.mk model-test
 step eco_source make -f mk/eco.mk src
 step grade_source make -f mk/grade.mk src
 step eco2_source make -f mk/eco2.mk src
+step compact_source make -f mk/compact.mk src
 kit_steps asap7 &
 kit_steps ihp &
 eco_steps &
