@@ -788,3 +788,84 @@ reporting the findings below.
      - The plan and the release notes give the reason: the spares are what
        later changes in metal alone are made from.
      - release notes
+
+Compact derivative review
+-------------------------
+
+The plan of the compact derivative (see :doc:`implementation`, Compact
+derivative) was given, with the requirements, the specification, the
+interface and the derivative's targets and nothing else, to a reviewer who
+had no part in it. The floorplan's outline and region boxes had been
+computed from the netlist, and no cell had been placed. The reviewer
+recomputed the outline, the pins, the regions, the reach and the estimates
+from the kit's LEF and Liberty files, and reported the findings below. The
+fixes went into the plan and the floorplan before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Lane 0's tightest bin in release 1.2 was 84% of what detailed routing
+       can fill. Scaled by the lanes' density (76% against 60%) it comes to
+       about 109%, with equally full neighbours, so the router may not
+       spread the overflow.
+     - high
+     - The plan states the risk and decides it at global route of the first
+       placement, with two more rows for the lanes (116 rows, 5,496 um2,
+       4.90:1) as the fallback. The first placement routed globally with no
+       overflow and a tightest bin of 88%, so the fallback was not taken.
+     - run 22, global route of the first placement
+   * - A2
+     - A spare adds two nets, from the path to the spare and back, and the
+       reach counts one, so a spare at the reach adds 193 ps, not 111.
+     - high
+     - None to the reach: the 2.25 d term of release 1.5's derivation is
+       already both nets at 1.1 ps a micron each. The plan now says so.
+     - the layout check's reach of 21.8 um; ``spare-report``
+   * - A3
+     - Each copy bit of g and c loads about 24 of its lane's product gates.
+       With the copies in the LMS tier, 15 um above the products and up to
+       7.75 um across, the plan's wire figures add 35 to 66 ps to a logic
+       path, where release 1.3 ended at +14.2 ps.
+     - medium
+     - Each lane's copies stand in that lane's region (``LANE_REGISTERS``),
+       so the long wire is the hop from the LMS state to the copies, between
+       registers.
+     - the floorplan's region members; path classes of run 22
+   * - A4
+     - The cross-lane path is 10.5 um longer, which by the plan's own wire
+       figures costs about 29 ps, not 10.
+     - medium
+     - The figure is corrected, and release 1.3's slack for the class at
+       833.3 ps (+93.5 ps) is quoted. Lane 0's copy of the previous word's
+       last fine code stands in lane 0, so the long wire runs between
+       registers.
+     - path classes of run 22
+   * - A5
+     - The region growth counts clock and repair buffers inside the regions,
+       while the plan says that they join no region. Closed regions would
+       leave them four 1.3 um channels.
+     - medium
+     - None to the floorplan: the regions are inclusive, so those buffers
+       stand in them and count toward the 85%. The plan now says so.
+     - the region table at the final stage
+   * - A6
+     - The plan calls the LMS unit's configuration and readback paths
+       crossings. They are ``clk_adc`` paths of one cycle with up to 55 um of
+       wire, which an exception written on that reading would hide.
+     - low
+     - The text is corrected, and no timing exception is written for them.
+     - sign-off's ``slack`` and ``crossings``
+   * - A7
+     - Arithmetic: the 70% core is 5,194 um2, the 16-pitch die 5.4:1, the
+       spare share 2.26% of the cells without spares, and VSS's drop scales
+       to 0.89%.
+     - low
+     - The figures are corrected.
+     - the floorplan check; sign-off's ``ir``

@@ -1562,3 +1562,379 @@ one AO21 from ``spare_control_1``, because ``spare_control_2``'s two
 inverters and one AO21 were already taken; the plan's count of two clusters
 holds for kinds, not for places. The figures of both levels at every corner
 are in :doc:`releases`, Release 1.5.
+
+Compact derivative
+------------------
+
+The wideband radio places eight instances of the 1.2 GHz ASAP7 block, so
+its die area counts eight times. Release 1.6 adds a compact derivative of
+that block (level ``dec_asap7_compact``): the same clock, corners, ports and
+pin sides in a smaller 5:1 strip, about 70% full at the start, with release
+1.5's spare cells. Its function is ECO 2's on release 1.3's (ID
+0x5244_0102, a write to ID, GAIN or COUPLING answers with an error), built
+from ECO 1's and ECO 2's patches applied in turn to a copy of the frozen
+sources. The released levels are not touched: without the derivative's
+settings (``flow/asap7/compact.mk``) the flow builds exactly what it built
+before.
+
+Outline
+~~~~~~~
+
+The core must hold the synthesized cells with every flop at its scan twin's
+size, the spares and the taps. On the derivative's netlist these are
+3,538.6 um2 of cells (3,143.5 um2 from synthesis, 19,228 cells, plus 395 um2
+for 5,420 scan flops), about 78 um2 of spares (43 to 45 clusters of 1.78 um2)
+and about 17 um2 of taps. At 70% that asks for a core of about 5,190 um2.
+
+The core is a whole number of rows (0.27 um) high and a whole number of M7
+strap pitches (10.8 um) wide, so that every strap column of the grid is the
+same. Its width is the widest whole number of pitches that keeps the
+utilization at 70% or more, and the row count then brings the die nearest
+5:1.
+
+- 16 pitches (172.8 um) would need a core 30.1 um high for 70%, and the die
+  would be 5.4:1. At 5:1 that width gives 64%.
+- 15 pitches (162.0 um) with 114 rows (30.78 um) give a core of
+  4,986.4 um2, and with the 1.08 um margin a die of 164.16 x 32.94 um.
+
+.. list-table:: Outline of the compact derivative against the 1.2 GHz block
+   :header-rows: 1
+
+   * -
+     - 1.2 GHz block (release 1.2, 1.3)
+     - compact derivative
+   * - cells with scan flops, at the floorplan
+     - 3,531 um2
+     - 3,539 um2, and 76.5 um2 of spares
+   * - core
+     - 179.01 x 34.02 um, 6,089.9 um2
+     - 162.00 x 30.78 um, 4,986.4 um2
+   * - utilization at the start, scan flops, spares and taps counted
+     - 58.3%
+     - 72.8%
+   * - die
+     - 181.17 x 36.18 um, 6,554.7 um2
+     - 164.16 x 32.94 um, 5,407.4 um2
+   * - die aspect
+     - 5.007
+     - 4.984
+   * - die area saved, one instance and eight
+     -
+     - 1,147.3 um2 (17.5%), 9,178 um2
+
+The derivative starts at 72.8% rather than 70% because of the whole strap
+pitches, and the regions below are sized for that.
+
+Routability
+~~~~~~~~~~~
+
+Release 1.2's layout used 17.7% of the global router's capacity on M2 to
+M7, after the 25% adjustment (M2 15.1%, M3 20.4%, M4 27.9%, M5 8.5%, M6
+25.2%, M7 4.2%), and its tightest bin, in lane 0, was 84% of what detailed
+routing can fill (run 14). The derivative's core is 1.22 times smaller for
+about the same wire, since the longest nets (the broadcast, the tap lines)
+get shorter while the local ones stay. Scaling every layer by 1.22 gives
+about 21.6% in all and 34% on M4, the fullest layer, so the layers have room
+to spare. The tightest bins do not: scaled by the lanes' density (76% against
+60%) lane 0's bin comes to about 109% of what detailed routing can fill, and
+the lanes' neighbours are as full. The regions' limit of 85% at the end
+counts every cell standing in a region's box, clock and repair buffers
+included, and leaves at least 15% of every row for pin access. Whether the
+lanes route is therefore decided by the first placement at global route
+(overflow, the tightest bins, the congestion map) before any detailed
+route, and the fallback is two more rows (116 rows, a die of 164.16 x
+33.48 um, 5,496 um2, 4.90:1, 71.7%), given to the lanes.
+
+Regions
+~~~~~~~
+
+The data flow is release 1.2's, from the register bus in the west to the
+output under the ``ddc_`` pins in the north-east. Three things change in the
+shorter strip.
+
+- The LMS unit leaves the register bus's column and joins the correlators'
+  tier above the lanes (``LMS_BLOCK``), where it reads the correlators'
+  dumps. Its paths to and from the register bus's adc side (the loaded
+  configuration bank, the coefficient pair for the readback) are ``clk_adc``
+  paths of one cycle with up to about 55 um of wire, and are timed as such.
+- Each lane's copies of g and c (34 registers, each bit loading about 24 of
+  the lane's product gates) stand in that lane's region, and so does lane
+  0's copy of the previous word's last fine code (``LANE_REGISTERS``). The
+  long wires then run between registers: from the LMS state to the copies,
+  and from lane 3's port registers to lane 0's copy. In release 1.2 the
+  copies stood with the LMS unit in the west column, up to 57 um from lane
+  3's products.
+- The register bus's column then holds about 125 um2 of cells. It is kept at
+  least a spare cluster and a tap wide (7.6 um), so that a cluster fits in
+  one of its rows, and the other regions share what is left.
+
+Each region is sized for its content after the clock tree and repair: its
+synthesized area times the growth measured on the 1.2 GHz layouts
+(``REGION_GROWTH``, run 13: the port-register tier 1.26, the register bus
+1.06, the correlators 1.05, the rest 1.04 to 1.06). The port-register tier
+grows most and keeps at least seven rows (``FRONT_MIN_ROWS``). A region is
+inclusive: its block's cells must stay inside, and clock and repair buffers,
+which join no block, may stand in it, where they count toward its
+utilization. The table gives the boxes and their utilization at the
+floorplan with scan flops, spares and taps, and the expected final
+utilization (planned times growth).
+
+.. list-table:: Regions of the compact derivative
+   :header-rows: 1
+
+   * - region
+     - box (um from the core's corner)
+     - planned
+     - expected at the end
+   * - control (register bus, crossings)
+     - 0 to 7.61, full height
+     - 54.7%
+     - 58%
+   * - front (port registers, dither)
+     - 8.91 to 70.90, 0 to 1.89
+     - 56.9%
+     - 72%
+   * - lane0 to lane3, with their copies
+     - 15.50 um each from 8.91, 1.89 to 18.90
+     - 75.0 to 77.0%
+     - 78 to 80%
+   * - correlators and LMS
+     - 8.91 to 70.90, 18.90 to 30.78
+     - 75.5%
+     - 79%
+   * - sinc4
+     - 72.20 to 85.54
+     - 75.6%
+     - 79%
+   * - halfband1
+     - 86.83 to 110.97
+     - 76.0%
+     - 79%
+   * - halfband2
+     - 112.27 to 162.00, under the output block
+     - 76.5%
+     - 80%
+   * - output
+     - 137.70 to 162.00, 27.00 to 30.78
+     - 73.6%
+     - 78%
+
+Three long paths get their lengths in the new strip.
+
+- Coefficient broadcast: the copies stand in their lanes, so a copy bit's
+  loads are at most a lane's width and height away (15.5 x 17.0 um). The hop
+  from the LMS state to the copies is between registers, up to about 55 um.
+- Cross-lane fine code: lane 3's centre is 46.5 um from lane 0's, against
+  36 um in release 1.2. The copy of lane 3's last fine code now stands in
+  lane 0, so the long wire is the hop from the port registers under lane 3
+  to that copy, and the path from the copy into lane 0's products is local.
+  Release 1.3 had this class at +93.5 ps at 833.3 ps with 13.4 ps of wire
+  (see Gap at 714.2 ps), and by the wire figures of Spare population 10.5 um
+  more costs about 29 ps.
+- Half-band tap lines: the histories run along columns of 24.1 um
+  (half-band 1) and 49.7 um (half-band 2), against 27.2 and 56.0 um.
+
+Pins
+~~~~
+
+The pins keep release 1.3's sides, layers and order along each edge, and
+spread over the shorter edges. The lanes' pins stand under their lanes as
+before, each lane's twelve in a group. The west and north pins are taken
+from release 1.2's floorplan (``PIN_ORDER_REFERENCE_DEF``), whose pins
+release 1.3 kept: each stands at the same share of the core's height or
+length as there, on its layer's track grid and at least two tracks from the
+pin before it. The layout check compares the side, layer and order of every
+signal pin with that floorplan. It is seen to fail on a copy of the placed
+DEF with ``pclk`` and ``presetn`` swapped (``make -f mk/flow.mk
+layout-check-bad-order``).
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span
+     - mean pitch
+     - tracks per pin
+   * - west
+     - 99 (register bus, ``pclk``, ``presetn``, test)
+     - M4 (0.048 um tracks)
+     - 30.78 um
+     - 0.31 um
+     - 6.5
+   * - south
+     - 51 (``mod_`` by lane, ``clk_adc``, ``rst_adc_n``)
+     - M5 (0.048 um tracks)
+     - 12 pins a lane over 15.5 um
+     - 1.29 um
+     - 27
+   * - north
+     - 18 (``ddc_``)
+     - M5
+     - 86% to 94% of the length, 13.0 um
+     - 0.72 um
+     - 15
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.2's: followpin rails on M1 and M2, M7 straps of
+0.544 um at 10.8 um, and a mesh of 1.6 um straps at 10.8 um on M8 and M9,
+with the block's pins on M9. The core's 15 pitches give every M7 and M9
+strap column the same share. Release 1.3 dropped 0.66% on VDD and 0.73% on
+VSS at 12.2 mW (run 16). The derivative draws about the same power from a
+core 1.22 times smaller at the same pitch, so the drop scales to about 0.8%
+on VDD and 0.9% on VSS, under the 2% allowed.
+
+Clock
+~~~~~
+
+The ``clk_adc`` structure is release 1.2's: two spine drivers at the pin in
+the middle of the south edge, a tap for each region on the spine, the
+clock gates with more than 100 registers as roots of their own, a tree from
+each root, and the roots balanced by cell choice at SS. The spine's longest
+branch is half the core, 81 um against 89.5 um. Release 1.3 had 186.1 ps of
+largest insertion and 17.8 / 13.9 / 15.1 ps of skew at SS / TT / FF (run
+18). With the spine 9.5% shorter and the registers closer together we
+expect insertion at or a few ps under 186 ps and skew in the same range.
+The 21 ps skew target holds at all three corners for the derivative, and
+the roots are balanced at SS alone, so TT and FF are checked on the tree
+stage's database before routing. A trial of the same floorplan without
+spares, through the clock tree stage, separates the spares' share of the
+skew.
+
+Spares
+~~~~~~
+
+The spares follow release 1.5's rules (see Spare cells and ECO 2): the same
+16-cell RVT cluster, 44 clusters shared by the regions in proportion to
+their registers and at least one each, fixed and do-not-touch, inputs on
+the cluster's tie cell, outputs open, at most 3% of the cell area. With the
+lanes' copies counted in the lanes the shares round to 43 clusters, 688
+cells and 76.5 um2, 2.1% of the cell area at the floorplan (standard cells
+with scan flops, spares and taps, fill left out).
+Where a row of a region's box can't hold its clusters side by side (the
+half-band 1 column here), the clusters take more grid rows.
+
+The reach is derived again at 833.3 ps with release 1.5's figures. A change
+is planned for a path with 14% of the period of slack, 116.7 ps. With the 5%
+derate on the added delay 111.1 ps are left, 73.1 ps of them for the wire of
+an AO21 after its 38 ps. A spare at a routed distance d from the path adds
+two nets of length d, one from the path to the spare and one back, at about
+1.1 ps a micron each, so the wire costs 2.25 d + 0.006 d^2 ps. That allows
+d = 30.1 um of route, 25.1 um Manhattan, and with the cluster's 3.3 um
+half-length no register may lie more than 21.8 um from the nearest
+cluster's centre (``SPARE_DISTANCE``). The narrower strip keeps the clusters
+closer than that: at the floorplan the farthest fixed register is 11.2 um
+away.
+
+Cost
+~~~~
+
+Expected against release 1.3's 1.2 GHz layout (run 16 and the figures of run
+18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, 1.2 GHz
+     - compact, expected
+   * - setup at SS / hold at SS, TT, FF
+     - +14.2 / +22.4, +14.6, +8.4 ps
+     - met, near the recovery's 10 ps floor / met
+   * - workload power at SS / TT / FF
+     - 9.73 / 12.30 / 16.04 mW
+     - a little lower: the same registers and logic, shorter wires
+   * - clock power at SS
+     - 2.300 mW
+     - at most 2.300 mW, fewer wire micrometres on the tree
+   * - workload leakage at TT, SS after recovery
+     - 5.647, 56.75 uW
+     - about the same, plus 0.08 and 0.95 uW of spares
+   * - die
+     - 6,554.7 um2
+     - 5,407.4 um2
+
+Results
+~~~~~~~
+
+The first layout met the outline, the regions, the routes and timing, and
+missed release 1.3's insertion at SS by 4.3 ps with RVT leaf buffers. LVT
+leaves took 21 ps off every root and were kept (run 22). The first record
+build bunched the west and north pins, and the floorplan now spreads them at
+release 1.2's shares of each edge (run 23). The workload power stayed 0.6 to
+1.0% over release 1.3's through six attempts, and the global route ends with
+two edges over the router's reserve; both stand in ``signoff/pending``. The
+figures below are from run 23, the record sign-off of the layout that the
+release builds.
+
+.. list-table:: The plan against the result
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - result
+   * - die, aspect, starting utilization (scan flops, spares, taps)
+     - 164.16 x 32.94 um, 4.984, at least 70%
+     - the same, 72.8%
+   * - regions at the end
+     - at most 85%, about 78 to 80%
+     - 61.3% to 80.0% (half-band 2 highest, front tier 71.7%)
+   * - global route
+     - no overflow; M4 about 34%
+     - 2 edges over the adjusted capacity, none short of tracks; M4 33.9%, 22.3% in all; tightest bin 93%
+   * - spares, farthest register
+     - 3% of the cell area at most, 21.8 um
+     - 688 cells in 43 clusters, 2.0%; 15.1 um
+   * - ``clk_adc`` insertion at SS, skew at SS / TT / FF
+     - at most 186.1 ps, at most 21 ps
+     - 171.4 ps, 16.3 / 17.6 / 19.2 ps
+   * - static IR drop, VDD / VSS
+     - about 0.8% and 0.9%
+     - 0.63% and 0.95%
+
+.. list-table:: Release 1.3's 1.2 GHz layout against the compact derivative
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 18)
+     - compact (run 23)
+   * - setup at SS / TT / FF (sign-off)
+     - +14.2 / +155.7 / +224.9 ps
+     - +11.8 / +152.9 / +221.8 ps
+   * - hold at SS / TT / FF (sign-off)
+     - +22.4 / +14.6 / +8.4 ps
+     - +30.8 / +16.8 / +7.9 ps
+   * - ``clk_adc`` largest insertion at SS / TT / FF (own)
+     - 186.1 / 135.7 / 110.9 ps
+     - 171.4 / 127.6 / 104.7 ps
+   * - ``clk_adc`` skew at SS / TT / FF (own)
+     - 17.8 / 13.9 / 15.1 ps
+     - 16.3 / 17.6 / 19.2 ps
+   * - clock power at SS / TT / FF (own)
+     - 2.300 / 2.945 / 3.872 mW
+     - 2.278 / 2.880 / 3.805 mW
+   * - workload power at SS / TT / FF (own)
+     - 9.73 / 12.30 / 16.04 mW
+     - 9.827 / 12.38 / 16.15 mW
+   * - workload leakage at SS / TT after recovery (own)
+     - 56.75 / 5.647 uW
+     - 66.9 / 6.879 uW, 0.91 / 0.08 uW of it in the spares
+   * - Vt mix SLVT / LVT / RVT after recovery, all cells (own)
+     - 1.1 / 3.2 / 95.7%
+     - 1.5 / 3.7 / 94.8%
+   * - die
+     - 181.17 x 36.18 um, 6,554.7 um2
+     - 164.16 x 32.94 um, 5,407.4 um2
+   * - wire
+     - 83,341 um
+     - 85,333 um
+
+The LVT leaves cost about 8 uW of leakage at SS. The tree is 15 ps shorter
+at SS than release 1.3's, and its skew is wider at TT and FF, where the
+roots, balanced at SS alone, drift apart by up to 3 ps more. Setup ends at the recovery's 10 ps floor on both.
+The spread pins and the denser rows take 2% more wire than release 1.3's
+layout, and the workload power is 1.0% higher at SS. The die is 17.5%
+smaller, 1,147.3 um2 for one instance and 9,178 um2 for eight.

@@ -162,6 +162,62 @@ spares, is built from its own commit (9534c56); its layout differs from the
 base's inside the block only, not at its boundary. The 1.2 GHz ASAP7 and
 the IHP blocks have no spares, so any change to them needs new base layers.
 
+ASAP7 compact derivative
+------------------------
+
+From release 1.6 the 1.2 GHz ASAP7 block also comes as a compact derivative
+(``dec_asap7_compact``) for the eight-channel radio. It keeps the 1.2 GHz
+block's clock, corners, port budgets, ports and pin layers, and each edge's
+pins in the same order, on a die 17.5% smaller. Its function is ECO 2's: ID
+reads 0x5244_0102 and a write to ID, GAIN or COUPLING ends with
+``apb_pslverr = 1``, as on the 1.4 GHz grade with ECO 2, where the 1.2 GHz
+block of release 1.3 reads 0x5244_0101 and accepts those writes silently. It
+carries 688 spare cells in its base layers for later changes in metal alone.
+
+.. list-table:: The 1.2 GHz block (release 1.3) and the compact derivative at the chip's boundary
+   :header-rows: 1
+
+   * - item
+     - 1.2 GHz block
+     - compact derivative
+   * - LEF outline
+     - 181.17 x 36.18 um, 6,554.7 um2
+     - 164.16 x 32.94 um, 5,407.4 um2
+   * - die area of eight channels
+     - 52,438 um2
+     - 43,259 um2, 9,178 um2 less
+   * - signal pins
+     - 99 west (M4), 51 south and 18 north (M5)
+     - the same names, layers, edges and order; moved along the shorter edges
+   * - power pins
+     - 16 VDD and 17 VSS shapes on M9
+     - 15 each on M9
+   * - ``clk_adc`` earliest to latest register in the Liberty views, slow / typical / fast
+     - 127 to 158, 93 to 117, 75 to 97 ps
+     - 113 to 142, 82 to 108, 65 to 90 ps
+   * - ``pclk`` in the same views
+     - 73 to 82, 53 to 60, 42 to 47 ps
+     - 57 to 63, 42 to 46, 33 to 37 ps
+   * - workload power at TT, static IR drop of the block's own grid
+     - 12.3 mW, 0.73%
+     - 12.4 mW, 0.95%
+   * - ID, read-only writes
+     - 0x5244_0101, no error
+     - 0x5244_0102, ``apb_pslverr = 1``
+   * - views
+     - ``build/eco1/asap7/final/``
+     - ``build/asap7_compact/final/``
+
+A chip floorplan made for the 1.2 GHz block must move its neighbours and
+its top-level routes to the new pin positions, which ``scripts/lef_compare.py
+--order`` lists pin by pin against the 1.2 GHz LEF. The pin order along
+each edge is the same, so the routes to the modulator, the down-converter
+and the register bus keep their order and need no crossing. The clock tree
+is 7 to 16 ps shorter at its latest register, which the chip's tree
+balances against the views. The views are built by ``make compact`` and read back by
+``make compact-checks``. The scan chains have the 1.2 GHz block's count and
+clocks, and the 43 spare scan flops are on no chain.
+
 Hand-off
 --------
 

@@ -21,10 +21,30 @@ and hardening choices in :doc:`implementation`, and chip-level use in
 :doc:`integration`.
 
 It describes the latest function, that of ECO 2, which the ECO 2 level of the
-1.4 GHz grade (``dec_asap7_1400mhz_eco2``) carries. The 1.2 GHz ASAP7 and the
-IHP products carry ECO 1's function (release 1.3), as does the 1.4 GHz
-grade's base (``dec_asap7_1400mhz``), from which ECO 2 is made in metal. The two functions differ only at the register bus (see
-Read-only registers).
+1.4 GHz grade (``dec_asap7_1400mhz_eco2``) and the compact 1.2 GHz ASAP7
+derivative (``dec_asap7_compact``) carry. The 1.2 GHz ASAP7 block and the
+IHP product carry ECO 1's function (release 1.3), as does the 1.4 GHz
+grade's base (``dec_asap7_1400mhz``), from which ECO 2 is made in metal. The
+two functions differ only at the register bus (see Read-only registers).
+
+.. list-table:: Function and ID of each product
+   :header-rows: 1
+
+   * - product (level)
+     - function
+     - ID
+   * - ASAP7 1.2 GHz (``dec_asap7_eco1``), IHP (``dec_ihp_eco1``)
+     - ECO 1
+     - 0x5244_0101
+   * - ASAP7 1.4 GHz grade, base (``dec_asap7_1400mhz``)
+     - ECO 1
+     - 0x5244_0101
+   * - ASAP7 1.4 GHz grade with ECO 2 (``dec_asap7_1400mhz_eco2``)
+     - ECO 2
+     - 0x5244_0102
+   * - ASAP7 1.2 GHz compact derivative (``dec_asap7_compact``)
+     - ECO 2
+     - 0x5244_0102
 
 Clocks, resets and time
 -----------------------

@@ -44,6 +44,21 @@ dec_asap7_1400mhz_eco2,setup_slack_ns,0.010825
 dec_asap7_1400mhz_eco2,synth_cells,19557
 dec_asap7_1400mhz_eco2,timed_endpoints,21808
 dec_asap7_1400mhz_eco2,wire_length_um,88202
+dec_asap7_compact,bench_clocks_per_sample,4
+dec_asap7_compact,cell_area_um2,3780.36
+dec_asap7_compact,core_area_um2,4986.36
+dec_asap7_compact,die_area_um2,5407.43
+dec_asap7_compact,die_aspect,4.98361
+dec_asap7_compact,excepted_endpoints,4992
+dec_asap7_compact,exceptions,12
+dec_asap7_compact,hold_slack_ns,0.007913
+dec_asap7_compact,max_delays_ns,10.8333
+dec_asap7_compact,period_ns,0.8333
+dec_asap7_compact,power_mw,12.2462
+dec_asap7_compact,setup_slack_ns,0.011824
+dec_asap7_compact,synth_cells,19228
+dec_asap7_compact,timed_endpoints,21808
+dec_asap7_compact,wire_length_um,85332.9
 dec_asap7_eco1,bench_clocks_per_sample,4
 dec_asap7_eco1,cell_area_um2,3703.6
 dec_asap7_eco1,core_area_um2,6089.92
