@@ -53,3 +53,6 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 21,asap7,"same: the 1.4 GHz grade's base with spares (dec_asap7_1400mhz)",GDS,0.010825,0,0.009529,4,0,6090,3841,"SIGNOFF PASS (lock and record passing), release bars passed",21_release_1_5.rst
 21,asap7,"same: ECO 2 on the base in metal alone (dec_asap7_1400mhz_eco2)",GDS,0.010825,0,0.009536,,0,6090,3841,"SIGNOFF PASS (lock, record, frozen, equiv and rtl passing), release bars passed",21_release_1_5.rst
 21,asap7,"DRC draws on both grade levels, seeds 51 to 62 and 76 on the base, 71 to 82 on ECO 2",DRC only,,,,,0,6090,,PARTIAL (drc only; all 76 windows judged on each),21_release_1_5.rst
+22,asap7,"compact derivative, first layout with release 1.2's clock settings (RVT leaves): outline, regions and routes as planned, insertion 190.4 ps at SS over 186.1",GDS,0.01295,0,0.005431,0,0,4986,3787,"FAIL on record only (no row for the level yet)",22_compact_layouts.rst
+22,asap7,"tree-stage trials (the builder's skew bound, gate roots, leaf and tree flavours) and power trials (sizing for power at global route, hold margin, leaf clusters, placement for wire length); LVT leaves and sizing with 5 ps kept were taken",GDS,0.010013,0,0.006276,2,0,4986,,not signed off (own clock and power checks only),22_compact_layouts.rst
+23,asap7,"compact record sign-off: LVT leaves, sizing for power, west and north pins spread at release 1.2's shares of the edges",GDS,0.011824,0,0.007913,2,0,4986,3780,SIGNOFF PASS (record run),23_compact_signoff.rst
