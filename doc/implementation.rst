@@ -1868,7 +1868,7 @@ release 1.2's shares of each edge (run 23). The workload power stayed 0.6 to
 1.0% over release 1.3's through six attempts, and the global route ends with
 two edges over the router's reserve; both stand in ``signoff/pending``. The
 figures below are from run 23, the record sign-off of the layout that the
-release builds.
+release builds, and release run 24 found them again on the same layout.
 
 .. list-table:: The plan against the result
    :header-rows: 1

@@ -1,6 +1,153 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 937ee48. It adds a compact derivative of the 1.2 GHz
+ASAP7 block for the eight-channel radio (level ``dec_asap7_compact``): the
+same clock, corners, port budgets, ports, pin layers and pin order along each
+edge as release 1.3's 1.2 GHz block, on a 5:1 die 17.5% smaller, with
+release 1.5's spare cells. Its function is ECO 2's (ID 0x5244_0102, a write
+to ID, GAIN or COUPLING answers with ``apb_pslverr = 1``), built from ECO 1's
+and ECO 2's patches applied in turn to the frozen sources. ECO 2's bench
+cases now read every register back after each read-only write, and write one
+on the edge where OVERFLOW sets and one while ``presetn`` falls, on
+``dec_asap7_1400mhz_eco2`` and on the derivative. The released levels are
+built as before.
+
+.. list-table:: Die area
+   :header-rows: 1
+
+   * -
+     - 1.2 GHz block (release 1.3)
+     - compact derivative
+     - saved
+   * - one instance
+     - 181.17 x 36.18 um, 6,554.7 um2
+     - 164.16 x 32.94 um, 5,407.4 um2
+     - 1,147.3 um2, 17.5%
+   * - eight channels
+     - 52,437.6 um2
+     - 43,259.4 um2
+     - 9,178.2 um2
+
+.. list-table:: Release 1.3's 1.2 GHz layout against the compact derivative, run 24
+   :header-rows: 1
+
+   * - corner
+     - setup, hold (sign-off)
+     - ``clk_adc`` largest insertion, skew (own)
+     - clock power (own)
+     - workload power, leakage after recovery (own)
+   * - SS 0.63 V 100 C
+     - +14.2 / +11.8 ps, +22.4 / +30.8 ps
+     - 186.1 / 171.4 ps, 17.8 / 16.3 ps
+     - 2.300 / 2.278 mW
+     - 9.73 / 9.827 mW, 56.75 / 66.9 uW
+   * - TT 0.70 V 25 C
+     - +155.7 / +152.9 ps, +14.6 / +16.8 ps
+     - 135.7 / 127.6 ps, 13.9 / 17.6 ps
+     - 2.945 / 2.880 mW
+     - 12.30 / 12.38 mW, 5.647 / 6.879 uW
+   * - FF 0.77 V 0 C
+     - +224.9 / +221.8 ps, +8.4 / +7.9 ps
+     - 110.9 / 104.7 ps, 15.1 / 19.2 ps
+     - 3.872 / 3.805 mW
+     - 16.04 / 16.15 mW, 4.049 / 4.778 uW
+
+.. list-table:: Figures that do not depend on the corner (release 1.3 / compact)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - utilization at the floorplan (scan flops, spares, taps), highest region at the end
+     - 58.3%, 64.5% against 72.8%, 80.0% (half-band 2; at most 85%)
+   * - global route
+     - 3 edges over the router's adjusted capacity in release 1.2 against 2, none short of tracks on either
+   * - Vt mix SLVT / LVT / RVT after recovery, all cells
+     - 1.1 / 3.2 / 95.7% against 1.5 / 3.7 / 94.8%
+   * - workload leakage before recovery, TT and SS
+     - 10.53 and 90.66 uW against 10.46 and 90.59 uW
+   * - static IR drop, VDD and VSS
+     - 0.66% and 0.73% against 0.63% and 0.95%
+   * - spares
+     - none against 688 cells in 43 clusters, 76.5 um2 (2.0% of the cell area), farthest register 15.1 um from a cluster (21.8 um allowed)
+   * - LEF
+     - the same pin names, layers, edges and order; outline and pin positions listed by ``lef_compare.py --order``
+   * - DRC, LVS (sign-off)
+     - every one of the 68 windows judged over 11 draws, 0 judged markers; GDS metal and vias traced to the cells' pins, as on the other ASAP7 levels
+
+The release run (run 24 in ``runs/``) made a fresh clone of the commit beside
+the working checkout and ran ``make signoff``, which rebuilt all seven levels
+from synthesis and ran the sign-off command and the project's own checks on
+each.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``dec_asap7``, ``dec_ihp`` (release 1.2)
+     - SIGNOFF PASS, ``lock`` and ``record`` among the checks passed
+   * - ``dec_asap7_eco1``, ``dec_ihp_eco1`` (release 1.3)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - ``dec_asap7_1400mhz`` (release 1.5, base with spares)
+     - SIGNOFF PASS, ``lock`` and ``record`` among them
+   * - ``dec_asap7_1400mhz_eco2`` (release 1.5, ECO 2)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - ``dec_asap7_compact`` (release 1.6)
+     - SIGNOFF PASS, ``lock`` and ``record`` among them; release bars passed
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Every row of ``signoff/pending``:
+
+- ``clock_insertion``: ``clk_adc`` insertion at the slow corner is 177.3 ps
+  on ASAP7 against 170 ps and 1.214 ns on IHP against 1.20 ns (release 1.3).
+- ``clock_power``: ``clk_adc`` clock power at the slow corner is 2.300 mW on
+  ASAP7 against 2.0 mW and 8.112 mW on IHP against 7.8 mW (release 1.3).
+- ``clock_skew_ihp``: ``clk_adc`` skew at the IHP slow corner is 130.1 ps
+  against 110 ps (release 1.3).
+- ``eco1_scan``: 10 of the 14 registers that ECO 1 adds are on a scan chain;
+  the other 4 are synchronizer stages.
+- ``eco1_clock_leaves_ihp``: on IHP 7 of the 14 registers that ECO 1 adds
+  hang on a clock leaf outside their own region.
+- ``compact_workload_power``: the derivative's workload power is 9.827 /
+  12.38 / 16.15 mW at SS / TT / FF against release 1.3's 9.73 / 12.30 /
+  16.04 mW, 0.6 to 1.0% over, after six attempts (runs 22 and 23).
+- ``compact_route_overflow``: the derivative's global route ends with 2
+  gcell edges over the router's 25% reserve by one track each, none short of
+  tracks, with no router marker after detailed routing (run 23).
+
+Other limitations:
+
+- The derivative's clock is balanced at SS, and its skew is 17.6 and 19.2 ps
+  at TT and FF, under the 21 ps target with less margin than at SS.
+- The trial without spares (run 22) could not separate a share of the skew
+  that the spares add: the region taps' own spread moved by several ps
+  either way with the placement.
+- The derivative's LVT leaf buffers add about 8 uW of leakage at SS.
+- The derivative's pin positions differ from the 1.2 GHz block's, so a chip
+  floorplan moves its routes to them; the order along each edge is kept.
+- The derivative's bench and model copy place their cases against both
+  release kits' clocks, as ECO 1's copy does.
+- A change that needs a spare flop must wire its clock to a leaf net, which
+  runs on M5 to M7, so it redraws those masks too.
+- The IHP ``presetn`` synchronizer stays where release 1.2 put it.
+- The grade's bench and model copies run ``pclk`` at 4.95 ns, not 5 ns; the
+  constraint stays at 5 ns.
+- ECO 2's read-only writes are sections of existing bench runs, not runs of
+  their own, because the sign-off command takes at most twelve runs. The
+  bench does not check ``apb_prdata`` on a write itself, only on the reads
+  that follow it.
+- Release 1.2's other limitations stand on every level: the clock report
+  counts every clock net at the full rate, the coupling correlator's bias on
+  slow in-band tones (V1), the one surviving mutant of ``dec_lms.sv``, the
+  reset ports' Liberty arcs, no ASAP7 LVS deck, and no metal fill or IHP
+  density check.
+
 Release 1.5
 -----------
 

@@ -56,3 +56,8 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 22,asap7,"compact derivative, first layout with release 1.2's clock settings (RVT leaves): outline, regions and routes as planned, insertion 190.4 ps at SS over 186.1",GDS,0.01295,0,0.005431,0,0,4986,3787,"FAIL on record only (no row for the level yet)",22_compact_layouts.rst
 22,asap7,"tree-stage trials (the builder's skew bound, gate roots, leaf and tree flavours) and power trials (sizing for power at global route, hold margin, leaf clusters, placement for wire length); LVT leaves and sizing with 5 ps kept were taken",GDS,0.010013,0,0.006276,2,0,4986,,not signed off (own clock and power checks only),22_compact_layouts.rst
 23,asap7,"compact record sign-off: LVT leaves, sizing for power, west and north pins spread at release 1.2's shares of the edges",GDS,0.011824,0,0.007913,2,0,4986,3780,SIGNOFF PASS (record run),23_compact_signoff.rst
+24,asap7,"release run of release 1.6: make signoff in a fresh clone of 937ee48 beside the working checkout; release 1.2's layout (dec_asap7) and ECO 1 (dec_asap7_eco1) rebuilt byte for byte as in run 21",GDS,0.014241,0,0.008396,3,0,6090,3704,"SIGNOFF PASS on dec_asap7 and dec_asap7_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",24_release_1_6.rst
+24,ihp,same (dec_ihp and dec_ihp_eco1),GDS,0.415438,0,0.029076,1,0,990945,614454,"SIGNOFF PASS on dec_ihp and dec_ihp_eco1 (lock and record passing; frozen, equiv and rtl passing on the ECO level)",24_release_1_6.rst
+24,asap7,"same: the 1.4 GHz grade's base with spares and ECO 2 with its new cases (dec_asap7_1400mhz, dec_asap7_1400mhz_eco2), rebuilt byte for byte as in run 21",GDS,0.010825,0,0.009529,4,0,6090,3841,"SIGNOFF PASS on both (lock and record passing; frozen, equiv and rtl passing on ECO 2)",24_release_1_6.rst
+24,asap7,"same: the compact derivative (dec_asap7_compact)",GDS,0.011824,0,0.007913,2,0,4986,3780,"SIGNOFF PASS (lock and record passing), release bars passed",24_release_1_6.rst
+24,asap7,"DRC draws on the derivative, seeds 101 to 110 and 113",DRC only,,,,,0,4986,,PARTIAL (drc only; all 68 windows judged),24_release_1_6.rst

@@ -21,13 +21,14 @@ names the tools that the flow runs.
 
 ## Targets and results
 
-Each product's latest layout. The three release 1.5 columns are from run 21
-at commit b477c4e, the compact derivative from run 23. "Own" marks the
-project's scripts, where the sign-off command does not measure the target.
+Each product's latest layout, from release 1.6's release run (run 24 at
+commit 937ee48), which rebuilt the three earlier products byte for byte as
+release 1.5's run 21 did. "Own" marks the project's scripts, where the
+sign-off command does not measure the target.
 
 | target (specification) | ASAP7 1.2 GHz, ECO 1 | IHP 180 MHz, ECO 1 | ASAP7 1.4 GHz grade, ECO 2 | ASAP7 1.2 GHz compact |
 |---|---|---|---|---|
-| sign-off with the locked limits | SIGNOFF PASS (`dec_asap7_eco1`) | SIGNOFF PASS (`dec_ihp_eco1`) | SIGNOFF PASS (`dec_asap7_1400mhz_eco2`), release bars passed | SIGNOFF PASS (`dec_asap7_compact`) |
+| sign-off with the locked limits | SIGNOFF PASS (`dec_asap7_eco1`) | SIGNOFF PASS (`dec_ihp_eco1`) | SIGNOFF PASS (`dec_asap7_1400mhz_eco2`), release bars passed | SIGNOFF PASS (`dec_asap7_compact`), release bars passed |
 | `clk_adc` setup at the slow corner, 5% OCV | +14.2 ps at 833.3 ps | +415 ps at 5.556 ns | +10.8 ps at 714.2 ps | +11.8 ps at 833.3 ps |
 | hold at the slow and fast corners | +22.4, +8.4 ps | +158, +29.1 ps | +26.2, +9.5 ps | +30.8, +7.9 ps |
 | `pclk` 200 / 50 MHz, scan shift 100 / 25 MHz | met | met | met, +4.26 ns shift setup | met, +4.14 ns shift setup |
@@ -40,7 +41,7 @@ project's scripts, where the sign-off command does not measure the target.
 | throughput, clocks per sample (at most 4.0) | 4.0 (300 MS/s) | 4.0 (45 MS/s) | 4.0 (350 MS/s) | 4.0 (300 MS/s) |
 | bench bit-exact on RTL, synthesized and final netlists | 12 runs | 12 runs | 12 runs | 12 runs |
 | coverage (90%), mutants (85% and 70%) | 99.6% lines; 30 of 30, 19 of 20 | same RTL | 99.6% lines; 30 of 30, 19 of 20 | 99.6% lines; 30 of 30, 19 of 20 |
-| DRC, LVS | 0 judged markers, every window judged; pins and wires traced | clean, no waiver | 0 judged markers, every window judged; pins and wires traced | 0 judged markers; pins and wires traced |
+| DRC, LVS | 0 judged markers, every window judged; pins and wires traced | clean, no waiver | 0 judged markers, every window judged; pins and wires traced | 0 judged markers, every window judged; pins and wires traced |
 | `clk_adc` insertion, skew, clock power at the slow corner (own) | 177.3 ps, 17.8 ps, 2.300 mW: insertion and power missed (pending) | 1.214 ns, 130.1 ps, 8.112 mW: all three missed (pending) | 195.9 ps, 19.3 ps (at most 21), 2.806 mW | 171.4 ps (at most 186.1), 16.3 / 17.6 / 19.2 ps at SS / TT / FF (at most 21), 2.278 mW (at most 2.300) |
 | workload power at SS / TT / FF, against release 1.3's (own) | 9.73 / 12.30 / 16.04 mW (run 18, the same layout) | | | 9.827 / 12.38 / 16.15 mW: missed by 0.6 to 1.0% (pending) |
 | ECO: cells added, moved, removed, resized | 48 added, 11 removed | 61 added, 12 removed | 0, 0, 0, 0; 13 spares used, 25 nets rerouted | no ECO; 688 spares in the base |
