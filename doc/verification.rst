@@ -100,6 +100,15 @@ capture that ignores the address. The STATUS clears were caught by the
 sections of ``registers`` (OVERFLOW) and ``saturation`` (SATURATED) that set
 a bit before the writes.
 
+The compact ASAP7 derivative (level ``dec_asap7_compact``) runs the same
+testbench unchanged at the 1.2 GHz block's periods (``clk_adc`` 0.8333 ns,
+``pclk`` 5 ns), on cases from a copy of ECO 1's model with ECO 2's patches
+applied (``make -f mk/compact.mk src``). That model places its cases against
+both release kits' clocks, as ECO 1's does, so the same twelve runs hold the
+ECO 2 sections above, placed for those clocks. The sign-off command runs them
+on the derivative's RTL, synthesized and final netlists, with coverage and
+mutants (run 24).
+
 Case files
 ----------
 

@@ -157,6 +157,13 @@ which ended with 3 and 2 edges (at (142.5, 8.6 to 9.7) um, in half-band 2):
    * - half-band 2 sized for 6% growth
      - 4 / 3
 
+The congestion map of this layout (``runs/asap7_compact_congestion.png``,
+``make compact-pictures``, drawn from the global routes of its clock tree
+stage as in run 22) puts 0.55% of the gcells above 80% of the adjusted
+capacity and one gcell (0.01%) above it, the worst at 105% at (72.1, 19.7)
+um, where lane 3 meets the correlators' tier and sinc4. The first
+placement's map had none above 100% and 0.18% above 80%.
+
 Growing half-band 2 moved the tightest spot into the lanes, and the pins'
 new places moved the last edges there too. The miss stands in
 ``signoff/pending`` (``compact_route_overflow``); detailed routing leaves no
