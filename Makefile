@@ -3,7 +3,7 @@ KITS = asap7 ihp
 THREADS ?= 4
 
 .PHONY: test model-test cases coefs sim place final eco grade eco2 compact signoff checks eco-checks grade-checks eco2-checks \
-  compact-checks compact-pictures
+  compact-checks compact-pictures ihp-spares ihp-spares-checks ihp-eco2 ihp-eco2-checks
 
 # What CI runs
 test:
@@ -116,15 +116,49 @@ compact-pictures:
 	  runs/asap7_compact_congestion.png --pitch $(CONGESTION_PITCHES)
 	cp $(COMPACT_BUILD)/final.png runs/asap7_compact_final.png
 
-# Every level from a clean checkout to GDS, both ECOs, the 1.4 GHz grade and
-# the compact derivative included, then sign-off and the own checks. The
-# release levels are compared with their record, which shows that the
-# rebuilt start of each ECO is the layout it was made on. One whole sign-off
-# runs at a time.
-signoff: final eco grade eco2 compact
+# The second IHP base: ECO 1's function from synthesis in release 1.2's
+# outline and pins, with spare cells and metal fill
+IHP_SPARES_LEVEL = ihp_spares
+IHP_SPARES_BUILD = build/$(IHP_SPARES_LEVEL)
+IHP_SPARES_VARS = KIT=ihp GRADE=spares THREADS=$(THREADS)
+ihp-spares:
+	$(MAKE) -f mk/flow.mk KIT=ihp THREADS=$(THREADS) floorplan
+	$(MAKE) -f mk/ihp_spares.mk src
+	$(MAKE) -f mk/flow.mk $(IHP_SPARES_VARS) final
+
+IHP_SPARES_CASES = $(IHP_SPARES_BUILD)/src/tests/cases
+IHP_SPARES_BENCH = BENCH_ARGS=+cases=$(IHP_SPARES_CASES) CASE=$(IHP_SPARES_CASES)/workload
+
+# Its own checks, its abstract against release 1.3's IHP abstract (the same
+# outline, pins, layers and places), and its density with and without fill
+ihp-spares-checks: eco
+	$(MAKE) -f mk/checks.mk $(IHP_SPARES_VARS) BUILD=$(IHP_SPARES_BUILD) CHECKS=build/checks/$(IHP_SPARES_LEVEL) \
+	  CLOCK_ACTIVITY=build/power/$(IHP_SPARES_LEVEL)/workload.saif WORK=build/power/$(IHP_SPARES_LEVEL) $(IHP_SPARES_BENCH) \
+	  scan-sim x-check clock-report clock-leaves clock-leaves-bad layout-report spare-report
+	$(MAKE) -f mk/flow.mk $(IHP_SPARES_VARS) region-table density-report density-report-bad
+	$(MAKE) -f mk/handoff.mk $(IHP_SPARES_VARS) FINAL=$(IHP_SPARES_BUILD)/final/raisin_dec WORK=build/handoff/$(IHP_SPARES_LEVEL) \
+	  handoff-check handoff-check-bad
+	python3 scripts/lef_compare.py build/eco1/ihp/final/raisin_dec.lef $(IHP_SPARES_BUILD)/final/raisin_dec.lef
+	! python3 scripts/lef_compare.py build/eco1/ihp/final/raisin_dec.lef build/handoff/$(IHP_SPARES_LEVEL)/bad/moved_pin.lef
+	$(MAKE) -f mk/power.mk $(IHP_SPARES_VARS) BUILD=$(IHP_SPARES_BUILD) WORK=build/power/$(IHP_SPARES_LEVEL) $(IHP_SPARES_BENCH) \
+	  workload-power
+
+# ECO 2 in metal alone on the second IHP base
+ihp-eco2: ihp-spares
+	$(MAKE) -f mk/ihp_eco2.mk THREADS=$(THREADS) synth final
+
+ihp-eco2-checks:
+	$(MAKE) -f mk/ihp_eco2.mk THREADS=$(THREADS) checks
+
+# Every level from a clean checkout to GDS, both ECOs, the 1.4 GHz grade,
+# the compact derivative and the second IHP base with ECO 2 included, then
+# sign-off and the own checks. The release levels are compared with their
+# record, which shows that the rebuilt start of each ECO is the layout it was
+# made on. One whole sign-off runs at a time.
+signoff: final eco grade eco2 compact ihp-eco2
 	status=0; \
 	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL) \
-	  dec_$(GRADE_LEVEL)_eco2 dec_$(COMPACT_LEVEL); do \
+	  dec_$(GRADE_LEVEL)_eco2 dec_$(COMPACT_LEVEL) dec_$(IHP_SPARES_LEVEL) dec_$(IHP_SPARES_LEVEL)_eco2; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
@@ -132,6 +166,8 @@ signoff: final eco grade eco2 compact
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) compact-checks || status=1; \
+	$(MAKE) ihp-spares-checks || status=1; \
+	$(MAKE) ihp-eco2-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

@@ -7,6 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
+# Tie cells of both kits
+TIE_CELLS = r"TIE|sg13g2_tie"
+
 
 def statements(path, section):
     """The statements of one DEF section, each as a list of tokens."""
@@ -108,7 +111,7 @@ def main():
                         help="largest share of the cell area that the spares may take")
     parser.add_argument("--spare-distance", type=float,
                         help="largest distance in um from a register to the nearest spare cluster")
-    parser.add_argument("--registers", default=r"(S?DFF|SDF).*",
+    parser.add_argument("--registers", default=r"(S?DFF|SDF).*|sg13g2_s?dfrbpq?_\d",
                         help="regular expression of the register masters")
     parser.add_argument("--reference-def",
                         help="a layout whose die and signal pins this one must repeat exactly")
@@ -351,13 +354,13 @@ def main():
         if loose:
             faults.append(f"{len(loose)} spare cells are not fixed, such as {loose[0]}")
         ties = {net for net, (instance, _) in drivers.items()
-                if instance != "PIN" and re.match(r"TIE", masters[instance])}
-        untied = [f"{name}/{pin}" for name in spares if not re.match(r"TIE", masters[name])
+                if instance != "PIN" and re.match(TIE_CELLS, masters[instance])}
+        untied = [f"{name}/{pin}" for name in spares if not re.match(TIE_CELLS, masters[name])
                   for pin, net in loads.get(name, []) if net not in ties]
         if untied:
             faults.append(f"{len(untied)} spare inputs are not tied, such as {untied[0]}")
         driving = [f"{instance}/{pin}" for net, (instance, pin) in drivers.items()
-                   if instance in spares and not re.match(r"TIE", masters[instance])]
+                   if instance in spares and not re.match(TIE_CELLS, masters[instance])]
         if driving:
             faults.append(f"{len(driving)} spare outputs drive a net, such as {driving[0]}")
         if args.spare_distance is not None and clusters:

@@ -40,8 +40,16 @@ foreach net [$block getNets] {
             odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
                 [expr {[$shape yMin] - [$box yMin]}] NONE
         } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] NONE
+            # DEF writes a special wire as a path, which needs one even side.
+            # A patch odd both ways is held as two boxes one unit narrower,
+            # which overlap and cover it exactly.
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
+                odb::dbSBox_create $special [$shape getTechLayer] $x0 $y0 [expr {$x1 - 1}] $y1 NONE
+                odb::dbSBox_create $special [$shape getTechLayer] [expr {$x0 + 1}] $y0 $x1 $y1 NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] $x0 $y0 $x1 $y1 NONE
+            }
         }
         incr shape_count
     }

@@ -125,7 +125,12 @@ proc place_cluster {name group x y box} {
     set index 1
     foreach master_name $spare_cells {
         set master [[ord::get_db] findMaster $master_name]
-        regexp {^([A-Z0-9]+?)(x[0-9p]+)?_} $master_name -> kind
+        # ASAP7 names lead with the function (NAND2x1_ASAP7_75t_R), IHP's
+        # follow the library's prefix (sg13g2_nand2_1)
+        if {![regexp {^([A-Z0-9]+?)(x[0-9p]+)?_} $master_name -> kind]
+                && ![regexp {^[a-z0-9]+_([a-z0-9]+?)(_[0-9]+)?$} $master_name -> kind]} {
+            error "no spare kind in the cell name $master_name"
+        }
         set inst [odb::dbInst_create $block $master "${name}_[string tolower $kind]_$index"]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {

@@ -22,7 +22,7 @@ SYNTH_DIR = $(BUILD)/synth
 FINAL = $(BUILD)/final/$(TOP)
 design_query = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON))
 
-.PHONY: scan-sim x-check placed-equivalence clock-report clock-trial layout-report spare-report
+.PHONY: scan-sim x-check placed-equivalence clock-report clock-leaves clock-leaves-bad clock-trial layout-report spare-report
 .DELETE_ON_ERROR:
 
 # Netlists written from the layout databases
@@ -104,6 +104,23 @@ clock-report: $(CLOCK_DESIGN).odb $(CLOCK_DESIGN).sdc $(CLOCK_DESIGN).spef $(CLO
 	  $(LAYOUT) scripts/clock_report.tcl > $(CHECKS)/clock_$(corner).log 2>&1 \
 	  || { rm -f $(CHECKS)/clock_$(corner).txt; tail -20 $(CHECKS)/clock_$(corner).log; exit 1; }; \
 	  cat $(CHECKS)/clock_$(corner).txt; echo;)
+
+# Every register on a clock leaf of its own region
+clock_leaves = $(CHECKS)/clock_leaves.txt
+clock-leaves: $(FINAL).odb scripts/clock_leaves.tcl
+	@mkdir -p $(CHECKS)
+	@LEAVES_DB=$(FINAL).odb REPORT_FILE=$(clock_leaves) $(LAYOUT) scripts/clock_leaves.tcl \
+	  > $(CHECKS)/clock_leaves.log 2>&1; status=$$?; \
+	  if [ -s $(clock_leaves) ]; then tail -4 $(clock_leaves); else tail -20 $(CHECKS)/clock_leaves.log; fi; \
+	  exit $$status
+
+# The check must fail on a lane 0 register moved onto a lane 3 leaf
+clock-leaves-bad: $(FINAL).odb scripts/clock_leaves.tcl scripts/clock_leaves_bad.tcl
+	@mkdir -p $(CHECKS)
+	! LEAVES_DB=$(FINAL).odb REPORT_FILE=$(CHECKS)/clock_leaves_bad.txt $(LAYOUT) scripts/clock_leaves_bad.tcl \
+	  > $(CHECKS)/clock_leaves_bad.log 2>&1
+	grep -m1 '^clk_adc leaf outside lanes' $(CHECKS)/clock_leaves_bad.txt
+	tail -1 $(CHECKS)/clock_leaves_bad.txt
 
 # The same arrivals on the clock tree stage's database, with the wires
 # estimated from the placement, for trials before routing

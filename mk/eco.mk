@@ -9,6 +9,7 @@ THREADS ?= 4
 ECO = eco1
 
 include tools/tools.mk
+include mk/gate.mk
 include flow/$(KIT)/config.mk
 
 export KIT THREADS
@@ -66,14 +67,16 @@ start:
 ECO_PATCH = $(ECO_BUILD)/patch.tcl
 CHANGED = 'registers.apb_prdata[0]$$_DFFE_PP_' 'registers.apb_prdata[1]$$_DFFE_PP_'
 SCAN_EXCLUDE = 'adc_reset.*' 'apb_reset.*' 'cfg_reset.*' 'crossings.*_sync.*'
-$(ECO_PATCH): $(ECO_NETLIST) $(START).v $(ECO_DIR)/cones.py scripts/netlist.py
+$(eval $(call gate,$(ECO_BUILD)/inputs,patch,$(ECO_NETLIST) $(START).v $(ECO_DIR)/cones.py scripts/netlist.py,$(CHANGED)))
+$(ECO_PATCH): $(ECO_BUILD)/inputs/patch.sha256
 	@mkdir -p $(@D)
 	python3 $(ECO_DIR)/cones.py --new $(ECO_NETLIST) --old $(START).v --lib $(SLOW_LIB_FILES) \
 	  --changed $(CHANGED) --scan-exclude $(SCAN_EXCLUDE) --out $@
 
 # The ECO on release 1.2's final database
 layout: $(ECO_BUILD)/$(ECO).odb
-$(ECO_BUILD)/$(ECO).odb: $(START).odb $(START).spef $(ECO_DIR)/$(ECO).tcl flow/load.tcl $(ECO_PATCH)
+$(eval $(call gate,$(ECO_BUILD)/inputs,$(ECO)_layout,$(START).odb $(START).spef $(ECO_DIR)/$(ECO).tcl flow/load.tcl $(ECO_PATCH),$(KIT)))
+$(ECO_BUILD)/$(ECO).odb: $(ECO_BUILD)/inputs/$(ECO)_layout.sha256
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	ECO_PATCH=$(ECO_PATCH) START_SPEF=$(START).spef REPORT_DIR=$(ECO_BUILD)/reports \
 	  CLOCK_TREE_BUILT=1 STAGE_IN=$(START).odb STAGE_OUT=$(basename $@) \

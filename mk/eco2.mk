@@ -12,6 +12,7 @@ GRADE = 1400mhz
 THREADS ?= 4
 
 include tools/tools.mk
+include mk/gate.mk
 include flow/$(KIT)/config.mk
 include flow/$(KIT)/$(GRADE).mk
 
@@ -77,23 +78,28 @@ synth: $(ECO_SRC)/.patched
 
 # Spares wired in; the touched nets lose their wires
 wired: $(ECO_BUILD)/wired.odb
-$(ECO_BUILD)/wired.odb: $(BASE).odb $(ECO_DIR)/eco2.tcl $(ECO_DIR)/gates.tcl flow/load.tcl
+$(eval $(call gate,$(ECO_BUILD)/inputs,wired,$(BASE).odb $(ECO_DIR)/eco2.tcl $(ECO_DIR)/gates.tcl flow/load.tcl,$(ECO_TOP_LAYER)))
+$(ECO_BUILD)/wired.odb: $(ECO_BUILD)/inputs/wired.sha256
 	@mkdir -p $(LOGS) $(REPORTS)
 	REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 STAGE_IN=$(BASE).odb STAGE_OUT=$(basename $@) \
 	  $(LAYOUT) $(ECO_DIR)/eco2.tcl > $(LOGS)/wired.log 2>&1 || { tail -30 $(LOGS)/wired.log; exit 1; }
+$(ECO_BUILD)/wired.def: $(ECO_BUILD)/wired.odb
 
 # Those nets routed in a scratch layout with every other net held, and
 # spliced back
 route: $(ECO_BUILD)/spliced.def
-$(ECO_BUILD)/route_held.def: $(ECO_BUILD)/wired.odb flow/route_held.tcl
+$(eval $(call gate,$(ECO_BUILD)/inputs,route_held,$(ECO_BUILD)/wired.def flow/route_held.tcl,$(ECO_ROUTING_LAYERS)))
+$(ECO_BUILD)/route_held.def: $(ECO_BUILD)/inputs/route_held.sha256
 	ROUTE_DEF_IN=$(ECO_BUILD)/wired.def ROUTE_DEF_OUT=$@ ROUTE_DRC=$(REPORTS)/route_held_drc.rpt \
 	  $(LAYOUT) flow/route_held.tcl > $(LOGS)/route_held.log 2>&1 || { tail -30 $(LOGS)/route_held.log; exit 1; }
-$(ECO_BUILD)/spliced.def: $(ECO_BUILD)/route_held.def flow/splice_nets.py
-	python3 flow/splice_nets.py $(ECO_BUILD)/wired.def $< $@
+$(eval $(call gate,$(ECO_BUILD)/inputs,spliced,$(ECO_BUILD)/wired.def $(ECO_BUILD)/route_held.def flow/splice_nets.py,))
+$(ECO_BUILD)/spliced.def: $(ECO_BUILD)/inputs/spliced.sha256
+	python3 flow/splice_nets.py $(ECO_BUILD)/wired.def $(ECO_BUILD)/route_held.def $@
 
 # The spliced layout as the routed database of the release's fill stage
-$(ECO_BUILD)/eco2.odb: $(ECO_BUILD)/spliced.def flow/load.tcl flow/load_routed.tcl
-	REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 STAGE_IN=$< STAGE_OUT=$(basename $@) \
+$(eval $(call gate,$(ECO_BUILD)/inputs,eco2_layout,$(ECO_BUILD)/spliced.def flow/load.tcl flow/load_routed.tcl,$(KIT)))
+$(ECO_BUILD)/eco2.odb: $(ECO_BUILD)/inputs/eco2_layout.sha256
+	REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 STAGE_IN=$(ECO_BUILD)/spliced.def STAGE_OUT=$(basename $@) \
 	  $(LAYOUT) flow/load_routed.tcl > $(LOGS)/eco2.log 2>&1 || { tail -30 $(LOGS)/eco2.log; exit 1; }
 
 final: $(ECO_BUILD)/eco2.odb

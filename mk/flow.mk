@@ -8,6 +8,7 @@ KIT ?= asap7
 THREADS ?= 4
 
 include tools/tools.mk
+include mk/gate.mk
 include flow/$(KIT)/config.mk
 
 # A speed grade of the kit overrides some of its settings
@@ -53,7 +54,7 @@ VIEWS = $(FINAL).lef $(FINAL).spef $(FINAL).sdc $(FINAL).v $(foreach corner,$(CO
 
 .PHONY: pictures synth floorplan grid scan global-place stitch detail-place place cts global-route \
   detail-route eco recover fill final views gds layouts early-signoff layout-picture \
-  layout-check layout-check-bad layout-check-bad-reference layout-check-bad-order region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
+  density-report density-report-bad layout-check layout-check-bad layout-check-bad-reference layout-check-bad-order region-table region-doc equivalence clean-layout script global_place detail_place global_route detail_route check FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -132,12 +133,14 @@ $(eval $(call stage,final,$(BUILD)/fill.odb,$(FINAL).odb,flow/scan_chains.tcl,$(
 $(FINAL).def $(FINAL).v $(FINAL).lef $(FINAL).spef $(FINAL).sdc: $(FINAL).odb
 
 # Timing views, one session a corner, from the final constraints less the
-# port drivers
-$(FINAL)_views.sdc: $(FINAL).sdc
-	grep -v '^set_driving_cell' $< > $@
+# port drivers. These rules and those below follow content too.
+$(eval $(call gate,$(INPUTS),views_sdc,$(FINAL).sdc,$(SETTINGS)))
+$(FINAL)_views.sdc: $(INPUTS)/views_sdc.sha256
+	grep -v '^set_driving_cell' $(FINAL).sdc > $@
 
 define timing_view
-$(FINAL)_$(1).lib: $(FINAL).odb $(FINAL).spef $(FINAL)_views.sdc flow/timing_view.tcl
+$(call gate,$(INPUTS),view_$(1),$(FINAL).odb $(FINAL).spef $(FINAL)_views.sdc flow/timing_view.tcl,$(SETTINGS))
+$(FINAL)_$(1).lib: $(INPUTS)/view_$(1).sha256
 	VIEW_LIB_FILES='$(2)' VIEW_CORNER=$(1) VIEW_DB=$(FINAL).odb VIEW_SDC=$(FINAL)_views.sdc \
 	VIEW_SPEF=$(FINAL).spef VIEW_OUT=$$@ $(LAYOUT) flow/timing_view.tcl > $(LOGS)/view_$(1).log 2>&1 \
 	  || { tail -30 $(LOGS)/view_$(1).log; exit 1; }
@@ -148,18 +151,48 @@ $(eval $(call timing_view,fast,$(FAST_LIB_FILES)))
 
 # GDS, the cells' layouts merged under the routed DEF by the stock flow's
 # script. The technology file finds its LEFs relative to the DEF.
-$(FINAL_DIR)/klayout.lyt: $(FINAL).def
+$(eval $(call gate,$(INPUTS),klayout_lyt,$(FINAL).def $(KLAYOUT_TECH_FILE) $(TECH_LEF) $(CELL_LEFS),$(SETTINGS)))
+$(FINAL_DIR)/klayout.lyt: $(INPUTS)/klayout_lyt.sha256
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(FINAL_DIR) $(if $(GDS_LAYER_MAP),--map-files $(GDS_LAYER_MAP))
 
-$(FINAL).gds: $(FINAL).def $(FINAL_DIR)/klayout.lyt
+# With METAL_FILL the merged GDS is an intermediate, and the fill script
+# adds the fill shapes to its top cell. An ECO names the layers it may
+# redraw (FILL_LAYERS) and takes every other layer's fill from its base's
+# GDS (FILL_KEEP_FROM).
+MERGED_GDS = $(if $(METAL_FILL),$(FINAL)_merged.gds,$(FINAL).gds)
+$(eval $(call gate,$(INPUTS),gds,$(FINAL).def $(FINAL_DIR)/klayout.lyt $(CELL_GDS),$(SETTINGS)))
+$(MERGED_GDS): $(INPUTS)/gds.sha256
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL).def -rd in_files='$(CELL_GDS)' \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
 
+ifneq ($(METAL_FILL),)
+FILL_LAYERS ?=
+FILL_KEEP_FROM ?=
+$(eval $(call gate,$(INPUTS),metal_fill,$(MERGED_GDS) flow/metal_fill.py $(FILL_KEEP_FROM),$(SETTINGS) $(FILL_LAYERS)))
+$(FINAL).gds: $(INPUTS)/metal_fill.sha256
+	python3 flow/metal_fill.py $(MERGED_GDS) $@ $(if $(FILL_LAYERS),--layers $(FILL_LAYERS)) \
+	  $(if $(FILL_KEEP_FROM),--keep-from $(FILL_KEEP_FROM)) > $(LOGS)/metal_fill.log 2>&1 \
+	  || { tail -30 $(LOGS)/metal_fill.log; exit 1; }
+
+# Density of each layer, drawn and filled, against the kit's bounds; the
+# report must fail on the GDS without fill
+density-report: $(FINAL).gds scripts/density_report.py
+	python3 scripts/density_report.py $(FINAL).gds > $(REPORT_DIR)/density.txt || { cat $(REPORT_DIR)/density.txt; exit 1; }
+	cat $(REPORT_DIR)/density.txt
+density-report-bad: $(FINAL).gds scripts/density_report.py
+	! python3 scripts/density_report.py $(MERGED_GDS) > $(REPORT_DIR)/density_bad.txt 2>&1
+	grep -m1 '^FAIL Metal2 global' $(REPORT_DIR)/density_bad.txt
+endif
+
 # Leakage before and after recovery, typical and slow corners
-$(REPORT_DIR)/power_%_typical.txt: $(BUILD)/%.odb flow/power.tcl
-	POWER_DB=$< POWER_SPEF=$(BUILD)/$*.spef POWER_OUT=$(REPORT_DIR)/power_$* \
+.PRECIOUS: $(INPUTS)/power_%.sha256 $(INPUTS)/picture_%.sha256
+$(INPUTS)/power_%.sha256: $(BUILD)/%.odb flow/power.tcl FORCE
+	@mkdir -p $(@D)
+	@python3 flow/hash_inputs.py $@ '$(SETTINGS)' $(filter-out FORCE,$^)
+$(REPORT_DIR)/power_%_typical.txt: $(INPUTS)/power_%.sha256
+	POWER_DB=$(BUILD)/$*.odb POWER_SPEF=$(BUILD)/$*.spef POWER_OUT=$(REPORT_DIR)/power_$* \
 	  $(LAYOUT) flow/power.tcl > $(LOGS)/power_$*.log 2>&1 || { tail -30 $(LOGS)/power_$*.log; exit 1; }
 
 # The floorplan with its scan flops keeps the planned budgets. Placement sizes
@@ -177,7 +210,8 @@ layout-check: $(BUILD)/detail_place.odb
 # Planned and final local utilization of each region; no region may end
 # above FINAL_REGION_UTILIZATION.
 region-table: $(REPORT_DIR)/regions.txt
-$(REPORT_DIR)/regions.txt: $(FINAL).odb scripts/region_table.py
+$(eval $(call gate,$(INPUTS),regions,$(BUILD)/scan.def $(FINAL).def scripts/region_table.py,$(SETTINGS)))
+$(REPORT_DIR)/regions.txt: $(INPUTS)/regions.sha256
 	python3 scripts/region_table.py $(BUILD)/scan.def $(FINAL).def --lef $(CELL_LEFS) --most $(FINAL_REGION_UTILIZATION) \
 	  --rst $(REPORT_DIR)/regions.rst --title '$(KIT_NAME): local utilization by region' \
 	  > $@.part || { cat $@.part; exit 1; }
@@ -222,9 +256,13 @@ layout-check-bad-order: $(BUILD)/detail_place.odb
 	grep "FAIL the west edge's pins leave the reference's order" $(BUILD)/bad_order.log
 
 layout-picture: $(BUILD)/detail_place.png
-$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+$(INPUTS)/picture_%.sha256: $(BUILD)/%.odb flow/picture.tcl FORCE
+	@mkdir -p $(@D)
+	@python3 flow/hash_inputs.py $@ '$(SETTINGS)' $(filter-out FORCE,$^)
+$(BUILD)/%.png: $(INPUTS)/picture_%.sha256
 	IMAGE_IN=$(BUILD)/$*.def IMAGE_OUT=$@ IMAGE_WIDTH=680 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
-$(BUILD)/final.png: $(FINAL).odb flow/picture.tcl
+$(eval $(call gate,$(INPUTS),picture_final,$(FINAL).def flow/picture.tcl,$(SETTINGS)))
+$(BUILD)/final.png: $(INPUTS)/picture_final.sha256
 	IMAGE_IN=$(FINAL).def IMAGE_OUT=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
 
 # The pictures kept with the run records

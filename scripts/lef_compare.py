@@ -29,7 +29,8 @@ def read_abstract(path):
         layer = None
         for line in pin_body.splitlines():
             words = line.split()
-            if not words or words[0] in ("DIRECTION", "USE", "PORT", "END", "SHAPE"):
+            # Antenna figures are the router's business, not the outline's
+            if not words or words[0] in ("DIRECTION", "USE", "PORT", "END", "SHAPE") or words[0].startswith("ANTENNA"):
                 continue
             if words[0] == "LAYER":
                 layer = words[1]

@@ -10,8 +10,12 @@ import klayout.db as db
 def layer_names(tech):
     """Layer names by (layer, datatype), from a KLayout technology file's map."""
     names = {}
-    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", open(tech).read()):
+    text = open(tech).read()
+    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text):
         names[(int(layer), int(datatype))] = name
+    # A layer properties file names each layer and purpose beside its source
+    for name, layer, datatype in re.findall(r"<name>([\w.]+)</name>\s*<source>(\d+)/(\d+)</source>", text):
+        names.setdefault((int(layer), int(datatype)), name)
     return names
 
 
@@ -22,6 +26,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--may-change", nargs="*", default=[],
                         help="layer names that may differ; any other that differs fails")
+    parser.add_argument("--by-layer", action="store_true",
+                        help="a name in --may-change covers every purpose of that layer (Metal1.drawing, Metal1.filler)")
     args = parser.parse_args()
 
     names = layer_names(args.tech)
@@ -60,7 +66,8 @@ def main():
             differing.append(name)
 
     print("layers that differ:", " ".join(differing) if differing else "none")
-    outside = [name for name in differing if name not in args.may_change]
+    outside = [name for name in differing
+               if name not in args.may_change and not (args.by_layer and name.split(".")[0] in args.may_change)]
     if outside:
         print(f"FAIL layers outside {' '.join(args.may_change)} differ: {' '.join(outside)}")
         return 1

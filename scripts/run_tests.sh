@@ -32,6 +32,9 @@ kit_steps() {
         grade=$!
         compact_steps &
         compact=$!
+    else
+        ihp_spares_steps &
+        grade=$!
     fi
     step "layout_check_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 check
     step "layout_check_bad_$kit" make -f mk/flow.mk KIT="$kit" THREADS=4 layout-check-bad
@@ -41,6 +44,8 @@ kit_steps() {
     step "function_$kit" signoff run "signoff/dec_$kit.toml" --only lock,design,bench,mutants,coverage --out "build/tests/function_$kit"
     if [ -n "$grade" ]; then
         wait "$grade"
+    fi
+    if [ -n "$compact" ]; then
         wait "$compact"
     fi
 }
@@ -76,6 +81,26 @@ compact_steps() {
         --out "build/tests/function_$level"
 }
 
+# The second IHP base through placement, with its spare cells and release
+# 1.2's floorplan, and the function checks of both of its levels
+ihp_spares_steps() {
+    local level=ihp_spares
+    local settings="KIT=ihp GRADE=spares THREADS=4"
+    step "flow_$level" make -f mk/flow.mk $settings detail_place
+    step "layout_check_$level" make -f mk/flow.mk $settings check
+    step "layout_check_bad_$level" make -f mk/flow.mk $settings layout-check-bad-reference
+    step "equivalence_$level" make -f mk/checks.mk $settings BUILD="build/$level" CHECKS="build/checks/$level" \
+        placed-equivalence
+    step "early_$level" signoff run "signoff/dec_$level.toml" --early "build/$level/detail_place.def" \
+        --out "build/tests/early_$level"
+    step "function_$level" signoff run "signoff/dec_$level.toml" --only lock,design,bench \
+        --out "build/tests/function_$level"
+    step ihp_eco2_model make -f mk/ihp_spares.mk model-test
+    step ihp_eco2_synth make -f mk/ihp_eco2.mk THREADS=4 synth
+    step "function_${level}_eco2" signoff run "signoff/dec_${level}_eco2.toml" --only lock,design,bench \
+        --out "build/tests/function_${level}_eco2"
+}
+
 # ECO 1: the patched copy's model and the function checks on it
 eco_steps() {
     step eco_model make -f mk/eco.mk model-test
@@ -104,6 +129,7 @@ step eco_source make -f mk/eco.mk src
 step grade_source make -f mk/grade.mk src
 step eco2_source make -f mk/eco2.mk src
 step compact_source make -f mk/compact.mk src
+step ihp_spares_source make -f mk/ihp_spares.mk src
 kit_steps asap7 &
 kit_steps ihp &
 eco_steps &

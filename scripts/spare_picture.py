@@ -13,6 +13,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--layers", nargs=3, default=["100/0", "20/0", "30/0"], metavar=("OUTLINE", "LOWER", "UPPER"),
+                        help="the cell outline layer and two routing layers (ASAP7's by default)")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -22,7 +24,7 @@ def main():
     for entry in re.split(r"\n(?=    - )", nets):
         if entry.split()[1].endswith("_tie"):
             continue
-        for instance, pin in re.findall(r"\( (spare_\S+) (Y|QN|H) \)", entry.split("+ ROUTED")[0]):
+        for instance, pin in re.findall(r"\( (spare_\S+) (Y|QN|H|X|Q) \)", entry.split("+ ROUTED")[0]):
             in_use.add(instance)
 
     view = lay.LayoutView()
@@ -39,9 +41,10 @@ def main():
         mark = db.Box(x0, y0 - box.height() // 2, x0 + box.width(), y0 + box.height() + box.height() // 2)
         top.shapes(used_layer if name in in_use else free_layer).insert(mark)
 
-    # Cell outlines, M2 and M3, then the marks
+    # Cell outlines, two routing layers, then the marks
     view.clear_layers()
-    for source, color, pattern in (("100/0", 0x808080, 5), ("20/0", 0x3060c0, 5), ("30/0", 0x30a060, 5),
+    outline, lower, upper = args.layers
+    for source, color, pattern in ((outline, 0x808080, 5), (lower, 0x3060c0, 5), (upper, 0x30a060, 5),
                                    ("1000/0", 0xff2020, 0), ("1001/0", 0xffff00, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{source}@1"

@@ -35,7 +35,7 @@ set used {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match CORE* [$master getType]] || [string match FILLER* [$master getName]]
-        || [string match TAPCELL* [$master getName]]} {
+        || [string match sg13g2_fill_* [$master getName]] || [string match TAPCELL* [$master getName]]} {
         continue
     }
     incr cell_count
@@ -61,7 +61,7 @@ if {![llength $spares]} {
 # input on its own cluster's tie net
 set faults {}
 foreach inst $spares {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
+    if {[regexp {^TIE|^sg13g2_tie} [[$inst getMaster] getName]]} {
         continue
     }
     set cluster [join [lrange [split [$inst getName] _] 0 2] _]
@@ -92,7 +92,10 @@ foreach inst $spares {
     dict set regions $region [lindex $parts 2] 1
     dict incr kinds $kind
     dict incr count_by $region,$kind
-    regexp {_([A-Z]+)$} [[$inst getMaster] getName] -> flavour
+    # IHP has one threshold flavour and no suffix for it
+    if {![regexp {_([A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
+        set flavour single
+    }
     dict incr flavours $flavour
     set box [$inst getBBox]
     dict lappend boxes [join [lrange $parts 0 2] _] [$box xMin] [$box yMin] [$box xMax] [$box yMax]

@@ -2,7 +2,12 @@
 # spares, by new connections alone
 
 source flow/load.tcl
-source [file join [file dirname [info script]] gates.tcl]
+# The gates of the change, in the base's own nets and the kit's spare kinds
+if {[info exists ::env(ECO_GATES)]} {
+    source $::env(ECO_GATES)
+} else {
+    source [file join [file dirname [info script]] gates.tcl]
+}
 
 set reports $::env(REPORT_DIR)
 set top_layer [[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)]
@@ -60,6 +65,14 @@ proc resolve {reference} {
         }
         d {
             return [[[register_inst $name] findITerm D] getNet]
+        }
+        pin {
+            lassign $name inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                error "no pin $inst_name/$pin_name in the layout"
+            }
+            return [[$inst findITerm $pin_name] getNet]
         }
         net {
             set net [$block findNet $name]
@@ -124,10 +137,20 @@ foreach register $eco_registers {
 set anchor_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
 set anchor_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
 
-proc take_spare {kind} {
+proc take_spare {kind {named ""}} {
     global free anchor_x anchor_y
     if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
         error "no free spare of kind $kind"
+    }
+    # A gate may name its spare, where the nearest one's pins can't be reached
+    if {$named ne ""} {
+        foreach inst [dict get $free $kind] {
+            if {[$inst getName] eq $named} {
+                dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+                return $inst
+            }
+        }
+        error "spare $named is not a free spare of kind $kind"
     }
     set best ""
     set nearest 1e18
@@ -167,8 +190,8 @@ set used [open $reports/eco2_spares.txt w]
 puts $used [format "%-18s %-6s %-34s %9s %9s" gate kind spare x_um y_um]
 set dbu [$block getDbUnitsPerMicron]
 foreach gate $eco_gates {
-    lassign $gate name kind pins output
-    set inst [take_spare $kind]
+    lassign $gate name kind pins output named
+    set inst [take_spare $kind $named]
     $inst setDoNotTouch 0
     foreach {pin reference} $pins {
         set iterm [$inst findITerm $pin]
