@@ -172,6 +172,14 @@ foreach region [$block getRegions] {
             set box [list [$candidate xMin] [$candidate yMin] [$candidate xMax] [$candidate yMax]]
         }
     }
+    # With SPARE_GRID_BOX set to bound, the grid spans the box around all of
+    # the region's boxes, so that an L-shaped region's narrow arm is served
+    # too; a grid point outside every box takes the nearest row of one.
+    if {[info exists ::env(SPARE_GRID_BOX)] && $::env(SPARE_GRID_BOX) eq "bound"} {
+        set bound [$region getBoundaries]
+        set box [list [tcl::mathfunc::min {*}[lmap b $bound {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $bound {$b yMin}]] \
+            [tcl::mathfunc::max {*}[lmap b $bound {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $bound {$b yMax}]]]
+    }
     lassign $box x0 y0 x1 y1
     set grid_rows [expr {($y1 - $y0) * 3 > ($x1 - $x0) && $share > 1 ? 2 : 1}]
     set most_columns [expr {max(1, ($x1 - $x0) / $cluster_width)}]

@@ -20,12 +20,14 @@
 # Terms
 # The ready register's D is psel with no response pending, out of reset,
 # from a NOR of reset and accept_n (registers._293_). Its own net runs on
-# Metal5, so the change rebuilds it from the NOR's inputs. registers._012_ is
+# Metal5, and so does the buffered accept_n on that NOR's second input, so
+# the change rebuilds it from the NOR's reset input and accept_n before its
+# buffer (registers._002_). registers._012_ is
 # that term with the address unmapped, registers._160_ a mapped write's
 # accept_n, registers._015_ address bit 4 inverted and registers._013_ bits
 # 3 and 2 both low.
 set eco_gates {
-    {accept             nor2  {A {pin {registers._293_ A}} B {pin {registers._293_ B}}}       accept}
+    {accept             nor2  {A {pin {registers._293_ A}} B {net registers._002_}}             accept}
     {index_0_n          nand2 {A {net registers._015_} B {net registers._013_}}                 index_0_n}
     {mapped_index_0     nor2  {A {new index_0_n} B {net registers._012_}}                       mapped_index_0}
     {prdata_1_next      a21o  {A1 {new mapped_index_0} A2 {new accept}

@@ -19,7 +19,11 @@ export APB_RESET_AT_PIN = 1
 # Clusters in proportion to each region's registers; doc/implementation.rst
 # (Second IHP base) derives the kinds, the count and the distance that they
 # must keep.
-export SPARE_CLUSTERS = 40
+export SPARE_CLUSTERS = 45
+# The grid spans the box around each region's boxes, so that half-band 2's
+# arm under the output block is served (run 25: a register there lay
+# 198.4 um from the clusters of the largest box alone).
+export SPARE_GRID_BOX = bound
 export SPARE_TIE_LOW = sg13g2_tielo
 export SPARE_CELLS = $(foreach cell,inv_1 inv_1 buf_1 nand2_1 nand2_1 nor2_1 nor2_1 a21o_1 a21oi_1 a22oi_1 o21ai_1 \
   xor2_1 xnor2_1 sdfrbpq_1 tiehi,sg13g2_$(cell))
@@ -28,11 +32,11 @@ export SPARE_DISTANCE = 196
 
 # Clock structure
 # After the pass over all roots, the root furthest from the aim is trimmed
-# alone, one at a time, until the roots' middles lie within 60 ps. Release
-# 1.2's pass alone left them 102 ps apart, and this layout's 108 ps, which
-# the routed tree turned into 163.8 ps of skew (run 25).
+# alone, one at a time, until the roots' middles lie within 90 ps. Release
+# 1.2's pass alone left them 102 ps apart, and the first trial's 108 ps,
+# which the routed tree turned into 163.8 ps of skew (run 25).
 export CLOCK_BALANCE_TRIM = 40
-export CLOCK_BALANCE_TOLERANCE = 0.06
+export CLOCK_BALANCE_TOLERANCE = 0.09
 
 # Hold
 # The sign-off timer puts the scan_in ports' reference arrival about 35 ps
