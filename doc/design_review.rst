@@ -869,3 +869,114 @@ fixes went into the plan and the floorplan before the first placement.
      - low
      - The figures are corrected.
      - the floorplan check; sign-off's ``ir``
+
+Second IHP base review
+----------------------
+
+The plan of the second IHP base and ECO 2 on it (see :doc:`implementation`,
+Second IHP base and ECO 2) was given, with the requirements and the
+specification and nothing else, to a reviewer who had no part in it. Trial
+layouts of the base had been made to size the spares and the fill (run 25),
+and the base that is released was laid out again after the fixes below. The
+reviewer truth-tabled ECO 2's gates against the specification, recomputed
+the reach and the fill figures from the numbers given, and reported the
+findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The plan adopts a clock structure whose insertion and clock power,
+       by its own account, miss release 1.3's 1.214 ns and 8.112 mW at the
+       slow corner, and gives no figures for either.
+     - high
+     - The figures of every structure tried are given (run 25). The
+       released base meets the skew and the insertion (mean arrival
+       1200.6 ps against 1213.5 ps) and misses clock power by 2.3%, which
+       stands in ``signoff/pending``. Splitting the latest gate roots into
+       clones of three tree levels each was not tried. The tolerance went
+       from 60 to 90 ps, the tightest that the trim reached on every spare
+       layout tried.
+     - own clock report at slow, typical and fast on the released base
+   * - B2
+     - The fill lies in the GDS alone, so no timing or clock check sees its
+       capacitance, and a uniform 7% scale hides a shift of clock against
+       data.
+     - high
+     - The estimate now scales clock nets alone, data nets alone and both,
+       and runs the clock report on the scaled parasitics. The sign-off
+       figures still leave the fill out; the plan and the release notes say
+       so.
+     - run 25's estimate on the base that is released
+   * - B3
+     - ECO 2 needs its base nets on Metal3 or below, and nothing keeps them
+       there when the base is laid out again. The XOR's inputs were not
+       named.
+     - medium
+     - Every net is named in the plan and in ``gates_ihp.tcl`` (by cell
+       pin where a buffer may be renamed), and ``eco2.tcl`` stops on a
+       touched net above Metal3 or over the fanout limit. The base was not changed to route them
+       first: ECO 2 is made on the final base, which the check covers.
+     - ``eco2.tcl`` on the base that is released (run 25)
+   * - B4
+     - Fill stops 1 um inside the die on every layer, so a chip's TopMetal
+       strap along the edge, or a second instance abutted, comes closer to
+       the fill than the kit's 3 um.
+     - medium
+     - Each layer keeps its own clearance from the die edge as well (3 um
+       on the top metals, 1.5 um on Metal4 and Metal5, 1 um below).
+     - the density report and sign-off's DRC on the released base
+   * - B5
+     - The abstract keeps release 1.3's detailed obstructions, so a chip
+       route over the block on a filled layer can short to the fill.
+     - medium
+     - A filled layout writes its abstract with every occupied layer
+       covered; outline and pins are unchanged.
+     - ``lef_compare.py`` against release 1.3's abstract, handoff check
+   * - B6
+     - The reach's arithmetic does not close: the slope is 5.0 ps/fF, the
+       route 267 um, the bound below 196 um, and three ``pclk`` spares at
+       500 um cost about 3.6 ns, not 2.6.
+     - low
+     - The reach is computed from the Liberty tables with the slew carried
+       through (``scripts/spare_reach.py``): 267 um of route and 196 um to a
+       cluster's centre. The ``pclk`` figure is corrected.
+     - layout check and spare report at 196 um
+   * - B7
+     - At the reach each leg carries 46 fF, twice the top of the quoted
+       table points, and the slew it causes is not counted.
+     - low
+     - Same as B6: the tables are read to 300 fF and the spare is timed
+       with the slew of the gate before it; its own output slew is 0.33 ns.
+     - ``scripts/spare_reach.py``
+   * - B8
+     - The leaf check must either fail on the spare flops or skip them
+       unsaid, and its ``clk_adc`` clause is never seen to fail.
+     - low
+     - Spare flops are left out by name, as the plan now says, and the
+       check runs on a copy with a lane 0 register moved onto a lane 3
+       leaf, where it fails.
+     - ``make ihp-spares-checks`` (``clock-leaves-bad``)
+   * - B9
+     - No check holds the base's abstract to release 1.3's.
+     - low
+     - ``lef_compare.py`` compares outline and every pin, power pins
+       included, and is seen to fail on the hand-off check's moved pin.
+     - ``make ihp-spares-checks``
+   * - B10
+     - Smaller points: a placeholder in the cost table, two figures for the
+       planned regions, two skew bounds without saying which governs, a
+       copied fill that the mask compare cannot find wrong, and an Activ
+       density 1.2 points above its minimum.
+     - low
+     - The figures are filled in and made one; the text says that 130.1 ps
+       is this release's bound and 110 ps the pending row's; the ECO's fill
+       is checked against a fresh fill of every layer; the Activ margin is
+       stated, and the density report fails first if it is lost.
+     - ``fill-check`` of ``mk/ihp_eco2.mk``; density report

@@ -1938,3 +1938,442 @@ roots, balanced at SS alone, drift apart by up to 3 ps more. Setup ends at the r
 The spread pins and the denser rows take 2% more wire than release 1.3's
 layout, and the workload power is 1.0% higher at SS. The die is 17.5%
 smaller, 1,147.3 um2 for one instance and 9,178 um2 for eight.
+
+Second IHP base and ECO 2
+-------------------------
+
+The satellite product still carries ECO 1's function (ID 0x5244_0101) on
+release 1.2's IHP base, which has no spare cells and no metal fill. Release
+1.7 builds a second IHP base (level ``dec_ihp_spares``) from synthesis with
+ECO 1's function, spare cells and metal fill, in release 1.2's outline,
+regions and pins, and then makes ECO 2 on it in metal alone (level
+``dec_ihp_spares_eco2``, ID 0x5244_0102), so that both products end on the
+same function. The base's sources are a copy of ECO 1's patched sources
+(``mk/ihp_spares.mk``), and ECO 2's are that copy with the patches of
+``eco/eco2`` applied, the same patches as on ASAP7. ``dec_ihp``,
+``dec_ihp_eco1`` and the other levels are not touched: without the base's
+settings (``flow/ihp/spares.mk``) the flow builds what it built before.
+
+The plan follows release 1.5's spare cells and ECO 2 on the ASAP7 grade
+(Spare cells and ECO 2, above). Its figures come from the trial layouts of
+run 25, which were made to size the spares and the fill. The base that is
+released was laid out again after the review's fixes.
+
+Floorplan
+~~~~~~~~~
+
+The die (2,248.68 x 449.82 um), the eleven regions and the 168 signal pins
+are copied from release 1.2's floorplan (``FLOORPLAN_REFERENCE_DEF``), so the
+LEF's outline, pin names, layers, edges and positions are release 1.3's and
+the satellite chip takes the new block in place of the old one. ECO 1's
+fourteen registers and the patched decode add about 0.3% of cells. With the
+spares the starting utilization is 59.0%, against release 1.2's 58.0%, and
+the regions are planned at 53.2 to 62.4%.
+
+Both ``presetn`` synchronizers (``apb_reset`` into ``pclk`` and
+``cfg_reset`` into ``clk_adc``) stand fixed in the rows at the ``presetn``
+pin, at the west edge of the control region (``APB_RESET_AT_PIN``), as on
+the ASAP7 grade, so the reset reaches the register bus, the ``apb_pready``
+gate and the handshakes over a few tens of microns.
+
+Spare population
+~~~~~~~~~~~~~~~~
+
+A cluster is one row segment of 16 cells, 51.84 um long and 196 um2, with
+the kit's cells for the kinds of the ASAP7 population. Its tie-low cell
+drives every input of the other 15, and their outputs stay open.
+
+.. list-table:: One IHP cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - number
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - AND-OR, AND-OR-invert, OR-AND-invert
+     - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - XOR, XNOR
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - tie low, tie high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+
+The kit has no AND-OR-22 or OR-AND gate with a true output, so the
+population takes the inverting AND-OR and OR-AND forms and the inverters
+make up the polarity. The spare flop's reset pin hangs on the tie net with
+its other inputs, which holds it in reset until a change wires it in.
+
+The reach of a cluster follows from IHP's own figures at the slow corner. A
+spare at a routed distance d from its path adds two legs of wire: the
+path's gate drives the leg out to the spare's input, and the spare drives
+the leg back to the register. The flow's wire figures are 0.173 fF and
+2.07 ohm a micron. ``scripts/spare_reach.py`` takes the Liberty tables of
+an ``sg13g2_nand2_1`` as the path's gate (5 fF of its own load, 0.1 ns of
+input slew) and of the ``sg13g2_a21o_1`` spare, which it drives with the
+slew that the gate gives it on the longer leg, and adds each leg's RC.
+
+.. code-block:: text
+
+    route_um driver_ns  slew_ns spare_ns   rc_ns added_ns
+         250     0.216    0.332    0.466  0.0224    0.705
+         260     0.224    0.343    0.477  0.0242    0.724
+         270     0.231    0.354    0.487  0.0261    0.744
+
+- ``clk_adc`` at 5.556 ns: a change is planned, as on ASAP7, for a path with
+  14% of the period of slack, 0.78 ns, and with the 5% late derate on the
+  added delay 0.74 ns are left. That gives d = 267 um of route, or 222.5 um
+  Manhattan from the register to the spare. A cluster spreads 25.9 um either
+  side of its centre, so no register may lie more than 196 um from the
+  nearest cluster's centre (``SPARE_DISTANCE``). The spare's output slew is
+  then about 0.33 ns, far under the library's 2.5 ns limit. A linear
+  estimate (the gate at a fixed 0.26 ns, the wire at 5.0 ps/fF) gives 193 um;
+  the tables, which carry the slew, decide.
+- ``pclk`` at 20 ns: the register bus's worst setup path has 6.75 ns of
+  slack at the slow corner (run 25). A spare 500 um away adds about 1.2 ns
+  by the same tables, three in series 3.6 ns, so ``pclk`` sets no bound.
+
+Clusters are spread by query from the regions, in proportion to each
+region's registers, at least one a region, as on ASAP7. The grid spans the
+box around all of a region's boxes (``SPARE_GRID_BOX``), where ASAP7 takes
+the largest box alone: half-band 2 is L-shaped, and with its largest box a
+register in its arm under the output block lay 198.4 um from a cluster in
+the placed trial. Forty-five clusters asked for give 46 after rounding.
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+
+   * - region
+     - registers
+     - clusters
+   * - control
+     - 952
+     - 8
+   * - front
+     - 146
+     - 1
+   * - lane0 to lane3
+     - 220 each
+     - 2 each
+   * - correlators
+     - 216
+     - 2
+   * - sinc4
+     - 487
+     - 4
+   * - halfband1
+     - 916
+     - 8
+   * - halfband2
+     - 1,712
+     - 14
+   * - output
+     - 132
+     - 1
+
+That is 736 cells and 9,014 um2, 1.5% of the cell area with scan flops and
+fill cells left out, under the 3% allowed. The spares stand fixed and
+do-not-touch, their tie nets too, and the layout check measures every
+register against the nearest cluster's centre on the placed layout. The
+spare report, the scan check and the layout check treat them as on ASAP7.
+
+ECO 2 at gate level
+~~~~~~~~~~~~~~~~~~~
+
+The change is the ASAP7 one: ``apb_pslverr`` rises for a write to index 0,
+5 or 6, ID bit 0 falls and bit 1 rises. On IHP the scan flops give Q, so the
+net on each of the three registers' D pins is its next state in true
+polarity, and the change adds a term to it. The terms take only base nets
+that run on Metal3 or below (see Routing in metal alone), which rules out
+the buffered address bit 4, the buffered ``apb_pwrite``, the map decode's
+``mapped`` output and the ready register's own D net, all of which run on
+Metal4 or Metal5 in the trial layout. The gates therefore rebuild what they
+need from nets that stay low:
+
+- ``accept``: psel with no response pending, out of reset, taken again from
+  the reset input of the NOR that drives the ready register's D
+  (``registers._293_``) and the decode's accept inverted
+  (``registers._002_``), ahead of the buffer whose copy runs on Metal4.
+- ``registers._012_``: the decode's own AND of ``accept`` and the address
+  unmapped; ``registers._160_``: a mapped write's accept, inverted;
+  ``registers._015_``: address bit 4 inverted; ``registers._013_``: address
+  bits 3 and 2 both low.
+- ``apb_paddr[3]`` and ``apb_paddr[2]``: the nets that their input buffers
+  drive.
+
+.. list-table:: ECO 2 in IHP spares
+   :header-rows: 1
+
+   * - gate
+     - kind
+     - function
+   * - ``accept``
+     - NOR2
+     - accept, out of reset
+   * - ``index_4_low``
+     - BUF
+     - a4 inverted, a copy for the change's three loads
+   * - ``index_0_n``
+     - NAND2
+     - not (a4 low and a3, a2 low)
+   * - ``mapped_index_0``
+     - NOR2
+     - index 0 and not (accept and unmapped)
+   * - ``prdata_1_next``
+     - A21O
+     - mapped_index_0 and accept, or the base's next state (bit 1 rises)
+   * - ``prdata_0_n``, ``prdata_0_next``
+     - INV, A21OI
+     - the base's next state, unless mapped_index_0 and accept (bit 0 falls)
+   * - ``write``
+     - NOR2
+     - a mapped write accepted, out of reset
+   * - ``index_32_differ``
+     - XOR2
+     - a3 xor a2
+   * - ``index_4_high``
+     - INV
+     - a4
+   * - ``read_only_n``, ``read_only``
+     - A22OI, INV
+     - index 0, 5 or 6
+   * - ``pslverr_next``
+     - A21O
+     - write and read_only, or the base's next state
+
+A write to an unmapped address already sets ``apb_pslverr`` in the base, so
+the mapped write stands in for any write there. ``registers._015_`` already
+drives seven loads, so the change reads it through a buffer of its own and
+stays within the library's fanout of 8, which ``eco2.tcl`` checks on every
+touched net. That is three NOR2, three inverters, two A21O and one each of
+BUF, NAND2, A21OI, A22OI and XOR2: 13 gates.
+The control region's eight clusters hold 16 NOR2 and 16 inverters, so two
+clusters serve. ``eco/eco2/gates_ihp.tcl`` lists the gates in the base's own
+nets and ``eco/eco2/eco2.tcl`` takes for each the free spare of its kind
+nearest the three registers. A gate may name its spare where the nearest
+one's pins can't be reached. The names are those of the frozen synthesis,
+and ``eco2.tcl`` stops if one is missing or a touched net runs above Metal3.
+Equivalence (``equiv`` against the patched RTL's synthesis and ``rtl``
+against the patched RTL) proves the result.
+
+Metal fill
+~~~~~~~~~~
+
+The kit's density rules, which the base's limits add, count each layer's
+drawn and filler shapes over the die (global) and in 800 um windows at a
+400 um step (local).
+
+.. list-table:: Density rules and the base before fill (run 25)
+   :header-rows: 1
+
+   * - layer
+     - global
+     - local
+     - before fill, global (worst window)
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - 36.3% (35.9%)
+   * - GatPoly
+     - at least 15%
+     -
+     - 22.0%
+   * - Metal1
+     - 35 to 60%
+     - 25 to 75%
+     - 29.8% (29.1%)
+   * - Metal2, Metal3
+     - 35 to 60%
+     - 25 to 75%
+     - 7.7%, 9.6% (7.3%, 8.3%)
+   * - Metal4, Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - 4.6%, 6.1% (3.9%, 4.3%)
+   * - TopMetal1, TopMetal2
+     - 25 to 70%
+     -
+     - 11.4%, 11.2%
+
+Activ and GatPoly pass with the cells alone, so they get no fill, and a
+device layer is never drawn over a cell. Every metal layer needs fill.
+``flow/metal_fill.py`` draws it into the GDS's top cell alone, on each
+layer's filler purpose (datatype 22), after the cells are merged. A layer's
+fill depends only on that layer's own drawn and pin shapes and the die: the
+free area is the die less 1 um at its edge and less the layer's shapes grown
+by a clearance, cut into tiles on a grid that starts at the die's lower left
+corner, and any piece narrower than the least width is dropped.
+
+.. list-table:: Fill by layer
+   :header-rows: 1
+
+   * - layer
+     - clearance to drawn metal
+     - tile, space
+     - least width
+   * - Metal1
+     - 0.8 um
+     - 5.0, 0.42 um
+     - 1.0 um
+   * - Metal2, Metal3
+     - 0.7 um
+     - 5.0, 0.42 um
+     - 1.0 um
+   * - Metal4, Metal5
+     - 1.5 um
+     - 5.0, 0.42 um
+     - 1.0 um
+   * - TopMetal1, TopMetal2
+     - 3.0 um
+     - 10.0, 3.0 um
+     - 5.0 um
+
+The clearances are above the kit's 0.42 um (3 um on the top metals), to
+keep the fill's capacitance low, and as large as each layer allows while
+still near 40%. Metal2 and Metal3 are routed densely enough that 0.7 um is
+their most. On release 1.2's layout this fill gives 41.1, 38.7, 38.5, 42.6
+and 42.3% on Metal1 to Metal5 and 36.3 and 36.9% on the top metals.
+``scripts/density_report.py`` prints each layer's density before and after
+fill, with its worst local window, and fails on any bound missed; the
+sign-off command runs the kit's own density rules. The kit's deck judges a
+local window only where all 800 um of it lie inside the chip, which never
+happens on a die 450 um high, so the local bounds rest on our report alone,
+which takes each window over its part inside the chip. Activ passes with
+1.2 points to spare, so a base with fewer cells would need Activ fill; the
+report and the kit's global rule would both fail first.
+
+The abstract covers the whole core on every layer that holds shapes
+(``write_abstract_lef -bloat_occupied_layers`` where the GDS is filled), so
+the chip's router draws no wire across the fill. Its outline and pins stay
+release 1.3's, which ``scripts/lef_compare.py`` checks pin by pin, power
+pins included.
+
+Floating fill adds capacitance. Measured on release 1.2's filled layout,
+fill of the same layer lies within 1 um of 12 to 14% of the Metal2 and
+Metal3 wire edges (none on Metal4 and Metal5, at 1.5 um), and fill on a
+neighbouring layer covers 19 to 40% of the wire area. Taking the fill as
+grounded, the worst case, that adds about 0.003 fF a micron beside and
+0.004 to 0.008 fF above and below, against about 0.17 fF a micron: at most
+7% on a net. As an estimate, the capacitance of every net, of the clock
+nets alone and of the data nets alone was raised by 7% in the released
+base's SPEF (``scripts/spef_scale.py``) and timed again with the flow's
+timer. Setup at the slow corner falls by 71 ps at most (+588 to +518 ps in
+the flow's timer, against +543 ps at sign-off), and hold at the fast corner
+moves between -0.4 and +4.5 ps. With every net raised, the ``clk_adc`` mean
+arrival at the slow corner rises from 1200.6 to 1216.4 ps, 2.9 ps over
+release 1.3's 1213.5 ps, its skew falls from 118.9 to 107.4 ps and its clock
+power rises from 8.296 to 8.416 mW. The sign-off command extracts from the
+database, which has no fill, so its figures leave this out.
+
+ECO 2 redraws wires on Metal1 to Metal3 only. Its GDS gets the same script
+in the ECO's mode: fill is drawn again on Metal1, Metal2 and Metal3, and
+every other layer's fill is copied from the base's GDS as it stands
+(``FILL_KEEP_FROM``, ``FILL_LAYERS``), so the mask compare can hold every
+other layer, fill included, to the base's. A copied fill could be stale, so
+the ECO's checks also fill the ECO's GDS afresh on every layer and require
+the result to equal its GDS layer for layer. Activ and GatPoly carry no
+fill on either level, so their fill is unchanged by construction.
+
+Clock
+~~~~~
+
+The clock structure is release 1.2's: spine drivers at the ``clk_adc`` pin,
+one tap per region and the gates with more than 64 registers as roots of
+their own, a tree from each root, and ``pclk`` as a plain tree from its pin
+at the west end, where all its registers are. ECO 1's fourteen registers
+are now in the netlist from synthesis, each in its block's region, so each
+hangs on a leaf of its own region's tree, and ``pclk`` gets no far leaves.
+``scripts/clock_leaves.tcl`` checks that for every working register (spare
+flops, whose clock pins hang on their tie nets, are left out by name): its leaf
+stands in its region (or the channel beside it), and for ``clk_adc`` its
+tree starts at that region's tap or at a gate root of the same region. On
+release 1.3's ECO 1 layout it fails on the two ``pclk`` registers of run 15,
+and ``make`` also runs it on the base with one lane 0 register moved onto a
+lane 3 leaf, where it must fail.
+
+The balance of the roots is judged at the slow corner, on wires estimated
+from the placement, and skew is reported at the slow, typical and fast
+corners after routing. In the first trial the balance's pass over all roots
+left the roots' middles 108 ps apart, and the routed tree had 163.8 ps of
+skew at the slow corner, over release 1.3's 130.1 ps. Release 1.5's trim
+(``CLOCK_BALANCE_TRIM``) puts right the root furthest from the aim alone,
+one at a time, by one delay cell more or less with the best cells for each.
+It had not run on IHP because the pass already ended within the 150 ps
+tolerance. That is the finer trim at the roots that run 13 did not try.
+
+With the trim run down to 60 ps, the first trial's routed skew fell to
+91.9 ps, under the 110 ps of the pending row ``clock_skew_ihp``. The 60 ps
+did not hold up: on layouts whose spare grid or count differed, the trim
+stopped 72 to 81 ps apart, because no single root then came nearer the aim
+by one cell more or less. The base is therefore trimmed to 90 ps. On the
+released base (46 clusters on the regions' bounding boxes) the trim ended
+79 ps apart, and the routed tree has 118.9 ps of skew at the slow corner,
+68.7 ps at typical and 51.9 ps at fast, under this release's 130.1 ps but
+over the pending row's 110 ps. How the routed skew follows the balance's
+spread varies from layout to layout: with 80 ps left by the balance, one
+trial routed to 128.3 ps and another to 165.3 ps (run 25).
+
+Insertion and clock power follow from the latest roots, the gate roots of
+the half-band 2 delay lines and the LMS unit, whose trees each take four to
+five levels below one clock gate. The trim raises the early roots toward
+them. On the released base the mean arrival at the slow corner is 1200.6 ps
+(the largest 1255.0 ps), under release 1.3's 1213.5 ps, which its record
+gives as its insertion. Clock power is 8.296 mW against release 1.3's
+8.112 mW, and stays open; the structures tried are in the run record.
+
+Routing in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change may redraw Metal1 to Metal3 and Via1 and Via2. The nets whose
+connections change lose their wires and are drawn again whole on Metal2 and
+Metal3 (pins on Metal1), in a scratch session where every other routed net
+is held as special wiring (``flow/route_held.tcl``), and are spliced back
+into the layout (``flow/splice_nets.py``). A base net routed again must
+therefore lie wholly on Metal1 to Metal3, and ``eco2.tcl`` stops if one
+does not. IHP's patches of access metal can be odd in both directions, which
+a DEF special wire cannot hold, so the scratch layout holds such a patch as
+two boxes one unit narrower that cover it exactly.
+
+Three checks prove the change metal-only: sign-off's ``frozen`` check with
+``base_layers`` (every cell of the base, fill included), ``clock_tree``,
+``ports``, ``pins``, ``pin_order``, ``outline`` and ``layers`` Metal4,
+Metal5, the top metals and their vias; ``scripts/mask_compare.py`` on the
+GDS pair, fill included, allowing only Metal1 to Metal3 and Via1 and Via2
+in any purpose; and the spare report with each spare in use.
+
+Cost
+~~~~
+
+.. list-table:: The base (run 25) against release 1.2's IHP layout
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - second base
+   * - utilization at the floorplan, scan flops and spares counted
+     - 58.0%
+     - 59.0%
+   * - regions planned, final
+     - 52.2 to 59.8%, 62.2 to 64.1%
+     - 53.2 to 62.4%, 63.3 to 67.2%
+   * - setup at slow, hold at fast (sign-off)
+     - +415.7 ps, +28.7 ps
+     - +542.8 ps, +50.0 ps
+   * - spare leakage at typical / slow
+     - none
+     - 0.095 / 0.311 uW, 1.2 / 0.9% of the layout's
+   * - static IR drop, worst rail (sign-off, from the pins)
+     - 0.094%
+     - 0.089%

@@ -218,6 +218,70 @@ balances against the views. The views are built by ``make compact`` and read bac
 ``make compact-checks``. The scan chains have the 1.2 GHz block's count and
 clocks, and the 43 spare scan flops are on no chain.
 
+IHP second base and ECO 2
+-------------------------
+
+From release 1.7 the satellite receiver's block comes on a second IHP base
+(``dec_ihp_spares``) with spare cells and metal fill, and with ECO 2 made
+on that base in metal alone (``dec_ihp_spares_eco2``). ECO 2 is the
+product's level: ID reads 0x5244_0102 and a write to ID, GAIN or COUPLING
+ends with ``apb_pslverr = 1``, as on the ASAP7 products with ECO 2. Release
+1.3's block on release 1.2's base (``dec_ihp_eco1``, ID 0x5244_0101) is
+still built.
+
+What the satellite chip's integrator sees change:
+
+- Outline and pins: none. The LEF's outline, pin names, directions, layers
+  and shapes, power pins included, are release 1.3's, which
+  ``scripts/lef_compare.py`` checks pin by pin, so the new block drops into
+  the old one's place.
+- Obstructions: the LEF now covers the whole core on every layer that holds
+  shapes, Metal1 to TopMetal2, because the fill takes most of the room that
+  release 1.3's detailed obstructions left open. A chip route that crossed
+  the block through those gaps must go round it, and the chip's power mesh
+  joins the block at its TopMetal2 pins as before.
+- Metal fill: the block is filled inside to the kit's density rules on
+  Metal1 to Metal5, TopMetal1 and TopMetal2 (datatype 22, in the block's top
+  cell). The fill keeps each layer's own clearance from the die edge (1 um
+  on Metal1 to Metal3, 1.5 um on Metal4 and Metal5, 3 um on the top
+  metals), so the chip's shapes along the edge and a second instance
+  abutted keep the kit's spacing. The chip's fill must keep out of the
+  block's outline; Activ and GatPoly pass inside it without fill.
+- Timing: the Liberty views are written from the layout, whose extraction
+  has no fill. As an estimate the fill costs up to 71 ps of setup at the
+  slow corner, against 543 ps of sign-off slack, moves hold by under 5 ps
+  and adds up to 16 ps to the clock's arrival (see :doc:`implementation`,
+  Metal fill).
+- Software: the ID and the read-only writes, as above.
+- Test: nine scan chains with the same clocks; the 46 spare scan flops are
+  on no chain.
+
+.. list-table:: Release 1.3's IHP block and the second base with ECO 2 at the chip's boundary (run 25)
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (``dec_ihp_eco1``)
+     - second base with ECO 2
+   * - LEF outline and pins
+     - 2,248.68 x 449.82 um, 170 pins on Metal2, Metal3 and TopMetal2
+     - the same
+   * - ``clk_adc`` mean arrival and skew at the slow corner (own)
+     - 1213.5 ps, 130.1 ps
+     - 1200.6 ps, 118.9 ps
+   * - workload power at slow / typical / fast (own)
+     - 42.94 / 52.12 / 64.49 mW
+     - 43.06 / 52.28 / 64.70 mW (the base)
+   * - spare cells
+     - none
+     - 736, 13 of them in use by ECO 2
+   * - views
+     - ``build/eco1/ihp/final/``
+     - ``build/eco2/ihp_spares/final/``
+
+The views are built by ``make ihp-eco2`` and read back by ``make
+ihp-eco2-checks``. A later change to the IHP product can again be made in
+metal on the same base, from the spares that ECO 2 left free.
+
 Hand-off
 --------
 

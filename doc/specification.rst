@@ -21,11 +21,12 @@ and hardening choices in :doc:`implementation`, and chip-level use in
 :doc:`integration`.
 
 It describes the latest function, that of ECO 2, which the ECO 2 level of the
-1.4 GHz grade (``dec_asap7_1400mhz_eco2``) and the compact 1.2 GHz ASAP7
-derivative (``dec_asap7_compact``) carry. The 1.2 GHz ASAP7 block and the
-IHP product carry ECO 1's function (release 1.3), as does the 1.4 GHz
-grade's base (``dec_asap7_1400mhz``), from which ECO 2 is made in metal. The
-two functions differ only at the register bus (see Read-only registers).
+1.4 GHz grade (``dec_asap7_1400mhz_eco2``), the compact 1.2 GHz ASAP7
+derivative (``dec_asap7_compact``) and the IHP product on its second base
+(``dec_ihp_spares_eco2``) carry. The 1.2 GHz ASAP7 block and release 1.2's
+IHP base carry ECO 1's function (release 1.3), as do the bases from which
+ECO 2 is made in metal (``dec_asap7_1400mhz``, ``dec_ihp_spares``). The two
+functions differ only at the register bus (see Read-only registers).
 
 .. list-table:: Function and ID of each product
    :header-rows: 1
@@ -43,6 +44,12 @@ two functions differ only at the register bus (see Read-only registers).
      - ECO 2
      - 0x5244_0102
    * - ASAP7 1.2 GHz compact derivative (``dec_asap7_compact``)
+     - ECO 2
+     - 0x5244_0102
+   * - IHP, second base (``dec_ihp_spares``)
+     - ECO 1
+     - 0x5244_0101
+   * - IHP, ECO 2 on the second base (``dec_ihp_spares_eco2``)
      - ECO 2
      - 0x5244_0102
 

@@ -109,6 +109,14 @@ ECO 2 sections above, placed for those clocks. The sign-off command runs them
 on the derivative's RTL, synthesized and final netlists, with coverage and
 mutants (run 24).
 
+ECO 2 on the second IHP base (level ``dec_ihp_spares_eco2``) runs the same
+testbench at IHP's periods (``clk_adc`` 5.556 ns, ``pclk`` 20 ns), on the
+cases of the same patched model, copied by ``make -f mk/ihp_spares.mk src``.
+The base (``dec_ihp_spares``) runs ECO 1's cases, as ``dec_ihp_eco1`` does.
+The sign-off command runs both on their RTL, synthesized and final netlists,
+with coverage and mutants (run 25), and ``make ihp-eco2-checks`` runs the
+four-state check on ECO 2's final netlist.
+
 Case files
 ----------
 

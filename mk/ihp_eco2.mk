@@ -37,6 +37,8 @@ REPORTS = $(ECO_BUILD)/reports
 export ECO_TOP_LAYER = Metal3
 export ECO_ROUTING_LAYERS = Metal2-Metal3
 export ECO_GATES = $(ECO_DIR)/gates_ihp.tcl
+# The library's fanout limit, which sign-off holds every net to
+export ECO_MAX_FANOUT = 8
 
 src:
 	$(MAKE) -f mk/ihp_spares.mk src
@@ -59,7 +61,7 @@ synth: src
 
 # Spares wired in; the touched nets lose their wires
 wired: $(ECO_BUILD)/wired.odb
-$(eval $(call gate,$(ECO_BUILD)/inputs,wired,$(BASE).odb $(ECO_DIR)/eco2.tcl $(ECO_GATES) flow/load.tcl,$(ECO_TOP_LAYER)))
+$(eval $(call gate,$(ECO_BUILD)/inputs,wired,$(BASE).odb $(ECO_DIR)/eco2.tcl $(ECO_GATES) flow/load.tcl,$(ECO_TOP_LAYER) $(ECO_MAX_FANOUT)))
 $(ECO_BUILD)/wired.odb: $(ECO_BUILD)/inputs/wired.sha256
 	@mkdir -p $(LOGS) $(REPORTS)
 	REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 STAGE_IN=$(BASE).odb STAGE_OUT=$(basename $@) \

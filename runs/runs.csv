@@ -61,3 +61,8 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 24,asap7,"same: the 1.4 GHz grade's base with spares and ECO 2 with its new cases (dec_asap7_1400mhz, dec_asap7_1400mhz_eco2), rebuilt byte for byte as in run 21",GDS,0.010825,0,0.009529,4,0,6090,3841,"SIGNOFF PASS on both (lock and record passing; frozen, equiv and rtl passing on ECO 2)",24_release_1_6.rst
 24,asap7,"same: the compact derivative (dec_asap7_compact)",GDS,0.011824,0,0.007913,2,0,4986,3780,"SIGNOFF PASS (lock and record passing), release bars passed",24_release_1_6.rst
 24,asap7,"DRC draws on the derivative, seeds 101 to 110 and 113",DRC only,,,,,0,4986,,PARTIAL (drc only; all 68 windows judged),24_release_1_6.rst
+25,ihp,"second IHP base, first trial: release 1.2's floorplan and clock settings, 43 spare clusters, no fill yet",GDS,0.33783,0,-0.002346,1,,990945,622380,"FAIL on slack (scan_in[5] hold at fast, -2.3 ps) and the density rules",25_ihp_spares.rst
+25,ihp,"clock and spare-grid trials from the same netlist: trims to 60, 80 and 90 ps, gate roots, tree and tap cells, 42 to 46 clusters",GDS,,,,,,990945,,not signed off (own clock report only),25_ihp_spares.rst
+25,ihp,"second IHP base with 80 ps hold margin, the balance trimmed to 60 ps and metal fill",GDS,0.34194,0,0.021033,1,0,990945,622970,SIGNOFF PASS (record run); CI's layout check then failed on a register 198.4 um from a cluster,25_ihp_spares.rst
+25,ihp,"second IHP base as released: spare grid on the regions' bounding boxes, 46 clusters, the balance trimmed to 90 ps, metal fill",GDS,0.54277,0,0.049969,1,0,990945,625570,SIGNOFF PASS (record run),25_ihp_spares.rst
+25,ihp,"ECO 2 on the second base in metal alone: 13 spares, 26 nets rerouted, Metal2, Metal3, Via1 and Via2 changed, fill redrawn on Metal1 to Metal3",GDS,0.54277,0,0.049969,,0,990945,625570,"SIGNOFF PASS (record run); frozen: 0 cells added, moved, removed or resized",25_ihp_spares.rst

@@ -104,3 +104,33 @@ dec_ihp_eco1,setup_slack_ns,0.415438
 dec_ihp_eco1,synth_cells,29558
 dec_ihp_eco1,timed_endpoints,21808
 dec_ihp_eco1,wire_length_um,1.238e+06
+dec_ihp_spares,bench_clocks_per_sample,4
+dec_ihp_spares,cell_area_um2,625572
+dec_ihp_spares,core_area_um2,990945
+dec_ihp_spares,die_area_um2,1.0115e+06
+dec_ihp_spares,die_aspect,4.99907
+dec_ihp_spares,excepted_endpoints,4992
+dec_ihp_spares,exceptions,12
+dec_ihp_spares,hold_slack_ns,0.049969
+dec_ihp_spares,max_delays_ns,45.5555
+dec_ihp_spares,period_ns,5.5555
+dec_ihp_spares,power_mw,51.855
+dec_ihp_spares,setup_slack_ns,0.542772
+dec_ihp_spares,synth_cells,29558
+dec_ihp_spares,timed_endpoints,21808
+dec_ihp_spares,wire_length_um,1.25635e+06
+dec_ihp_spares_eco2,bench_clocks_per_sample,4
+dec_ihp_spares_eco2,cell_area_um2,625572
+dec_ihp_spares_eco2,core_area_um2,990945
+dec_ihp_spares_eco2,die_area_um2,1.0115e+06
+dec_ihp_spares_eco2,die_aspect,4.99907
+dec_ihp_spares_eco2,excepted_endpoints,4992
+dec_ihp_spares_eco2,exceptions,12
+dec_ihp_spares_eco2,hold_slack_ns,0.049969
+dec_ihp_spares_eco2,max_delays_ns,45.5555
+dec_ihp_spares_eco2,period_ns,5.5555
+dec_ihp_spares_eco2,power_mw,51.8553
+dec_ihp_spares_eco2,setup_slack_ns,0.542772
+dec_ihp_spares_eco2,synth_cells,29578
+dec_ihp_spares_eco2,timed_endpoints,21808
+dec_ihp_spares_eco2,wire_length_um,1.25781e+06

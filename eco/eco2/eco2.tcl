@@ -270,6 +270,19 @@ foreach name [lsort [dict keys $touched]] {
 close $file
 puts "eco2: [llength $eco_gates] spares wired, [dict size $touched] nets touched, $rerouted base nets rerouted"
 
+# Where the kit limits fanout, no touched net but a spare cluster's tie net
+# may exceed it
+if {[info exists ::env(ECO_MAX_FANOUT)]} {
+    foreach {name net} $touched {
+        if {[string match *_tie $name]} {
+            continue
+        }
+        if {[llength [input_loads $net]] > $::env(ECO_MAX_FANOUT)} {
+            error "net $name drives [llength [input_loads $net]] loads, more than $::env(ECO_MAX_FANOUT)"
+        }
+    }
+}
+
 # Each new net has one driver and a load
 foreach {key net} $new_nets {
     set drivers [llength [lmap iterm [$net getITerms] {
