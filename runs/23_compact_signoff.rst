@@ -164,6 +164,17 @@ capacity and one gcell (0.01%) above it, the worst at 105% at (72.1, 19.7)
 um, where lane 3 meets the correlators' tier and sinc4. The first
 placement's map had none above 100% and 0.18% above 80%.
 
+The map is not the router's own congestion report, and the two differ by
+construction. The map counts, in each gcell, one track for every guide
+that runs through it on a layer, against that layer's track count from its
+pitch less the 25% adjustment. The router counts wires crossing each gcell
+edge against that edge's capacity, which its blockages, pin shapes and the
+grid's straps lower edge by edge. A guide that ends inside a gcell, or turns
+there, takes a track in the map but crosses no edge there, so the map reads
+fuller than the router where many guides end: the 105% gcell lies where
+three regions meet, while the router reports no edge of the layout short of
+tracks. The map shows where demand gathers, not overflow.
+
 Growing half-band 2 moved the tightest spot into the lanes, and the pins'
 new places moved the last edges there too. The miss stands in
 ``signoff/pending`` (``compact_route_overflow``); detailed routing leaves no

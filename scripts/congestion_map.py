@@ -6,6 +6,11 @@ each gcell, the larger of the horizontal and the vertical layers, from a
 routing guide file. A guide that spans several gcells on a layer is a wire
 there and uses one track of each; guides of one gcell (pin access and vias)
 are left out. Prints the share of gcells above 80% and 100%, and the worst.
+
+This is demand per gcell against the pitch's tracks, not the router's
+overflow, which counts wires crossing each gcell edge against that edge's
+own capacity; a guide that ends or turns in a gcell counts here and crosses
+no edge there.
 """
 import argparse
 import re
