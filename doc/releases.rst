@@ -1,6 +1,155 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 is commit e707078. It gives the IHP product a second base
+(level ``dec_ihp_spares``) with ECO 1's function, 736 spare cells and metal
+fill, in release 1.2's IHP outline, regions and pins, and makes ECO 2 on it
+in metal alone (level ``dec_ihp_spares_eco2``), so that the IHP product now
+reads ID 0x5244_0102 and answers a write to ID, GAIN or COUPLING with
+``apb_pslverr = 1``, as the ASAP7 products with ECO 2 do. Every view, GDS,
+picture, power and ECO layout rule of the flow now follows the content of
+its inputs. The seven earlier levels are built as before.
+
+.. list-table:: Release 1.3's IHP layout against ECO 2 on the second base
+   :header-rows: 1
+
+   * - corner
+     - setup, hold (sign-off)
+     - ``clk_adc`` mean and largest arrival, skew (own)
+     - clock power (own)
+     - workload power (own)
+   * - slow 1.08 V 125 C
+     - +415.4 / +542.8 ps, +158.4 / +265.7 ps
+     - 1213.5 and 1295.9 / 1200.6 and 1255.0 ps, 130.1 / 118.9 ps
+     - 8.112 / 8.296 mW
+     - 42.94 / 43.06 mW
+   * - typical 1.20 V 25 C
+     - +1759.7 / +1663.3 ps, +81.9 / +128.5 ps
+     - 778.3 and 829.6 / 770.0 and 804.8 ps, 85.9 / 68.7 ps
+     - 10.400 / 10.636 mW
+     - 52.12 / 52.28 mW
+   * - fast 1.32 V -40 C
+     - +2166.4 / +2094.3 ps, +29.1 / +50.0 ps
+     - 522.0 and 558.6 / 516.9 and 544.5 ps, 62.3 / 51.9 ps
+     - 13.199 / 13.495 mW
+     - 64.49 / 64.70 mW
+
+.. list-table:: Figures that do not depend on the corner (release 1.3 / second base)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - utilization at the floorplan with scan flops and spares, regions at the end
+     - 58.0%, 62.2 to 64.4% against 59.0%, 63.3 to 67.2% (output; at most 75%)
+   * - ``pclk`` skew at the slow corner (own)
+     - 141.7 against 13.7 ps
+   * - registers on a clock leaf outside their region (own)
+     - 2 ``pclk`` registers against none
+   * - spares
+     - none against 736 cells in 46 clusters, 9,014 um2 (1.4% of the cell area), leaking 0.095 uW at typical and 0.311 uW at slow; farthest register 167.1 um from a cluster (196 um allowed)
+   * - static IR drop, VDD and VSS (sign-off)
+     - 0.094% and 0.082% against 0.085% and 0.089%
+   * - LEF
+     - the same outline and pins, power pins included; obstructions now cover every layer
+   * - DRC, LVS (sign-off)
+     - clean with no waiver, the main and extra rules; the second base with the density rules after fill
+
+.. list-table:: Density of the second base (ECO 2 the same on every layer), global
+   :header-rows: 1
+
+   * - layer
+     - bounds
+     - before fill
+     - after fill
+   * - Activ, GatPoly
+     - 35 to 55%, at least 15%
+     - 36.3%, 22.0%
+     - no fill
+   * - Metal1 to Metal5
+     - 35 to 60% (local 25 to 75%)
+     - 29.8, 7.7, 9.6, 4.6, 6.1%
+     - 41.0, 37.8, 37.8, 41.4, 40.2%
+   * - TopMetal1, TopMetal2
+     - 25 to 70%
+     - 11.4, 11.2%
+     - 36.3, 36.9%
+
+ECO 2 took 13 spares of the base, ten from ``spare_control_0`` and three
+from ``spare_control_1``, with no cell added, moved, removed or resized. It
+routed 26 nets again (13 new, 13 of the base's), and the masks that differ
+from the base's are Metal2 and Metal3 (drawn and fill) and Via1 and Via2;
+Metal1 is unchanged, and so is every layer's fill from Metal4 up. Its
+setup and hold at every corner are the base's to the picosecond.
+
+The release run (run 26 in ``runs/``) made a fresh clone of the commit beside
+the working checkout and ran ``make signoff``, which rebuilt all nine levels
+from synthesis and ran the sign-off command and the project's own checks on
+each. The seven earlier levels' final DEFs and netlists are those of the
+working checkout before this release, and the two new levels' are run 25's,
+byte for byte. A second build with nothing changed rewrote no file.
+
+.. list-table:: What is signed off
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``dec_asap7``, ``dec_ihp`` (release 1.2)
+     - SIGNOFF PASS, ``lock`` and ``record`` among the checks passed
+   * - ``dec_asap7_eco1``, ``dec_ihp_eco1`` (release 1.3)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - ``dec_asap7_1400mhz`` (release 1.5, base with spares)
+     - SIGNOFF PASS, ``lock`` and ``record`` among them
+   * - ``dec_asap7_1400mhz_eco2`` (release 1.5, ECO 2)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them
+   * - ``dec_asap7_compact`` (release 1.6)
+     - SIGNOFF PASS, ``lock`` and ``record`` among them
+   * - ``dec_ihp_spares`` (release 1.7, second IHP base)
+     - SIGNOFF PASS, ``lock`` and ``record`` among them, the density rules included; release bars passed
+   * - ``dec_ihp_spares_eco2`` (release 1.7, ECO 2 on it)
+     - SIGNOFF PASS, ``lock``, ``record``, ``frozen``, ``equiv`` and ``rtl`` among them, the density rules included; release bars passed
+
+The release bars leave out the kit's extra DRC rules on a block of over
+10,000 cells; ``make signoff`` ran them on both levels, with no marker.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Every row of ``signoff/pending``:
+
+- ``clock_insertion``, ``clock_power``, ``clock_skew_ihp``: as in release
+  1.6, on ``dec_asap7``, ``dec_ihp`` and their ECO 1 levels. The second IHP
+  base meets neither the 1.20 ns (its mean arrival is 1.2006 ns), nor the
+  7.8 mW, nor the 110 ps (118.9 ps; a trial reached 91.9 ps).
+- ``eco1_scan``, ``eco1_clock_leaves_ihp``: as in release 1.6. The second
+  base has every register on a leaf of its own region.
+- ``compact_workload_power``, ``compact_route_overflow``: as in release 1.6.
+- ``ihp_spares_clock_power``: the second base's clock power at the slow
+  corner is 8.296 mW against release 1.3's 8.112 mW, 2.3% over, after the
+  attempts of run 25.
+
+Other limitations:
+
+- The fill is in the GDS alone, so no timing figure of the sign-off or of
+  the views includes it. Taken as grounded, it would cost up to 71 ps of
+  setup at the slow corner and move hold by under 5 ps (an estimate, run
+  25), and the ``clk_adc`` mean arrival would rise to 1216.4 ps, 2.9 ps over
+  release 1.3's fill-free figure.
+- The issue's target names the largest insertion at 1.214 ns, but release
+  1.3's 1.214 ns is its mean arrival; its largest is 1295.9 ps. The second
+  base's mean is 1200.6 ps and its largest 1255.0 ps, under release 1.3's
+  by either measure.
+- The kit's density deck judges a local window only where it lies wholly
+  inside the chip, and none fits in the 450 um die, so the local bounds are
+  checked by ``scripts/density_report.py`` alone.
+- Activ passes its global minimum without fill by 1.3 points.
+- The balance's trim reached 60 ps on one spare layout and stopped 72 to 81
+  ps apart on the others, and the routed skew follows the balance's spread
+  loosely (128.3 and 165.3 ps from about 80 ps). Splitting the latest gate
+  roots into clones was not tried.
+
 Release 1.6
 -----------
 

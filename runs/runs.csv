@@ -66,3 +66,6 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 25,ihp,"second IHP base with 80 ps hold margin, the balance trimmed to 60 ps and metal fill",GDS,0.34194,0,0.021033,1,0,990945,622970,SIGNOFF PASS (record run); CI's layout check then failed on a register 198.4 um from a cluster,25_ihp_spares.rst
 25,ihp,"second IHP base as released: spare grid on the regions' bounding boxes, 46 clusters, the balance trimmed to 90 ps, metal fill",GDS,0.54277,0,0.049969,1,0,990945,625570,SIGNOFF PASS (record run),25_ihp_spares.rst
 25,ihp,"ECO 2 on the second base in metal alone: 13 spares, 26 nets rerouted, Metal2, Metal3, Via1 and Via2 changed, fill redrawn on Metal1 to Metal3",GDS,0.54277,0,0.049969,,0,990945,625570,"SIGNOFF PASS (record run); frozen: 0 cells added, moved, removed or resized",25_ihp_spares.rst
+26,ihp,"release run of release 1.7: make signoff in a fresh clone of e707078 beside the working checkout; the second IHP base (dec_ihp_spares), rebuilt byte for byte as in run 25",GDS,0.54277,0,0.049969,1,0,990945,625570,"SIGNOFF PASS (lock and record passing), release bars passed",26_release_1_7.rst
+26,ihp,"same: ECO 2 on the second base (dec_ihp_spares_eco2)",GDS,0.54277,0,0.049969,,0,990945,625570,"SIGNOFF PASS (lock, record, frozen, equiv and rtl passing), release bars passed",26_release_1_7.rst
+26,all,"same: the seven earlier levels, their final DEFs and netlists byte for byte as before the release; a second build with nothing changed rewrote no file",GDS,,,,,,,,SIGNOFF PASS on all seven (lock and record passing),26_release_1_7.rst

@@ -22,14 +22,15 @@ that the flow runs.
 
 ## Targets and results
 
-Each product's latest layout. The IHP column is release 1.7's second base
-with ECO 2 (run 25, working checkout); the others are from release 1.6's
-release run (run 24 at commit 937ee48). "Own" marks the project's scripts, where the
-sign-off command does not measure the target.
+Each product's latest layout, from release 1.7's release run (run 26 at
+commit e707078), which rebuilt every level. The three ASAP7 products'
+layouts are unchanged since release 1.6, so their own-check figures are run
+24's; the IHP column is ECO 2 on the second base. "Own" marks the project's
+scripts, where the sign-off command does not measure the target.
 
 | target (specification) | ASAP7 1.2 GHz, ECO 1 | IHP 180 MHz, ECO 2 on the second base | ASAP7 1.4 GHz grade, ECO 2 | ASAP7 1.2 GHz compact |
 |---|---|---|---|---|
-| sign-off with the locked limits | SIGNOFF PASS (`dec_asap7_eco1`) | SIGNOFF PASS (`dec_ihp_spares_eco2`), density rules after fill | SIGNOFF PASS (`dec_asap7_1400mhz_eco2`), release bars passed | SIGNOFF PASS (`dec_asap7_compact`), release bars passed |
+| sign-off with the locked limits | SIGNOFF PASS (`dec_asap7_eco1`) | SIGNOFF PASS (`dec_ihp_spares_eco2`), density rules after fill, release bars passed | SIGNOFF PASS (`dec_asap7_1400mhz_eco2`), release bars passed | SIGNOFF PASS (`dec_asap7_compact`), release bars passed |
 | `clk_adc` setup at the slow corner, 5% OCV | +14.2 ps at 833.3 ps | +543 ps at 5.556 ns | +10.8 ps at 714.2 ps | +11.8 ps at 833.3 ps |
 | hold at the slow and fast corners | +22.4, +8.4 ps | +266, +50.0 ps | +26.2, +9.5 ps | +30.8, +7.9 ps |
 | `pclk` 200 / 50 MHz, scan shift 100 / 25 MHz | met | met | met, +4.26 ns shift setup | met, +4.14 ns shift setup |
@@ -57,7 +58,7 @@ base meets the IHP skew and clock leaves but not the clock power of release
 1.3 (`ihp_spares_clock_power`, 2.3% over). The compact derivative's two rows
 stand: its workload power is 0.6 to 1.0% over release 1.3's, and its global
 route ends with two edges over the router's reserve (none short of tracks).
-Release 1.7's release run is still to come. Further limitations that the
+Further limitations that the
 sign-off does not fail, such as the surviving mutant that our own proof
 covers, the missing ASAP7 LVS deck, and timing without the fill extracted,
 are listed in `doc/releases.rst`.
