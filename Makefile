@@ -3,7 +3,7 @@ KITS = asap7 ihp
 THREADS ?= 4
 
 .PHONY: test model-test cases coefs sim place final eco grade eco2 compact signoff checks eco-checks grade-checks eco2-checks \
-  compact-checks compact-pictures ihp-spares ihp-spares-checks ihp-eco2 ihp-eco2-checks
+  compact-checks compact-pictures ihp-spares ihp-spares-checks ihp-eco2 ihp-eco2-checks eco3 eco3-checks eco3-pictures
 
 # What CI runs
 test:
@@ -150,15 +150,31 @@ ihp-eco2: ihp-spares
 ihp-eco2-checks:
 	$(MAKE) -f mk/ihp_eco2.mk THREADS=$(THREADS) checks
 
-# Every level from a clean checkout to GDS, both ECOs, the 1.4 GHz grade,
-# the compact derivative and the second IHP base with ECO 2 included, then
+# ECO 3 on each product's latest layout: the 1.2 GHz block's ECO 1, the
+# 1.4 GHz grade's ECO 2, the compact derivative and ECO 2 of the second IHP
+# base. The base layouts come first, since the ECOs start from them.
+ECO3_PRODUCTS = asap7 asap7_1400mhz asap7_compact ihp_spares
+eco3: eco eco2 compact ihp-eco2
+	for product in $(ECO3_PRODUCTS); do \
+	  $(MAKE) -f mk/eco3.mk PRODUCT=$$product THREADS=$(THREADS) src synth final || exit 1; \
+	done
+
+eco3-checks:
+	for product in $(ECO3_PRODUCTS); do $(MAKE) -f mk/eco3.mk PRODUCT=$$product THREADS=$(THREADS) checks || exit 1; done
+
+eco3-pictures:
+	for product in $(ECO3_PRODUCTS); do $(MAKE) -f mk/eco3.mk PRODUCT=$$product pictures || exit 1; done
+
+# Every level from a clean checkout to GDS, all three ECOs, the 1.4 GHz
+# grade, the compact derivative and the second IHP base included, then
 # sign-off and the own checks. The release levels are compared with their
 # record, which shows that the rebuilt start of each ECO is the layout it was
 # made on. One whole sign-off runs at a time.
-signoff: final eco grade eco2 compact ihp-eco2
+signoff: final eco grade eco2 compact ihp-eco2 eco3
 	status=0; \
 	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL) \
-	  dec_$(GRADE_LEVEL)_eco2 dec_$(COMPACT_LEVEL) dec_$(IHP_SPARES_LEVEL) dec_$(IHP_SPARES_LEVEL)_eco2; do \
+	  dec_$(GRADE_LEVEL)_eco2 dec_$(COMPACT_LEVEL) dec_$(IHP_SPARES_LEVEL) dec_$(IHP_SPARES_LEVEL)_eco2 \
+	  $(foreach product,$(ECO3_PRODUCTS),dec_$(product)_eco3); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
@@ -168,6 +184,7 @@ signoff: final eco grade eco2 compact ihp-eco2
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) ihp-spares-checks || status=1; \
 	$(MAKE) ihp-eco2-checks || status=1; \
+	$(MAKE) eco3-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

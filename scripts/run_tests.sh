@@ -123,6 +123,23 @@ eco2_steps() {
         --only lock,design,bench,mutants,coverage --out build/tests/function_asap7_1400mhz_eco2
 }
 
+# ECO 3 on each product: its patched copy's model and the function checks
+# on it, with mutants and coverage on ECO 1's function and on ECO 2's
+eco3_steps() {
+    local product
+    for product in asap7 asap7_1400mhz asap7_compact ihp_spares; do
+        step "eco3_model_$product" make -f mk/eco3.mk PRODUCT="$product" model-test
+    done
+    step function_asap7_eco3 signoff run signoff/dec_asap7_eco3.toml --only lock,design,bench,mutants,coverage \
+        --out build/tests/function_asap7_eco3
+    step function_asap7_1400mhz_eco3 signoff run signoff/dec_asap7_1400mhz_eco3.toml \
+        --only lock,design,bench,mutants,coverage --out build/tests/function_asap7_1400mhz_eco3
+    step function_asap7_compact_eco3 signoff run signoff/dec_asap7_compact_eco3.toml --only lock,design,bench \
+        --out build/tests/function_asap7_compact_eco3
+    step function_ihp_spares_eco3 signoff run signoff/dec_ihp_spares_eco3.toml --only lock,design,bench \
+        --out build/tests/function_ihp_spares_eco3
+}
+
 step model make -f mk/model.mk model-test
 # The patched copy, which ECO 1's checks and the 1.4 GHz grade read
 step eco_source make -f mk/eco.mk src
@@ -130,11 +147,16 @@ step grade_source make -f mk/grade.mk src
 step eco2_source make -f mk/eco2.mk src
 step compact_source make -f mk/compact.mk src
 step ihp_spares_source make -f mk/ihp_spares.mk src
+# ECO 3's copies, one a product, from the copies above
+for product in asap7 asap7_1400mhz asap7_compact ihp_spares; do
+    step "eco3_source_$product" make -f mk/eco3.mk PRODUCT="$product" src
+done
 kit_steps asap7 &
 kit_steps ihp &
 eco_steps &
 grade_function_steps &
 eco2_steps &
+eco3_steps &
 step formal make -f mk/formal.mk mutant-proof
 step formal_bad make -f mk/formal.mk mutant-proof-bad
 step antenna_bad make -f mk/drc.mk antenna-strict-bad

@@ -1,0 +1,95 @@
+include = "signoff/dec_asap7_1400mhz.limits.toml"
+design = "eco/eco3/dec_asap7_1400mhz_eco3.json"
+
+[files]
+synth = "build/eco3/asap7_1400mhz/synth/raisin_dec.v"
+def = "build/eco3/asap7_1400mhz/final/raisin_dec.def"
+gds = "build/eco3/asap7_1400mhz/final/raisin_dec.gds"
+
+# The grade's clk_adc period, in the kit's unit, which the SDC reads
+[[mode]]
+name = "func"
+sdc = ["constraints/raisin_dec.sdc"]
+vars = { ADC_PERIOD = "714.2" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/raisin_dec.sdc"]
+vars = { ADC_PERIOD = "714.2" }
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Scan ports keep half of each period outside in functional mode too, as
+# in the shift mode above.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_adc_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters its domains through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_adc_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the tester drives the resets past the synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossings.bank_request", "crossings.bank_acknowledge", "crossings.coef_request", "crossings.coef_acknowledge", "crossings.overflow_request", "crossings.overflow_acknowledge"]
+reason = "handshake toggles, each through a two-flop dec_sync into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossings.saturated_request", "crossings.saturated_acknowledge"]
+reason = "the saturation handshake of ECO 1: request and acknowledge toggles, each through a two-flop dec_sync into the other clock, as for overflow"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossings.bank_hold_step", "crossings.bank_hold_dump", "crossings.bank_hold_delay", "crossings.bank_hold_freeze"]
+to = ["crossings.bank_step", "crossings.bank_dump", "crossings.bank_delay", "crossings.bank_freeze"]
+reason = "configuration bank held still in pclk from the request toggle until its acknowledge returns; clk_adc loads it when the synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossings.coef_hold_g", "crossings.coef_hold_c"]
+to = ["crossings.mirror_g", "crossings.mirror_c"]
+reason = "coefficient pair held still in clk_adc from the request toggle until its acknowledge returns; the pclk mirror loads it when the synchronized request differs from its acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register bus answers on the first selected cycle whatever apb_penable is, and no register has bits above 15"
+
+[power]
+mode = "func"
+
+# ECO 3 starts from ECO 2's final layout of the grade. Every cell stays, in
+# its place and with its master, fill included, and the clock tree keeps its
+# cells and sinks; the gates of the change are spares. Only M1 to M5 and V1
+# to V4 may change.
+[frozen]
+start = "build/eco2/asap7_1400mhz/final/raisin_dec.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "a metal-only change: the ports, the pin shapes and their order and the outline stay so that the chip's own layout is unchanged; the base layers and the clock tree stay so that no new cell masks are made and the clock's timing is the base's; the wires, vias and power grid from M6 up stay, and M5 and V4 change only because the buffered cfg_reset output that cfg_settled leaves runs on M5"
