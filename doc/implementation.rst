@@ -2377,3 +2377,114 @@ Cost
    * - static IR drop, worst rail (sign-off, from the pins)
      - 0.094%
      - 0.089%
+
+ECO 3: the configuration crossing
+---------------------------------
+
+ECO 3 mends two faults of the configuration crossing (``dec_cfg_sync``)
+that every product carried up to release 1.7.
+
+- A write burst could apply in part. The ``pclk`` side copied the bank into
+  its held transfer register at the edge that ended the access phase of a
+  burst's first write, so that write crossed alone, and a dump boundary
+  between it and the next transfer applied it without the rest of the burst
+  for a whole window.
+- A minimum ``presetn`` pulse whose fall the ``pclk`` synchronizer resolves
+  an edge late resets the ``pclk`` side only after ``presetn`` has risen.
+  The ``clk_adc`` side, released by its own synchronizer two edges after the
+  rise, then took the bank request from before the reset (an odd number of
+  transfers leaves it at 1) for a new one and loaded the held bank, which
+  has no reset. The old settings became active at the next boundary while
+  the registers read their reset values.
+
+The mends are two terms in the RTL (``eco/eco3/rtl.patch``, on ECO 1's and
+ECO 2's sources alike):
+
+- A transfer starts only at a ``pclk`` edge where ``apb_psel`` is low, so
+  every write of a burst waits in ``bank_pending`` and the burst crosses
+  whole at the first idle edge after it. A single write crosses one
+  ``pclk`` edge later than before, which the specification's window of
+  ``4 * Tpclk + 16 * Tadc`` still covers. Software that holds ``apb_psel``
+  high without a break also holds off every transfer, as the definition of
+  a burst says.
+- ``cfg_settled``, the ``clk_adc`` side's one-edge hold after its
+  synchronizer, rises only once the synchronized bank request reads zero.
+  After a normal reset the ``pclk`` side has forced the request to zero long
+  before, so nothing moves. In the late case every ``clk_adc`` handshake
+  waits until the ``pclk`` side has been reset. The coefficient mirror,
+  OVERFLOW and SATURATED handshakes then start from agreeing toggle pairs as
+  after any reset, and the loaded bank keeps its reset values.
+
+A request toggled by a write made while ``presetn`` is low, in the
+``pclk`` edge before the late synchronizer asserts, could still meet the
+``clk_adc`` side's release. Software keeps the bus idle while ``presetn`` is
+low, as APB requires, so we accepted that case.
+
+Why an ECO on each layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is a few gates in one small unit. Three products have spare
+cells (the 1.4 GHz grade, the compact derivative and the second IHP base),
+so their change is made in metal alone, and their cell masks and the clock
+tree are those of the signed-off layouts. The 1.2 GHz block on release 1.2's
+base has no spares, so its gates are placed and routed by ECO 1's placement
+script on ECO 1's layout, with every cell held. A new run from synthesis
+would have given four new layouts to close again, at 1.2 and 1.4 GHz with
+under 15 ps of setup slack, for three gates of logic.
+
+.. list-table:: ECO 3 levels
+   :header-rows: 1
+
+   * - level
+     - starts from
+     - gates
+     - layers that differ from the start's GDS (run 27)
+   * - ``dec_asap7_eco3``
+     - ``dec_asap7_eco1``
+     - OR2, INV, OA21 added and placed
+     - the base layers where the three gates and their fillers stand, M1 to M5, V0 to V4
+   * - ``dec_asap7_1400mhz_eco3``
+     - ``dec_asap7_1400mhz_eco2``
+     - NOR2, two INV, OA21 from spares
+     - M2 to M5, V1 to V4
+   * - ``dec_asap7_compact_eco3``
+     - ``dec_asap7_compact``
+     - NOR2, two INV, OA21 from spares
+     - M2 to M4, V1 to V3
+   * - ``dec_ihp_spares_eco3``
+     - ``dec_ihp_spares_eco2``
+     - NOR2, three INV, O21AI from spares
+     - Metal1 to Metal3, Via1, Via2
+
+ECO 3 at gate level
+~~~~~~~~~~~~~~~~~~~
+
+On ASAP7 synthesis builds the inverted start as one AO332 gate, idle with
+a write pending or just made, and it has two loads: the OR that selects
+the held registers' old value and the AND that feeds the request and
+pending registers. A NOR2 with ``apb_psel`` and an inverter give the same
+signal with psel ORed in, and both loads move to it. ``cfg_settled``'s new
+next state is an OA21 of its own output (through an inverter, since
+ASAP7's scan flops give only QN), the synchronized request inverted (the
+synchronizer's own QN) and the synchronizer's output, which was its D
+before. On the 1.2 GHz block the OR2 that the full library offers replaces
+the NOR2 and inverter.
+
+On IHP synthesis builds the start from the handshake's idle state (an
+XNOR), whose two loads are the start gate and the pending register's NOR3.
+An inverter and a NOR2 with ``apb_psel`` give idle with psel low, and both
+loads move to it. ``cfg_settled``'s next state is an O21AI of its output,
+the synchronized request inverted and the synchronizer's output, and an
+inverter. Two inverters of the nearest cluster are taken or shut in by held
+wires, and ``cfg_settled`` lies beside another cluster, so its two gates
+name their spares there.
+
+``eco/eco3/eco3.tcl`` is ECO 2's spare script with one addition: a gate's
+input pin may move to a net of the change (``eco_pins``). The gate files
+(``eco/eco3/gates_*.tcl``) name the nets of each frozen layout, and the
+script stops where a name is missing or a touched net runs above the
+layers that the change may redraw. On the 1.4 GHz grade the synchronizer's
+buffered output, which ``cfg_settled``'s D leaves, runs on M5, so there the
+change redraws M5 and V4 too. Equivalence (``equiv`` and ``rtl`` against the
+patched RTL) proves each result, and the ``frozen`` check and the mask
+compare hold each layout to its layers.

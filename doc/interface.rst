@@ -184,10 +184,10 @@ whatever ``apb_penable`` is. A write takes effect at that same edge. A normal
 access (setup phase, then access phase) therefore has no wait state. If
 ``presetn`` takes effect between that edge and the access phase, the answer is
 masked and the register is reset, and the access is answered again after the
-release, so such a write lands once after the reset. An access
-whose setup phase came while the ``pclk`` domain was still in reset gets one
-wait state, and an access that starts in the first cycle after reset ends is
-answered normally. ``apb_pready`` is high for exactly one cycle per access.
+release, so such a write lands once after the reset. An access whose setup phase came while the ``pclk`` domain was still in
+reset is answered at release edge 3, so it gets one wait state if it was set
+up at release edge 2 and two if at release edge 1. An access that starts in
+the first cycle after reset ends is answered normally. ``apb_pready`` is high for exactly one cycle per access.
 
 Register map
 ------------
@@ -320,7 +320,7 @@ Where requests meet
    * - case
      - outcome
    * - configuration write near a dump boundary
-     - the bank applies at that boundary if the burst ended ``4 * Tpclk + 16 * Tadc`` before it, at the next one if it ended after it, and either in between
+     - a burst is a run of accesses with ``apb_psel`` high from one to the next, with no idle ``pclk`` cycle between them, and it applies whole at one boundary: at that boundary if its last access phase ended ``4 * Tpclk + 16 * Tadc`` before it, at the next one if it ended after it, and either in between
    * - configuration write meeting a coefficient update
      - the update at a window's end uses the STEP and FREEZE that were active during that window; the write applies from a later boundary
    * - GAIN or COUPLING read meeting a coefficient transfer
@@ -346,10 +346,10 @@ Where requests meet
    * - ``presetn`` alone
      - registers to reset values, OVERFLOW and SATURATED cleared; the ``clk_adc`` loaded bank returns to reset values two ``clk_adc`` edges after ``presetn`` falls and becomes active at the next boundary; ``apb_pready`` falls at the second ``pclk`` edge; the datapath runs on
    * - ``presetn`` alone, with a saturation request in flight or pending
-     - the request is lost with the bit, which reads 0 after the reset; a clipped sample that reaches the output buffer at the third ``clk_adc`` edge after ``presetn`` rises, or later, sets the bit again
+     - the request is lost with the bit, which reads 0 after the reset; a clipped sample that reaches the output buffer at the third ``clk_adc`` edge after ``presetn`` rises, or later, sets the bit again. One that reaches it at the first or second edge sets nothing, and the same holds for a dropped sample and OVERFLOW. When the ``pclk`` synchronizer takes its edge more, these edges come later by the ``clk_adc`` side's wait for the bank request to clear
    * - writes while ``clk_adc`` is in reset
      - the bank is loaded and becomes active at once, and applies from word ``n = 0``
    * - APB access in the first cycle after ``presetn`` is released
-     - answered with no wait state if its setup edge is the first active edge, with one wait state if the setup phase fell in reset
+     - answered with no wait state if its setup edge is the first active edge. An access whose setup phase came while the ``pclk`` domain was still in reset is answered at release edge 3, so it gets one wait state if it was set up at release edge 2 and two if at release edge 1
    * - write to ID, GAIN or COUPLING in the first cycle after ``presetn`` is released, or set up while ``presetn`` is asserted (ECO 2)
      - the wait states of any access there, as in the row above; then ``apb_pslverr = 1``, and every register keeps its reset value

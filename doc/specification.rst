@@ -107,8 +107,9 @@ write takes effect. Each of the three outputs is its register ANDed with the
 registered "out of reset" flag of its domain, so it changes only after a rising
 edge of its own clock.
 
-In ``test_mode`` each reset synchronizer output follows its reset port
-directly, so the tester controls reset.
+In ``test_mode`` each reset synchronizer output, which is also its domain's
+out-of-reset flag, follows its reset port directly, so the three outputs fall
+with the pin.
 
 Modulator interface
 -------------------
@@ -308,28 +309,34 @@ The register bus holds STEP, DUMP, DELAY and FREEZE in ``pclk``. The
 and the active bank, which the datapath uses.
 
 - Any write to one of the four registers marks the ``pclk`` bank as changed.
-  When the handshake is idle and the bank has changed, the whole bank is copied
-  into a held transfer register and a request toggles. The ``clk_adc`` side
-  sees the toggle through a two-flop synchronizer, loads the held bank into
-  its loaded bank, and toggles its acknowledge back.
-- A loaded bank becomes active at the next dump boundary. While the
-  ``clk_adc`` domain is in reset, the active bank follows the loaded bank on
-  every clock, so settings written during a ``clk_adc`` reset, or waiting when
-  it starts, apply from word ``n = 0``.
-- A write burst takes effect at a given boundary if its last access phase ends
-  at least ``4 * Tpclk + 16 * Tadc`` before that boundary, and at the next
-  boundary if it ends after it. In between the outcome is one of the two. The
-  testbench keeps every write out of that window.
+  At a ``pclk`` edge where the handshake is idle, the bank has changed and
+  ``apb_psel`` is low, the whole bank is copied into a held transfer register
+  and a request toggles. The ``clk_adc`` side sees the toggle through a
+  two-flop synchronizer, loads the held bank into its loaded bank, and toggles
+  its acknowledge back.
+- A loaded bank becomes active at the next dump boundary. A bank that becomes
+  active at boundary ``b`` is used from word ``W[b]`` on, DELAY included.
+  While the ``clk_adc`` domain is in reset, the active bank follows the loaded
+  bank on every clock, so settings written during a ``clk_adc`` reset, or
+  waiting when it starts, apply from word ``n = 0``.
+- A burst is a run of accesses with ``apb_psel`` high from one to the next,
+  with no idle ``pclk`` cycle between them, and it applies whole at one
+  boundary. A burst of writes takes effect at a given boundary if its last
+  access phase ends at least ``4 * Tpclk + 16 * Tadc`` before that boundary,
+  and at the next boundary if it ends after it. In between the outcome is one
+  of the two. A single write is a burst of one. The testbench keeps every
+  burst out of that window.
 
 Coefficients cross back by free-running transfers of the same kind, each
 started as soon as the last is acknowledged, so the ``pclk`` mirror of ``g``
 and ``c`` is current within two round trips, and reads never wait for
 ``clk_adc``. After a ``presetn`` reset the mirror reads the reset values
-(1.0 and 0) until its first transfer lands, at most three ``pclk`` edges after
-the release.
+(1.0 and 0) until its first transfer lands, at release edge 5 at the latest,
+so a read registered from release edge 6 on returns the current values.
 
-The handshakes rely on ``clk_adc`` being faster than ``pclk``, as it is in both
-products (a ratio of 6 on ASAP7, 7 on its 1.4 GHz grade and 3.6 on IHP). Every
+The handshakes need ``clk_adc`` at least twice as fast as ``pclk``. Both
+products have more (a ratio of 6 on ASAP7, 7 on its 1.4 GHz grade and 3.6 on
+IHP). Every
 handshake register is reset by ``presetn``, on each side through its own
 synchronizer, so a ``clk_adc`` reset alone never cuts a transfer in half. A
 GAIN read returns the mirrored ``g`` and copies the mirrored ``c`` into a
@@ -355,8 +362,18 @@ of the write window before a boundary. The second-edge timing is exact in the
 RTL and at gate level, but in silicon the synchronizer may take one edge more,
 which is why software keeps ``presetn`` out of that window.
 
-An APB access whose setup phase falls while ``presetn`` is still synchronizing
-its release gets one wait state (see :doc:`interface`).
+The ``clk_adc`` side of the crossings leaves reset one edge after its
+synchronizer releases, and not before the bank request that it receives reads
+zero. When the ``pclk`` synchronizer takes its edge more on a minimum pulse,
+the ``pclk`` side is reset only after ``presetn`` has risen, and the
+``clk_adc`` side then waits for it, so that no request from before the reset
+is taken for a new one. The ``clk_adc`` edges that this section and the
+status sections count from the rise of ``presetn`` then come later by that
+wait.
+
+An access whose setup phase came while the ``pclk`` domain was still in reset
+is answered at release edge 3, so it gets one wait state if it was set up at
+release edge 2 and two if at release edge 1.
 
 Overflow status
 ---------------
@@ -366,7 +383,8 @@ request that is held until the ``pclk`` side acknowledges it, which sets the
 bit within ``8 * Tpclk + 16 * Tadc`` of the drop. Drops that come while a
 request is pending merge into it. Writing 1 clears the bit. When a set and a
 clear meet in the same ``pclk`` cycle, the set wins, so a drop is never lost.
-A drop while ``presetn`` is asserted is cleared with the bit.
+A drop while ``presetn`` is asserted is cleared with the bit, and so is a
+drop at the first or second ``clk_adc`` edge after ``presetn`` rises.
 
 Saturation status
 -----------------
@@ -410,7 +428,9 @@ the datapath and set nothing. A
 ``presetn`` reset alone clears the bit and forces both toggles of the pair to
 zero, so a request in flight or pending is lost. A clipped sample sets the bit
 again if it reaches the output buffer at the third ``clk_adc`` edge after
-``presetn`` rises or later, so that its request toggles at the fourth.
+``presetn`` rises or later, so that its request toggles at the fourth. One
+that reaches it at the first or second edge sets nothing, and the same holds
+for a dropped sample and OVERFLOW.
 
 Release 1.3 changes nothing else: ID reads 0x5244_0101 (release 1.2 read
 0x5244_0100), and every other register bit, the ports and the output stream
