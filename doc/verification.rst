@@ -117,6 +117,37 @@ The sign-off command runs both on their RTL, synthesized and final netlists,
 with coverage and mutants (run 25), and ``make ihp-eco2-checks`` runs the
 four-state check on ECO 2's final netlist.
 
+ECO 3 (levels ``dec_asap7_eco3``, ``dec_asap7_1400mhz_eco3``,
+``dec_asap7_compact_eco3`` and ``dec_ihp_spares_eco3``) runs each product's
+testbench and cases with ``eco/eco3/tb.patch`` and ``eco/eco3/model.patch``
+applied (``make -f mk/eco3.mk PRODUCT=... src``). The model loads the writes
+of a burst as one bank, with the window counted from the end of the burst's
+last access phase, and refuses a case whose boundary falls inside that
+window. A ``presetn`` line with address 01 moves the pin a tenth of a
+``pclk`` period after a rising edge instead of at the falling edge. The
+bench cannot hold a flop inside the design, so a pulse low over two rising
+edges in this way stands for a three-edge pulse whose fall the first stage
+of the ``pclk`` synchronizer resolves one edge late: that stage sees the
+same. Two scenarios are appended to existing runs, since every level already
+has twelve, and a failing check stops the simulator, so each needs a run of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ECO 3 adds
+   * - ``test=align``
+     - four back-to-back writes (DELAY 9, STEP 6, FREEZE 0, DUMP 255) whose first access phase ends at least six ``clk_adc`` cycles before a boundary on every kit and whose last is answered after it; DELAY stays at its old value through the window that starts there and the whole bank applies at the next boundary, with reads of the four registers and a GAIN and COUPLING pair after it
+   * - ``test=config``
+     - three single writes (STEP 14, DELAY 9, DUMP 1023) after a ``presetn`` pulse, so that the bank request toggle ends at 1, a stall that sets OVERFLOW, then the late-resolving pulse; after it STATUS reads 0, the four registers read their reset values, a drop just after the release sets OVERFLOW, the reset bank is active at the next boundary, and a full-scale section sets SATURATED
+
+Both scenarios fail on the RTL of every product before ECO 3, in ``align``
+with the first word after the boundary (DELAY 9 active a window early) and in
+``config`` with the first word of the window after the reset (the stale bank
+active), at ASAP7's, the 1.4 GHz grade's and IHP's clock ratios, and all
+twelve runs pass with ECO 3 (run 27).
+
 Case files
 ----------
 

@@ -44,6 +44,20 @@ dec_asap7_1400mhz_eco2,setup_slack_ns,0.010825
 dec_asap7_1400mhz_eco2,synth_cells,19557
 dec_asap7_1400mhz_eco2,timed_endpoints,21808
 dec_asap7_1400mhz_eco2,wire_length_um,88202
+dec_asap7_1400mhz_eco3,bench_clocks_per_sample,4
+dec_asap7_1400mhz_eco3,cell_area_um2,3840.5
+dec_asap7_1400mhz_eco3,core_area_um2,6089.92
+dec_asap7_1400mhz_eco3,die_area_um2,6554.73
+dec_asap7_1400mhz_eco3,excepted_endpoints,4992
+dec_asap7_1400mhz_eco3,exceptions,12
+dec_asap7_1400mhz_eco3,hold_slack_ns,0.009528
+dec_asap7_1400mhz_eco3,max_delays_ns,10.7142
+dec_asap7_1400mhz_eco3,period_ns,0.7142
+dec_asap7_1400mhz_eco3,power_mw,14.5486
+dec_asap7_1400mhz_eco3,setup_slack_ns,0.010825
+dec_asap7_1400mhz_eco3,synth_cells,19504
+dec_asap7_1400mhz_eco3,timed_endpoints,21808
+dec_asap7_1400mhz_eco3,wire_length_um,88256.7
 dec_asap7_compact,bench_clocks_per_sample,4
 dec_asap7_compact,cell_area_um2,3780.36
 dec_asap7_compact,core_area_um2,4986.36
@@ -59,6 +73,20 @@ dec_asap7_compact,setup_slack_ns,0.011824
 dec_asap7_compact,synth_cells,19228
 dec_asap7_compact,timed_endpoints,21808
 dec_asap7_compact,wire_length_um,85332.9
+dec_asap7_compact_eco3,bench_clocks_per_sample,4
+dec_asap7_compact_eco3,cell_area_um2,3780.36
+dec_asap7_compact_eco3,core_area_um2,4986.36
+dec_asap7_compact_eco3,die_area_um2,5407.43
+dec_asap7_compact_eco3,excepted_endpoints,4992
+dec_asap7_compact_eco3,exceptions,12
+dec_asap7_compact_eco3,hold_slack_ns,0.007889
+dec_asap7_compact_eco3,max_delays_ns,10.8333
+dec_asap7_compact_eco3,period_ns,0.8333
+dec_asap7_compact_eco3,power_mw,12.2464
+dec_asap7_compact_eco3,setup_slack_ns,0.011824
+dec_asap7_compact_eco3,synth_cells,19072
+dec_asap7_compact_eco3,timed_endpoints,21808
+dec_asap7_compact_eco3,wire_length_um,85377.2
 dec_asap7_eco1,bench_clocks_per_sample,4
 dec_asap7_eco1,cell_area_um2,3703.6
 dec_asap7_eco1,core_area_um2,6089.92
@@ -74,6 +102,20 @@ dec_asap7_eco1,setup_slack_ns,0.014241
 dec_asap7_eco1,synth_cells,19066
 dec_asap7_eco1,timed_endpoints,21808
 dec_asap7_eco1,wire_length_um,83340.8
+dec_asap7_eco3,bench_clocks_per_sample,4
+dec_asap7_eco3,cell_area_um2,3703.83
+dec_asap7_eco3,core_area_um2,6089.92
+dec_asap7_eco3,die_area_um2,6554.73
+dec_asap7_eco3,excepted_endpoints,4992
+dec_asap7_eco3,exceptions,12
+dec_asap7_eco3,hold_slack_ns,0.008396
+dec_asap7_eco3,max_delays_ns,10.8333
+dec_asap7_eco3,period_ns,0.8333
+dec_asap7_eco3,power_mw,12.1769
+dec_asap7_eco3,setup_slack_ns,0.014241
+dec_asap7_eco3,synth_cells,19127
+dec_asap7_eco3,timed_endpoints,21808
+dec_asap7_eco3,wire_length_um,83367.1
 dec_ihp,bench_clocks_per_sample,4
 dec_ihp,cell_area_um2,613322
 dec_ihp,core_area_um2,990945
@@ -134,3 +176,17 @@ dec_ihp_spares_eco2,setup_slack_ns,0.542772
 dec_ihp_spares_eco2,synth_cells,29578
 dec_ihp_spares_eco2,timed_endpoints,21808
 dec_ihp_spares_eco2,wire_length_um,1.25781e+06
+dec_ihp_spares_eco3,bench_clocks_per_sample,4
+dec_ihp_spares_eco3,cell_area_um2,625572
+dec_ihp_spares_eco3,core_area_um2,990945
+dec_ihp_spares_eco3,die_area_um2,1.0115e+06
+dec_ihp_spares_eco3,excepted_endpoints,4992
+dec_ihp_spares_eco3,exceptions,12
+dec_ihp_spares_eco3,hold_slack_ns,0.049974
+dec_ihp_spares_eco3,max_delays_ns,45.5555
+dec_ihp_spares_eco3,period_ns,5.5555
+dec_ihp_spares_eco3,power_mw,51.8558
+dec_ihp_spares_eco3,setup_slack_ns,0.542772
+dec_ihp_spares_eco3,synth_cells,29553
+dec_ihp_spares_eco3,timed_endpoints,21808
+dec_ihp_spares_eco3,wire_length_um,1.25889e+06
