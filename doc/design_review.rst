@@ -980,3 +980,107 @@ findings below.
        is checked against a fresh fill of every layer; the Activ margin is
        stated, and the density report fails first if it is lost.
      - ``fill-check`` of ``mk/ihp_eco2.mk``; density report
+
+ECO 3 review
+------------
+
+The plan of ECO 3 (see :doc:`implementation`, ECO 3: the configuration
+crossing) was given with the requirements, the specification, the interface,
+the RTL before the change and the RTL patch to a reviewer who had no part in
+it. The layouts of run 27 had been made before the review, and none of the
+findings changed the RTL, so they stand. The reviewer ran each case on the
+patched RTL in a testbench of its own, with copies of the synchronizers that
+can keep the first stage's old value over a chosen edge, at clock ratios
+from 2 to 12, and checked power-up from unknown states on a reduced top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A write, an idle cycle, a second write, an idle cycle, then 300
+       back-to-back reads. At ratio 2 the first transfer's acknowledge is
+       not back at the second write's only idle edge, so that write waits
+       through the reads and applies four windows late (ratios 2 to 3.0
+       fail, 3.2 and up pass in the RTL; in silicon an acknowledge that a
+       synchronizer resolves an edge late can do the same at higher
+       ratios).
+     - high
+     - The specification now says that the window assumes an idle cycle
+       once the earlier transfer has returned, and that a burst held back
+       by unbroken traffic counts its window from the next idle edge. A
+       mend in the RTL needs a flop that records whether the current run
+       of accesses has written, which a metal-only change could not give;
+       it is listed in the release notes.
+     - the review's own runs; no project test
+   * - C2
+     - A write set up in the ``pclk`` cycle in which ``presetn`` falls,
+       with the ``pclk`` reset synchronizer resolving late, starts its
+       transfer at the third edge, because the start now waits for
+       ``apb_psel`` low. If ``presetn`` rises within a setup window of that
+       edge and the request synchronizer also resolves late,
+       ``cfg_settled`` rises before the request reads 1, and the held bank
+       loads twice: STEP reads 10 while the active bank holds the write.
+     - high
+     - Not mended. Two zero reads of the request before ``cfg_settled``
+       rises close it (tried by the reviewer) at the cost of a flop and one
+       ``clk_adc`` edge more on every reset. The case needs three
+       coincidences within a setup window; it is listed in the release
+       notes, and the implementation notes no longer call it out of
+       contract.
+     - the review's own runs; no project test
+   * - C3
+     - The plan said that in the late case every handshake waits for the
+       ``pclk`` reset; with an even number of earlier transfers the request
+       already reads 0 and nothing waits.
+     - medium
+     - The implementation notes say when the wait happens and why the
+       other handshakes agree without it.
+     - text
+   * - C4
+     - At a ratio of exactly 2, with late synchronizers and edges that
+       coincide, the mirror's first transfer lands at release edge 6.
+     - medium
+     - The specification gives release edge 5 for the RTL and one edge more
+       where a synchronizer takes its edge more.
+     - text
+   * - C5
+     - Settings written during a ``clk_adc`` reset miss word ``n = 0`` if
+       the write ends less than about 1.1 ``Tpclk`` before the release
+       (1.4 at ratio 2), a margin that the start at an idle edge widened.
+     - medium
+     - The specification now gives the window, ``4 * Tpclk + 16 * Tadc``
+       before ``rst_adc_n`` rises, as for a boundary.
+     - text; the writes that ``adc_reset`` makes in a reset end over 100
+       ``clk_adc`` cycles before its release (read from the case
+       generator), against a window of at most 44
+   * - C6
+     - The wait for the bank request after a late ``pclk`` reset has no
+       stated bound; drops and clips at the third to fifth edge after the
+       rise were lost at ratios 6 to 12.
+     - low
+     - The specification states it: the third ``clk_adc`` edge after the
+       first ``pclk`` edge that follows the rise.
+     - text
+   * - C7
+     - The ``cfg_changed`` term of the start cannot fire under legal APB,
+       since it is high only in an access phase, when ``apb_psel`` is high.
+     - low
+     - Kept: it acts only where a master drops ``apb_psel`` in an access
+       phase, and taking it out would be a change for no function.
+     - none
+
+The reviewer found sound, by simulation: burst atomicity, the single-write
+window at 14 ratios from 2 to 12 with and without a transfer in flight (at
+most 3.41 ``Tpclk`` against the window), the wait states after ``presetn``,
+drops and clips at the first, second and third edge after ``presetn`` rises,
+the mirror's landing, the original late-reset case before and after the
+change, ``test_mode``, and power-up from unknown states (on a reduced top,
+with iverilog). By reasoning: a ``clk_adc`` reset alone cannot cut a
+transfer, a long ``apb_psel`` delays only bank transfers, and a late
+``pclk`` reset loses no OVERFLOW or SATURATED request.

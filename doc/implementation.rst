@@ -2410,15 +2410,29 @@ ECO 2's sources alike):
 - ``cfg_settled``, the ``clk_adc`` side's one-edge hold after its
   synchronizer, rises only once the synchronized bank request reads zero.
   After a normal reset the ``pclk`` side has forced the request to zero long
-  before, so nothing moves. In the late case every ``clk_adc`` handshake
-  waits until the ``pclk`` side has been reset. The coefficient mirror,
-  OVERFLOW and SATURATED handshakes then start from agreeing toggle pairs as
-  after any reset, and the loaded bank keeps its reset values.
+  before, so nothing moves. In the late case with the request at 1 every
+  ``clk_adc`` handshake waits until the ``pclk`` side's reset has cleared
+  it, and the loaded bank keeps its reset values. With the request at 0
+  nothing waits and nothing stale can load. In both cases the coefficient
+  mirror, OVERFLOW and SATURATED handshakes start from toggle pairs that
+  agree once both sides have been reset: the ``clk_adc`` side requests and
+  the ``pclk`` side only acknowledges, so a mismatch in between gives at most
+  one more transfer of a held pair that stays still, or a set of a status
+  bit that the ``pclk`` reset then clears.
 
-A request toggled by a write made while ``presetn`` is low, in the
-``pclk`` edge before the late synchronizer asserts, could still meet the
-``clk_adc`` side's release. Software keeps the bus idle while ``presetn`` is
-low, as APB requires, so we accepted that case.
+One case is left open. A write set up in the ``pclk`` cycle in which
+``presetn`` falls, with the ``pclk`` reset synchronizer resolving late,
+starts its transfer at the third edge, since the start waits for
+``apb_psel`` low. If ``presetn`` rises within a setup window of that edge
+and the request synchronizer resolves late as well, ``cfg_settled`` rises
+before the request reads 1, and the held bank loads. Two zero reads of the
+request before ``cfg_settled`` rises would close it, for a flop and one
+``clk_adc`` edge more on every reset. It needs three coincidences within a
+setup window, and we left it, as the release notes say. The same holds for a
+burst that ends while the transfer before it is out and is followed by
+unbroken traffic: it waits for the next idle edge (see :doc:`specification`,
+Configuration), and a mend needs a flop that records whether the current run
+of accesses has written.
 
 Why an ECO on each layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -282,6 +282,41 @@ The views are built by ``make ihp-eco2`` and read back by ``make
 ihp-eco2-checks``. A later change to the IHP product can again be made in
 metal on the same base, from the spares that ECO 2 left free.
 
+ECO 3 on every product
+----------------------
+
+From release 1.8 every product carries ECO 3 (levels ``dec_asap7_eco3``,
+``dec_asap7_1400mhz_eco3``, ``dec_asap7_compact_eco3`` and
+``dec_ihp_spares_eco3``), made on the product's release 1.7 layout. The
+ports, pins, outline and LEF are unchanged, and ID still reads 0x5244_0102
+(0x5244_0101 on the 1.2 GHz block).
+
+What software sees change:
+
+- The writes of a burst (accesses with ``apb_psel`` high from one to the
+  next, with no idle ``pclk`` cycle) take effect together at one dump
+  boundary. A driver that writes STEP, DUMP, DELAY and FREEZE back to back
+  gets them applied as one bank.
+- The bank crosses only at a ``pclk`` edge where ``apb_psel`` is low. A
+  master that keeps ``apb_psel`` high for a long run of accesses, such as
+  back-to-back polling of STATUS, holds the settings back until it pauses
+  for one cycle. The window of ``4 * Tpclk + 16 * Tadc`` counts from the end
+  of the run.
+- After a ``presetn`` pulse, the loaded bank returns to the reset values,
+  also when the ``pclk`` synchronizer takes its edge more. The release notes
+  list the one race that is left.
+- A burst that ends while the transfer before it is still out and is
+  followed by unbroken traffic waits for the next idle cycle, so a driver
+  that needs the window should leave ``apb_psel`` low for a cycle after its
+  writes.
+
+The views are built by ``make eco3`` in ``build/eco3/<product>/final/``
+(product ``asap7``, ``asap7_1400mhz``, ``asap7_compact`` or ``ihp_spares``)
+and read back by ``make eco3-checks``. Each product's LEF equals its start
+layout's, which ``scripts/lef_compare.py`` checks. The three products with
+spares keep their cell masks, and the 1.2 GHz block gets three new cells
+placed among ECO 1's.
+
 Hand-off
 --------
 

@@ -318,7 +318,8 @@ and the active bank, which the datapath uses.
   active at boundary ``b`` is used from word ``W[b]`` on, DELAY included.
   While the ``clk_adc`` domain is in reset, the active bank follows the loaded
   bank on every clock, so settings written during a ``clk_adc`` reset, or
-  waiting when it starts, apply from word ``n = 0``.
+  waiting when it starts, apply from word ``n = 0`` if their burst ends at
+  least ``4 * Tpclk + 16 * Tadc`` before ``rst_adc_n`` rises.
 - A burst is a run of accesses with ``apb_psel`` high from one to the next,
   with no idle ``pclk`` cycle between them, and it applies whole at one
   boundary. A burst of writes takes effect at a given boundary if its last
@@ -326,13 +327,21 @@ and the active bank, which the datapath uses.
   and at the next boundary if it ends after it. In between the outcome is one
   of the two. A single write is a burst of one. The testbench keeps every
   burst out of that window.
+- The window assumes that ``apb_psel`` is low for a cycle once the transfer
+  before the burst's has returned, one handshake round trip after it
+  started. A burst that ends while that transfer is still out, and is
+  followed by another burst with no such cycle, waits in ``bank_pending``
+  until the next ``pclk`` edge with ``apb_psel`` low, and its window counts
+  from that edge.
 
 Coefficients cross back by free-running transfers of the same kind, each
 started as soon as the last is acknowledged, so the ``pclk`` mirror of ``g``
 and ``c`` is current within two round trips, and reads never wait for
 ``clk_adc``. After a ``presetn`` reset the mirror reads the reset values
 (1.0 and 0) until its first transfer lands, at release edge 5 at the latest,
-so a read registered from release edge 6 on returns the current values.
+so a read registered from release edge 6 on returns the current values. In
+silicon a synchronizer may take one edge more, and the transfer then lands
+one edge later.
 
 The handshakes need ``clk_adc`` at least twice as fast as ``pclk``. Both
 products have more (a ratio of 6 on ASAP7, 7 on its 1.4 GHz grade and 3.6 on
@@ -367,9 +376,11 @@ synchronizer releases, and not before the bank request that it receives reads
 zero. When the ``pclk`` synchronizer takes its edge more on a minimum pulse,
 the ``pclk`` side is reset only after ``presetn`` has risen, and the
 ``clk_adc`` side then waits for it, so that no request from before the reset
-is taken for a new one. The ``clk_adc`` edges that this section and the
-status sections count from the rise of ``presetn`` then come later by that
-wait.
+is taken for a new one. The wait happens only when the request was at 1,
+after an odd number of transfers, and it ends at the third ``clk_adc`` edge
+after the first ``pclk`` edge that follows the rise of ``presetn``. The
+``clk_adc`` edges that this section and the status sections count from the
+rise of ``presetn`` then come later by that wait.
 
 An access whose setup phase came while the ``pclk`` domain was still in reset
 is answered at release edge 3, so it gets one wait state if it was set up at
