@@ -48,6 +48,7 @@ dec_asap7_1400mhz_eco3,bench_clocks_per_sample,4
 dec_asap7_1400mhz_eco3,cell_area_um2,3840.5
 dec_asap7_1400mhz_eco3,core_area_um2,6089.92
 dec_asap7_1400mhz_eco3,die_area_um2,6554.73
+dec_asap7_1400mhz_eco3,die_aspect,5.00746
 dec_asap7_1400mhz_eco3,excepted_endpoints,4992
 dec_asap7_1400mhz_eco3,exceptions,12
 dec_asap7_1400mhz_eco3,hold_slack_ns,0.009528
@@ -77,6 +78,7 @@ dec_asap7_compact_eco3,bench_clocks_per_sample,4
 dec_asap7_compact_eco3,cell_area_um2,3780.36
 dec_asap7_compact_eco3,core_area_um2,4986.36
 dec_asap7_compact_eco3,die_area_um2,5407.43
+dec_asap7_compact_eco3,die_aspect,4.98361
 dec_asap7_compact_eco3,excepted_endpoints,4992
 dec_asap7_compact_eco3,exceptions,12
 dec_asap7_compact_eco3,hold_slack_ns,0.007889
@@ -106,6 +108,7 @@ dec_asap7_eco3,bench_clocks_per_sample,4
 dec_asap7_eco3,cell_area_um2,3703.83
 dec_asap7_eco3,core_area_um2,6089.92
 dec_asap7_eco3,die_area_um2,6554.73
+dec_asap7_eco3,die_aspect,5.00746
 dec_asap7_eco3,excepted_endpoints,4992
 dec_asap7_eco3,exceptions,12
 dec_asap7_eco3,hold_slack_ns,0.008396
@@ -180,6 +183,7 @@ dec_ihp_spares_eco3,bench_clocks_per_sample,4
 dec_ihp_spares_eco3,cell_area_um2,625572
 dec_ihp_spares_eco3,core_area_um2,990945
 dec_ihp_spares_eco3,die_area_um2,1.0115e+06
+dec_ihp_spares_eco3,die_aspect,4.99907
 dec_ihp_spares_eco3,excepted_endpoints,4992
 dec_ihp_spares_eco3,exceptions,12
 dec_ihp_spares_eco3,hold_slack_ns,0.049974
