@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 77df2e8. It makes ECO 3 on each product's release 1.7
+layout, which mends the configuration crossing in two places: a bank
+transfer starts only at a ``pclk`` edge where ``apb_psel`` is low, so the
+writes of a burst apply together at one dump boundary, and the ``clk_adc``
+side leaves a ``presetn`` reset only once the bank request reads zero, so a
+minimum pulse that the ``pclk`` synchronizer resolves an edge late no longer
+leaves the old bank loaded. Ports, pins, LEFs, IDs and every other register
+bit are unchanged. The specification and interface now define a burst and
+state the wait states after ``presetn``, the mirror's landing edge, the least
+clock ratio, ``test_mode``'s out-of-reset flags, the first word that uses a
+new DELAY and the status bits just after ``presetn`` rises.
+
+.. list-table:: The products' levels
+   :header-rows: 1
+
+   * - product
+     - level
+     - made on
+     - how
+   * - ASAP7 1.2 GHz block
+     - ``dec_asap7_eco3``
+     - ``dec_asap7_eco1``
+     - 3 cells placed and routed, every cell of ECO 1 held
+   * - ASAP7 1.4 GHz grade
+     - ``dec_asap7_1400mhz_eco3``
+     - ``dec_asap7_1400mhz_eco2``
+     - 4 spares in metal, M2 to M5 and V1 to V4 redrawn
+   * - ASAP7 compact derivative
+     - ``dec_asap7_compact_eco3``
+     - ``dec_asap7_compact``
+     - 4 spares in metal, M2 to M4 and V1 to V3 redrawn
+   * - IHP satellite product
+     - ``dec_ihp_spares_eco3``
+     - ``dec_ihp_spares_eco2``
+     - 5 spares in metal, Metal1 to Metal3 (fill included), Via1 and Via2 redrawn
+
+Setup and hold at every corner and the clock figures of each ECO 3 level
+equal those of the layout that it was made on, and its sign-off power lies
+within 0.001 mW of it (run 27). Wire grows by 26 to 1,080 um. The testbench of each ECO 3 level adds a burst
+of four writes across a boundary to ``align`` and a late-resolving
+``presetn`` pulse to ``config``; both fail on every product's RTL before
+ECO 3 and pass after it.
+
+The release run (run 28 in ``runs/``) made a fresh clone of 10862a5 beside
+the working checkout and ran ``make signoff``, which rebuilt all thirteen
+levels from synthesis and ran the sign-off command and the project's own
+checks on each. The nine earlier levels passed, and the four ECO 3 levels
+failed ``record`` alone, on a figure that their record lacked. With the
+record completed (77df2e8) they passed whole on the same build. Every level
+is SIGNOFF PASS with ``lock`` and ``record``, and the ECO levels with
+``frozen``, ``equiv`` and ``rtl``; every final DEF and netlist is the
+working checkout's.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Every row of ``signoff/pending`` stands as in release 1.7, and holds for
+the ECO 3 level of the same product, whose figures are its start's:
+``clock_insertion`` and ``clock_power`` on the 1.2 GHz block,
+``compact_workload_power`` and ``compact_route_overflow`` on the compact
+derivative, ``ihp_spares_clock_power`` (8.297 mW) on the IHP product, and
+the rows of release 1.2's and 1.3's IHP layouts.
+
+Other limitations, from the review of ECO 3 (findings C1 and C2):
+
+- A burst that ends while the transfer before it is still out, and is
+  followed by other accesses with ``apb_psel`` high throughout, waits for
+  the next idle ``pclk`` cycle. In the RTL this happens at clock ratios
+  below about 3.2, and in silicon a late acknowledge synchronizer can make
+  it happen at IHP's 3.6. The specification states it. A flop that records
+  whether the current run of accesses has written would let such a burst
+  go at once; the metal-only changes had none to give.
+- A write set up in the ``pclk`` cycle in which ``presetn`` falls can still
+  load its bank after a minimum pulse, when the ``pclk`` reset synchronizer
+  resolves late, ``presetn`` rises within a setup window of the third
+  ``pclk`` edge and the request synchronizer resolves late too. Two zero
+  reads of the request before ``cfg_settled`` rises would close it, for a
+  flop and one ``clk_adc`` edge on every reset.
+- Neither case has a project test: the bench cannot hold a synchronizer's
+  stage, and the first needs a ratio that no product has.
+- The four-state run covers each ECO 3 level's final netlist; the review's
+  power-up check from unknown states ran on a reduced top only.
+
 Release 1.7
 -----------
 
@@ -137,7 +223,7 @@ Other limitations:
   setup at the slow corner and move hold by under 5 ps (an estimate, run
   25), and the ``clk_adc`` mean arrival would rise to 1216.4 ps, 2.9 ps over
   release 1.3's fill-free figure.
-- The issue's target names the largest insertion at 1.214 ns, but release
+- Release 1.7's target names the largest insertion at 1.214 ns, but release
   1.3's 1.214 ns is its mean arrival; its largest is 1295.9 ps. The second
   base's mean is 1200.6 ps and its largest 1255.0 ps, under release 1.3's
   by either measure.

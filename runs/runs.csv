@@ -69,3 +69,9 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 26,ihp,"release run of release 1.7: make signoff in a fresh clone of e707078 beside the working checkout; the second IHP base (dec_ihp_spares), rebuilt byte for byte as in run 25",GDS,0.54277,0,0.049969,1,0,990945,625570,"SIGNOFF PASS (lock and record passing), release bars passed",26_release_1_7.rst
 26,ihp,"same: ECO 2 on the second base (dec_ihp_spares_eco2)",GDS,0.54277,0,0.049969,,0,990945,625570,"SIGNOFF PASS (lock, record, frozen, equiv and rtl passing), release bars passed",26_release_1_7.rst
 26,all,"same: the seven earlier levels, their final DEFs and netlists byte for byte as before the release; a second build with nothing changed rewrote no file",GDS,,,,,,,,SIGNOFF PASS on all seven (lock and record passing),26_release_1_7.rst
+27,asap7,ECO 3 on ECO 1 of the 1.2 GHz block: 3 gates placed and routed with every cell held,GDS,0.014241,0,0.008396,,0,6089.92,3703.83,"SIGNOFF PARTIAL: partial runs of every check but lock, levels, goals, faults and rebuilt, all passing",27_eco3.rst
+27,asap7,"ECO 3 on ECO 2 of the 1.4 GHz grade in metal alone: 4 spares, 10 nets, M2 to M5 and V1 to V4 changed",GDS,0.010825,0,0.009528,,0,6089.92,3840.5,"SIGNOFF PARTIAL: partial runs of every check but lock, levels, goals, faults and rebuilt, all passing",27_eco3.rst
+27,asap7,"ECO 3 on the compact derivative in metal alone: 4 spares, 10 nets, M2 to M4 and V1 to V3 changed",GDS,0.011824,0,0.007889,,0,4986.36,3780.36,"SIGNOFF PARTIAL: partial runs of every check but lock, levels, goals, faults and rebuilt, all passing",27_eco3.rst
+27,ihp,"ECO 3 on ECO 2 of the second IHP base in metal alone: 5 spares, 13 nets, Metal1 to Metal3 (fill redrawn), Via1 and Via2 changed",GDS,0.542772,0,0.049974,,0,990945,625572,"SIGNOFF PARTIAL: partial runs of every check but lock, levels, goals, faults and rebuilt, all passing",27_eco3.rst
+28,all,"release run of release 1.8: make signoff in a fresh clone of 10862a5 beside the working checkout, all thirteen levels rebuilt, final DEFs and netlists equal to the working checkout's",GDS,,,,,,,,SIGNOFF PASS on the nine earlier levels; the four ECO 3 levels failed record alone (die_aspect not recorded),28_release_1_8.rst
+28,all,same clone at 77df2e8 (the record completed): the four ECO 3 levels signed off again whole,GDS,,,,,0,,,"SIGNOFF PASS on all four (lock, record, frozen, equiv and rtl passing); the own checks passed on all thirteen layouts",28_release_1_8.rst
