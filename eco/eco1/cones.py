@@ -2,7 +2,7 @@
 """Gate-level patch of an ECO: the fan-in cones of new and changed registers.
 
 Usage: cones.py --new SYNTH.v --old FINAL.v --lib LIB... --changed NAME...
-                --scan-exclude PATTERN... --out PATCH.tcl
+                --scan-exclude PATTERN... [--prefix eco1] --out PATCH.tcl
 
 The cones are taken from the synthesized netlist of the patched RTL, back to
 registers and ports, which have the same names in both netlists. A cone gate
@@ -194,6 +194,7 @@ class Design:
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True)
     parser.add_argument("--old", required=True)
@@ -201,7 +202,11 @@ def main():
     parser.add_argument("--changed", nargs="*", default=[])
     parser.add_argument("--scan-exclude", nargs="*", default=[])
     parser.add_argument("--out", required=True)
+    # New cells and nets are named after the ECO, so a later ECO on the same
+    # layout gives them names of its own
+    parser.add_argument("--prefix", default="eco1")
     args = parser.parse_args()
+    PREFIX = args.prefix
 
     cells = netlist.read_liberty(args.lib)
     new = Design(args.new, cells)

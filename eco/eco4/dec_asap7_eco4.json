@@ -1,0 +1,90 @@
+{
+  "top": "raisin_dec",
+  "files": [
+    "build/eco4/asap7/src/rtl/dec_coef_pkg.sv",
+    "build/eco4/asap7/src/rtl/dec_sync.sv",
+    "build/eco4/asap7/src/rtl/dec_reset_sync.sv",
+    "build/eco4/asap7/src/rtl/kit/asap7/dec_clock_gate.sv",
+    "build/eco4/asap7/src/rtl/dec_mod_port.sv",
+    "build/eco4/asap7/src/rtl/dec_dither.sv",
+    "build/eco4/asap7/src/rtl/dec_combiner_lane.sv",
+    "build/eco4/asap7/src/rtl/dec_correlator.sv",
+    "build/eco4/asap7/src/rtl/dec_accumulator.sv",
+    "build/eco4/asap7/src/rtl/dec_lms.sv",
+    "build/eco4/asap7/src/rtl/dec_sinc4.sv",
+    "build/eco4/asap7/src/rtl/dec_halfband.sv",
+    "build/eco4/asap7/src/rtl/dec_output.sv",
+    "build/eco4/asap7/src/rtl/dec_apb_regs.sv",
+    "build/eco4/asap7/src/rtl/dec_cfg_sync.sv",
+    "build/eco4/asap7/src/rtl/raisin_dec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_adc",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_adc_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "raisin_dec_tb",
+    "files": [
+      "build/eco4/asap7/src/tb/raisin_dec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco4/asap7/src/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=lms +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=backpressure +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=gaps +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=registers +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=config +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=adc_reset +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=apb_reset +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=fullscale +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=align +pclk_ns=1.99992 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=saturation +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases",
+      "+test=saturation_reset +pclk_ns=5.0 +cases=build/eco4/asap7/src/tests/cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco4/asap7/src/model/raisin_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/asap7/config.mk",
+    "sdc": [
+      "constraints/raisin_dec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_clocks_per_sample",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

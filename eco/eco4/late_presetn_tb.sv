@@ -1,0 +1,318 @@
+`timescale 1ns/1ps
+// A presetn pulse that both synchronizers resolve an edge late, swept over the clock phase
+module late_presetn_tb;
+
+  logic        clk_adc = 1'b0;
+  logic        rst_adc_n = 1'b0;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [7:0]  apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [3:0]  mod_dither;
+  logic        ddc_valid;
+  logic [15:0] ddc_data;
+  logic [8:0]  scan_out;
+
+  raisin_dec dut (
+    .clk_adc    (clk_adc),
+    .rst_adc_n  (rst_adc_n),
+    .mod_valid  (1'b1),
+    .mod_coarse (20'h0),
+    .mod_fine   (24'h0),
+    .mod_dither (mod_dither),
+    .ddc_valid  (ddc_valid),
+    .ddc_data   (ddc_data),
+    .ddc_ready  (1'b1),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (9'h0),
+    .scan_out   (scan_out)
+  );
+
+  localparam bit [7:0] ADDRESS_STEP = 8'h04;
+  localparam bit [7:0] ADDRESS_DUMP = 8'h08;
+  localparam bit [7:0] ADDRESS_DELAY = 8'h0C;
+  localparam int PHASE_STEPS = 40;
+  // presetn rises this long after E3 (ns)
+  localparam real RISE_DELAYS[3] = '{0.020, 0.040, 0.080};
+  // presetn falls this long before E1 (ns)
+  localparam real FALL_LEAD = 0.020;
+
+  typedef struct packed {
+    bit [4:0]  step;
+    bit [15:0] dump;
+    bit [3:0]  delay;
+    bit        freeze;
+  } bank_t;
+
+  localparam bank_t RESET_BANK = '{5'd10, 16'd4095, 4'd4, 1'b0};
+  localparam bank_t WRITTEN_BANK = '{5'd14, 16'd255, 4'd9, 1'b0};
+
+  real   adc_ns;
+  real   pclk_ns;
+  real   adc_phase_ns;
+  real   rise_delay_ns;
+  real   start_ns;
+  string kit_name;
+  string point_name;
+  bit    running = 1'b0;
+  bit    point_failed;
+  bit    watching;
+  int    points = 0;
+  int    failed_points = 0;
+  int    hits = 0;
+
+  function automatic bank_t loaded_bank();
+    return '{dut.crossings.loaded_step, dut.crossings.loaded_dump, dut.crossings.loaded_delay,
+             dut.crossings.loaded_freeze};
+  endfunction
+
+  function automatic bank_t active_bank();
+    return '{dut.lms.active_step, dut.lms.active_dump, dut.lms.active_delay, dut.lms.active_freeze};
+  endfunction
+
+  function automatic string bank_text(bank_t bank);
+    return $sformatf("step %0d dump %0d delay %0d freeze %0d", bank.step, bank.dump, bank.delay, bank.freeze);
+  endfunction
+
+  // One line for the first mismatch of a point
+  function automatic void fail(string message);
+    if (!point_failed)
+      $display("LATE PRESETN FAIL %s: %s", point_name, message);
+    point_failed = 1'b1;
+  endfunction
+
+  task automatic wait_until(real moment_ns);
+    if (moment_ns > $realtime)
+      #(moment_ns - $realtime);
+  endtask
+
+  // Clocks from absolute edge times, so that no rounding builds up
+  task automatic drive_adc();
+    for (int edge_index = 0; running; edge_index++) begin
+      wait_until(start_ns + adc_phase_ns + adc_ns * edge_index);
+      clk_adc = 1'b1;
+      wait_until(start_ns + adc_phase_ns + adc_ns * (edge_index + 0.5));
+      clk_adc = 1'b0;
+    end
+  endtask
+
+  task automatic drive_pclk();
+    for (int edge_index = 0; running; edge_index++) begin
+      wait_until(start_ns + pclk_ns * (edge_index + 0.5));
+      pclk = 1'b1;
+      wait_until(start_ns + pclk_ns * (edge_index + 1.0));
+      pclk = 1'b0;
+    end
+  endtask
+
+  // Register bus, driven a tenth of a period after each edge
+  task automatic after_edge();
+    @(posedge pclk);
+    #(0.1 * pclk_ns);
+  endtask
+
+  task automatic setup_phase(bit [7:0] address, bit [31:0] data);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+  endtask
+
+  // Writes with psel high from one to the next, answered with no wait state
+  task automatic write_burst(bit [7:0] addresses[$], bit [31:0] values[$]);
+    after_edge();
+    foreach (addresses[index]) begin
+      setup_phase(addresses[index], values[index]);
+      after_edge();
+      apb_penable = 1'b1;
+      if (apb_pready !== 1'b1)
+        fail($sformatf("write of %0d to %02h gets a wait state", values[index], addresses[index]));
+      after_edge();
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic idle(int edges);
+    repeat (edges) @(posedge pclk);
+  endtask
+
+  // The request synchronizer's first flop keeps its old value over the
+  // first clk_adc edge after the request toggles
+  task automatic late_request();
+    @(posedge dut.crossings.bank_request or negedge running);
+    if (!running)
+      return;
+    force dut.crossings.bank_request_sync.meta = 1'b0;
+    @(posedge clk_adc);
+    #0.001;
+    release dut.crossings.bank_request_sync.meta;
+  endtask
+
+  // The loaded bank keeps the reset values from the third clk_adc edge after
+  // presetn falls until the check ends
+  task automatic watch_loaded();
+    bank_t bank;
+    repeat (3) @(posedge clk_adc);
+    while (watching) begin
+      @(negedge clk_adc);
+      bank = loaded_bank();
+      if (watching && bank !== RESET_BANK)
+        fail($sformatf("loaded bank %s at %0.3f ns, expected the reset values", bank_text(bank), $realtime));
+    end
+  endtask
+
+  task automatic run_point();
+    real e3_ns;
+    real first_adc_edge_ns;
+    real boundary_ns;
+    bit  answered;
+    bank_t bank;
+
+    points++;
+    point_failed = 1'b0;
+    point_name = $sformatf("%s clk_adc phase %0.4f ns, rise %0.0f ps after E3", kit_name, adc_phase_ns,
+                           1000.0 * rise_delay_ns);
+    start_ns = $realtime + pclk_ns;
+    rst_adc_n = 1'b0;
+    presetn = 1'b0;
+    running = 1'b1;
+    fork
+      drive_adc();
+      drive_pclk();
+    join_none
+
+    // Power-up, then DUMP 255 with STEP 14 in one transfer and DELAY 9 in a
+    // second, so the bank request is back at 0
+    idle(4);
+    #(0.1 * pclk_ns);
+    presetn = 1'b1;
+    idle(3);
+    write_burst('{ADDRESS_DUMP, ADDRESS_STEP}, '{255, 14});
+    idle(12);
+    write_burst('{ADDRESS_DELAY}, '{9});
+    idle(12);
+    bank = loaded_bank();
+    if (bank !== WRITTEN_BANK || dut.crossings.bank_request !== 1'b0)
+      fail($sformatf("before the pulse: loaded bank %s, bank request %b", bank_text(bank),
+                     dut.crossings.bank_request));
+
+    // The datapath starts with that bank, and its first window with it
+    @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    repeat (4) @(posedge clk_adc);
+    bank = active_bank();
+    if (bank !== WRITTEN_BANK)
+      fail($sformatf("before the pulse: active bank %s", bank_text(bank)));
+
+    // The setup phase of DUMP 1023 ends at E1, presetn falls FALL_LEAD
+    // before E1, and the pclk synchronizer's first flop holds 1 over E1, so
+    // the pclk side is reset only at E4 and E5
+    fork
+      late_request();
+    join_none
+    after_edge();
+    setup_phase(ADDRESS_DUMP, 1023);
+    fork
+      begin
+        #(0.9 * pclk_ns - FALL_LEAD);
+        presetn = 1'b0;
+        watching = 1'b1;
+        watch_loaded();
+      end
+      begin
+        #(0.9 * pclk_ns - FALL_LEAD / 2.0);
+        force dut.apb_reset.meta = 1'b1;
+        @(posedge pclk);
+        #0.001;
+        release dut.apb_reset.meta;
+      end
+    join_none
+    after_edge();
+    apb_penable = 1'b1;
+    answered = apb_pready === 1'b1;
+    after_edge();
+    if (!answered || dut.apb_rst_n !== 1'b1)
+      fail($sformatf("DUMP 1023 answered %b, pclk side out of reset at E2 %b", answered, dut.apb_rst_n));
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    e3_ns = $realtime;
+    fork
+      begin
+        @(posedge clk_adc);
+        first_adc_edge_ns = $realtime;
+      end
+    join_none
+    #(rise_delay_ns);
+    presetn = 1'b1;
+
+    // The next boundary must come well after the release, and the active
+    // bank must take the reset values there
+    repeat (8) @(posedge clk_adc);
+    @(negedge clk_adc iff dut.lms.boundary);
+    @(posedge clk_adc);
+    boundary_ns = $realtime;
+    @(negedge clk_adc);
+    bank = active_bank();
+    if (bank !== RESET_BANK)
+      fail($sformatf("active bank %s after the boundary at %0.3f ns, expected the reset values",
+                     bank_text(bank), boundary_ns));
+    watching = 1'b0;
+    if (first_adc_edge_ns > e3_ns + rise_delay_ns)
+      hits++;
+
+    running = 1'b0;
+    #(2.0 * pclk_ns);
+    if (point_failed)
+      failed_points++;
+  endtask
+
+  task automatic sweep(string name, real adc_period_ns, real pclk_period_ns);
+    int before_points = points;
+    int before_failed = failed_points;
+    int before_hits = hits;
+    kit_name = name;
+    adc_ns = adc_period_ns;
+    pclk_ns = pclk_period_ns;
+    foreach (RISE_DELAYS[rise]) begin
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        adc_phase_ns = adc_ns * step / PHASE_STEPS;
+        rise_delay_ns = RISE_DELAYS[rise];
+        run_point();
+      end
+    end
+    $display("LATE PRESETN %s: %0d points, %0d with no clk_adc edge from E3 to the rise, %0d failed", name,
+             points - before_points, hits - before_hits, failed_points - before_failed);
+  endtask
+
+  initial begin
+    sweep("asap7", 0.8333, 5.0);
+    sweep("ihp", 5.5555, 20.0);
+    if (failed_points == 0) begin
+      $display("LATE PRESETN PASS %0d points", points);
+      $finish;
+    end
+    $display("LATE PRESETN FAIL %0d of %0d points", failed_points, points);
+    $fatal(1, "late presetn bench failed");
+  end
+
+endmodule
