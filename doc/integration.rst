@@ -303,12 +303,7 @@ What software sees change:
   for one cycle. The window of ``4 * Tpclk + 16 * Tadc`` counts from the end
   of the run.
 - After a ``presetn`` pulse, the loaded bank returns to the reset values,
-  also when the ``pclk`` synchronizer takes its edge more. The release notes
-  list the one race that is left.
-- A burst that ends while the transfer before it is still out and is
-  followed by unbroken traffic waits for the next idle cycle, so a driver
-  that needs the window should leave ``apb_psel`` low for a cycle after its
-  writes.
+  also when the ``pclk`` synchronizer takes its edge more.
 
 The views are built by ``make eco3`` in ``build/eco3/<product>/final/``
 (product ``asap7``, ``asap7_1400mhz``, ``asap7_compact`` or ``ihp_spares``)
@@ -316,6 +311,33 @@ and read back by ``make eco3-checks``. Each product's LEF equals its start
 layout's, which ``scripts/lef_compare.py`` checks. The three products with
 spares keep their cell masks, and the 1.2 GHz block gets three new cells
 placed among ECO 1's.
+
+ECO 4 on every product
+----------------------
+
+From release 1.9 every product carries ECO 4 (levels ``dec_asap7_eco4``,
+``dec_asap7_1400mhz_eco4``, ``dec_asap7_compact_eco4`` and
+``dec_ihp_spares_eco4``), made on the product's ECO 3 layout. The ports,
+pins, outline and LEF are unchanged, and ID reads as before. Software sees
+two cases change, both toward what the specification already stated:
+
+- A burst that ends while the transfer of the burst before it is still out
+  now crosses as soon as that transfer returns, whatever the bus does next,
+  so the window of ``4 * Tpclk + 16 * Tadc`` holds after any traffic. A
+  driver needs no idle cycle after its writes.
+- After a minimum ``presetn`` pulse, the loaded bank keeps the reset values
+  whichever synchronizers resolve late, including for a write set up as
+  ``presetn`` fell.
+
+The views are built by ``make eco4`` in ``build/eco4/<product>/final/`` and
+read back by ``make eco4-checks``. Each product's LEF equals its start
+layout's. The change adds 31 registers and about 150 gates next to the
+register bus on every product, more than the spares near it hold, so its
+cells are placed among the start layout's, every one of which keeps its
+place. On IHP the pclk leaves were full at the fanout limit, and three leaf
+buffers are added for the new registers. The spares are left as they were,
+but for the one to three that ECO 2 and ECO 3 had wired into the logic that
+ECO 4 replaces, which are tied off again.
 
 Hand-off
 --------

@@ -321,6 +321,8 @@ Where requests meet
      - outcome
    * - configuration write near a dump boundary
      - a burst is a run of accesses with ``apb_psel`` high from one to the next, with no idle ``pclk`` cycle between them, and it applies whole at one boundary: at that boundary if its last access phase ended ``4 * Tpclk + 16 * Tadc`` before it, at the next one if it ended after it, and either in between
+   * - configuration burst ending while the transfer of an earlier burst is still out
+     - the burst's bank is staged and crosses at the first ``pclk`` edge where that transfer has returned, inside the same window; a burst that ends before then replaces the staged bank, and the two apply together
    * - configuration write meeting a coefficient update
      - the update at a window's end uses the STEP and FREEZE that were active during that window; the write applies from a later boundary
    * - GAIN or COUPLING read meeting a coefficient transfer

@@ -309,11 +309,15 @@ The register bus holds STEP, DUMP, DELAY and FREEZE in ``pclk``. The
 and the active bank, which the datapath uses.
 
 - Any write to one of the four registers marks the ``pclk`` bank as changed.
-  At a ``pclk`` edge where the handshake is idle, the bank has changed and
-  ``apb_psel`` is low, the whole bank is copied into a held transfer register
-  and a request toggles. The ``clk_adc`` side sees the toggle through a
-  two-flop synchronizer, loads the held bank into its loaded bank, and toggles
-  its acknowledge back.
+  At the first ``pclk`` edge where ``apb_psel`` is low after a change, the
+  whole bank is taken. If the handshake is idle, it is copied into a held
+  transfer register and a request toggles. If a transfer is still out, the
+  bank is copied into a staged register instead, and the staged bank moves
+  into the held register, with its request, at the first ``pclk`` edge where
+  the handshake is idle, whatever ``apb_psel`` is then. A bank taken while
+  another is still staged replaces it. The ``clk_adc`` side sees the toggle
+  through a two-flop synchronizer, loads the held bank into its loaded bank,
+  and toggles its acknowledge back.
 - A loaded bank becomes active at the next dump boundary. A bank that becomes
   active at boundary ``b`` is used from word ``W[b]`` on, DELAY included.
   While the ``clk_adc`` domain is in reset, the active bank follows the loaded
@@ -325,14 +329,9 @@ and the active bank, which the datapath uses.
   boundary. A burst of writes takes effect at a given boundary if its last
   access phase ends at least ``4 * Tpclk + 16 * Tadc`` before that boundary,
   and at the next boundary if it ends after it. In between the outcome is one
-  of the two. A single write is a burst of one. The testbench keeps every
-  burst out of that window.
-- The window assumes that ``apb_psel`` is low for a cycle once the transfer
-  before the burst's has returned, one handshake round trip after it
-  started. A burst that ends while that transfer is still out, and is
-  followed by another burst with no such cycle, waits in ``bank_pending``
-  until the next ``pclk`` edge with ``apb_psel`` low, and its window counts
-  from that edge.
+  of the two. A single write is a burst of one. The window holds at every
+  clock ratio the handshakes allow, whatever traffic follows the burst. The
+  testbench keeps every burst out of that window.
 
 Coefficients cross back by free-running transfers of the same kind, each
 started as soon as the last is acknowledged, so the ``pclk`` mirror of ``g``
@@ -381,6 +380,16 @@ after an odd number of transfers, and it ends at the third ``clk_adc`` edge
 after the first ``pclk`` edge that follows the rise of ``presetn``. The
 ``clk_adc`` edges that this section and the status sections count from the
 rise of ``presetn`` then come later by that wait.
+
+The side of the bank handshake that loads the bank and acknowledges it waits
+longer. It leaves reset only once it has seen the ``pclk`` side's reset
+asserted and released, through a synchronizer of its own, at the latest at
+the fourth ``clk_adc`` edge after release edge 2 (one ``pclk`` edge later
+where a synchronizer takes its edge more). A transfer that the ``pclk`` side
+starts before its own reset therefore never loads, however late its request
+arrives, and the loaded bank keeps the reset values until the first write
+after the reset. That write starts its transfer at release edge 5 at the
+earliest, after the wait has ended, so no timing that software sees moves.
 
 An access whose setup phase came while the ``pclk`` domain was still in reset
 is answered at release edge 3, so it gets one wait state if it was set up at
