@@ -91,10 +91,13 @@ module late_presetn_tb;
     return $sformatf("step %0d dump %0d delay %0d freeze %0d", bank.step, bank.dump, bank.delay, bank.freeze);
   endfunction
 
-  // One line for the first mismatch of a point
-  function automatic void fail(string message);
-    if (!point_failed)
+  // One line for the first mismatch of each kind in a point
+  bit reported[string];
+
+  function automatic void fail(string kind, string message);
+    if (!reported.exists(kind))
       $display("LATE PRESETN FAIL %s: %s", point_name, message);
+    reported[kind] = 1'b1;
     point_failed = 1'b1;
   endfunction
 
@@ -104,20 +107,20 @@ module late_presetn_tb;
   endtask
 
   // Clocks from absolute edge times, so that no rounding builds up
-  task automatic drive_adc();
+  task automatic drive_adc(real first_ns, real period_ns);
     for (int edge_index = 0; running; edge_index++) begin
-      wait_until(start_ns + adc_phase_ns + adc_ns * edge_index);
+      wait_until(first_ns + period_ns * edge_index);
       clk_adc = 1'b1;
-      wait_until(start_ns + adc_phase_ns + adc_ns * (edge_index + 0.5));
+      wait_until(first_ns + period_ns * (edge_index + 0.5));
       clk_adc = 1'b0;
     end
   endtask
 
-  task automatic drive_pclk();
+  task automatic drive_pclk(real first_ns, real period_ns);
     for (int edge_index = 0; running; edge_index++) begin
-      wait_until(start_ns + pclk_ns * (edge_index + 0.5));
+      wait_until(first_ns + period_ns * edge_index);
       pclk = 1'b1;
-      wait_until(start_ns + pclk_ns * (edge_index + 1.0));
+      wait_until(first_ns + period_ns * (edge_index + 0.5));
       pclk = 1'b0;
     end
   endtask
@@ -144,7 +147,7 @@ module late_presetn_tb;
       after_edge();
       apb_penable = 1'b1;
       if (apb_pready !== 1'b1)
-        fail($sformatf("write of %0d to %02h gets a wait state", values[index], addresses[index]));
+        fail("setup", $sformatf("write of %0d to %02h gets a wait state", values[index], addresses[index]));
       after_edge();
     end
     apb_psel = 1'b0;
@@ -176,7 +179,7 @@ module late_presetn_tb;
       @(negedge clk_adc);
       bank = loaded_bank();
       if (watching && bank !== RESET_BANK)
-        fail($sformatf("loaded bank %s at %0.3f ns, expected the reset values", bank_text(bank), $realtime));
+        fail("loaded", $sformatf("loaded bank %s at %0.3f ns, expected the reset values", bank_text(bank), $realtime));
     end
   endtask
 
@@ -189,6 +192,7 @@ module late_presetn_tb;
 
     points++;
     point_failed = 1'b0;
+    reported.delete();
     point_name = $sformatf("%s clk_adc phase %0.4f ns, rise %0.0f ps after E3", kit_name, adc_phase_ns,
                            1000.0 * rise_delay_ns);
     start_ns = $realtime + pclk_ns;
@@ -196,8 +200,8 @@ module late_presetn_tb;
     presetn = 1'b0;
     running = 1'b1;
     fork
-      drive_adc();
-      drive_pclk();
+      drive_adc(start_ns + adc_phase_ns, adc_ns);
+      drive_pclk(start_ns + 0.5 * pclk_ns, pclk_ns);
     join_none
 
     // Power-up, then DUMP 255 with STEP 14 in one transfer and DELAY 9 in a
@@ -212,7 +216,7 @@ module late_presetn_tb;
     idle(12);
     bank = loaded_bank();
     if (bank !== WRITTEN_BANK || dut.crossings.bank_request !== 1'b0)
-      fail($sformatf("before the pulse: loaded bank %s, bank request %b", bank_text(bank),
+      fail("setup", $sformatf("before the pulse: loaded bank %s, bank request %b", bank_text(bank),
                      dut.crossings.bank_request));
 
     // The datapath starts with that bank, and its first window with it
@@ -221,7 +225,7 @@ module late_presetn_tb;
     repeat (4) @(posedge clk_adc);
     bank = active_bank();
     if (bank !== WRITTEN_BANK)
-      fail($sformatf("before the pulse: active bank %s", bank_text(bank)));
+      fail("setup", $sformatf("before the pulse: active bank %s", bank_text(bank)));
 
     // The setup phase of DUMP 1023 ends at E1, presetn falls FALL_LEAD
     // before E1, and the pclk synchronizer's first flop holds 1 over E1, so
@@ -251,7 +255,7 @@ module late_presetn_tb;
     answered = apb_pready === 1'b1;
     after_edge();
     if (!answered || dut.apb_rst_n !== 1'b1)
-      fail($sformatf("DUMP 1023 answered %b, pclk side out of reset at E2 %b", answered, dut.apb_rst_n));
+      fail("setup", $sformatf("DUMP 1023 answered %b, pclk side out of reset at E2 %b", answered, dut.apb_rst_n));
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     @(posedge pclk);
@@ -274,7 +278,7 @@ module late_presetn_tb;
     @(negedge clk_adc);
     bank = active_bank();
     if (bank !== RESET_BANK)
-      fail($sformatf("active bank %s after the boundary at %0.3f ns, expected the reset values",
+      fail("active", $sformatf("active bank %s after the boundary at %0.3f ns, expected the reset values",
                      bank_text(bank), boundary_ns));
     watching = 1'b0;
     if (first_adc_edge_ns > e3_ns + rise_delay_ns)

@@ -206,7 +206,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # to back over two boundaries. On the fast bus the first write's transfer
 +    # is still out at the idle edge after the second, which must still take
 +    # effect at the boundary after it: DELAY 4 against a round trip of 4.
-+    reads = [model.ADDRESS_STATUS, model.ADDRESS_ID, model.ADDRESS_STEP, model.ADDRESS_DELAY] * 18
++    reads = [model.ADDRESS_STATUS, model.ADDRESS_STEP, model.ADDRESS_DUMP, model.ADDRESS_DELAY] * 18
 +    first, second = (model.ADDRESS_FREEZE, 0), (model.ADDRESS_DELAY, 4)
 +    boundary, cycle = behind_transfer(case, following + 1, first, second, reads)
 +    case.write(cycle, *first)
