@@ -3,7 +3,8 @@ KITS = asap7 ihp
 THREADS ?= 4
 
 .PHONY: test model-test cases coefs sim place final eco grade eco2 compact signoff checks eco-checks grade-checks eco2-checks \
-  compact-checks compact-pictures ihp-spares ihp-spares-checks ihp-eco2 ihp-eco2-checks eco3 eco3-checks eco3-pictures
+  compact-checks compact-pictures ihp-spares ihp-spares-checks ihp-eco2 ihp-eco2-checks eco3 eco3-checks eco3-pictures \
+  eco4 eco4-checks eco4-pictures
 
 # What CI runs
 test:
@@ -165,16 +166,31 @@ eco3-checks:
 eco3-pictures:
 	for product in $(ECO3_PRODUCTS); do $(MAKE) -f mk/eco3.mk PRODUCT=$$product pictures || exit 1; done
 
-# Every level from a clean checkout to GDS, all three ECOs, the 1.4 GHz
+# ECO 4 on each product's ECO 3 layout
+eco4: eco3
+	for product in $(ECO3_PRODUCTS); do \
+	  $(MAKE) -f mk/eco4.mk PRODUCT=$$product THREADS=$(THREADS) src synth final || exit 1; \
+	done
+
+eco4-checks:
+	for product in $(ECO3_PRODUCTS); do \
+	  $(MAKE) -f mk/eco4.mk PRODUCT=$$product THREADS=$(THREADS) checks || exit 1; \
+	  $(MAKE) -f mk/eco4_tests.mk PRODUCT=$$product late-presetn late-presetn-eco3 || exit 1; \
+	done
+
+eco4-pictures:
+	for product in $(ECO3_PRODUCTS); do $(MAKE) -f mk/eco4.mk PRODUCT=$$product pictures || exit 1; done
+
+# Every level from a clean checkout to GDS, all four ECOs, the 1.4 GHz
 # grade, the compact derivative and the second IHP base included, then
 # sign-off and the own checks. The release levels are compared with their
 # record, which shows that the rebuilt start of each ECO is the layout it was
 # made on. One whole sign-off runs at a time.
-signoff: final eco grade eco2 compact ihp-eco2 eco3
+signoff: final eco grade eco2 compact ihp-eco2 eco3 eco4
 	status=0; \
 	for level in $(foreach kit,$(KITS),dec_$(kit)) $(foreach kit,$(KITS),dec_$(kit)_eco1) dec_$(GRADE_LEVEL) \
 	  dec_$(GRADE_LEVEL)_eco2 dec_$(COMPACT_LEVEL) dec_$(IHP_SPARES_LEVEL) dec_$(IHP_SPARES_LEVEL)_eco2 \
-	  $(foreach product,$(ECO3_PRODUCTS),dec_$(product)_eco3); do \
+	  $(foreach product,$(ECO3_PRODUCTS),dec_$(product)_eco3) $(foreach product,$(ECO3_PRODUCTS),dec_$(product)_eco4); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
@@ -185,6 +201,7 @@ signoff: final eco grade eco2 compact ihp-eco2 eco3
 	$(MAKE) ihp-spares-checks || status=1; \
 	$(MAKE) ihp-eco2-checks || status=1; \
 	$(MAKE) eco3-checks || status=1; \
+	$(MAKE) eco4-checks || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS ?= 8

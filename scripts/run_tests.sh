@@ -140,6 +140,26 @@ eco3_steps() {
         --out build/tests/function_ihp_spares_eco3
 }
 
+# ECO 4 on each product: its patched copy's model and the function checks
+# on it, as for ECO 3, and the late presetn test on every product's sources,
+# which must also fail on ECO 3's
+eco4_steps() {
+    local product
+    for product in asap7 asap7_1400mhz asap7_compact ihp_spares; do
+        step "eco4_model_$product" make -f mk/eco4.mk PRODUCT="$product" model-test
+        step "eco4_late_presetn_$product" make -f mk/eco4_tests.mk PRODUCT="$product" late-presetn
+        step "eco4_late_presetn_eco3_$product" make -f mk/eco4_tests.mk PRODUCT="$product" late-presetn-eco3
+    done
+    step function_asap7_eco4 signoff run signoff/dec_asap7_eco4.toml --only lock,design,bench,mutants,coverage \
+        --out build/tests/function_asap7_eco4
+    step function_asap7_1400mhz_eco4 signoff run signoff/dec_asap7_1400mhz_eco4.toml \
+        --only lock,design,bench,mutants,coverage --out build/tests/function_asap7_1400mhz_eco4
+    step function_asap7_compact_eco4 signoff run signoff/dec_asap7_compact_eco4.toml --only lock,design,bench \
+        --out build/tests/function_asap7_compact_eco4
+    step function_ihp_spares_eco4 signoff run signoff/dec_ihp_spares_eco4.toml --only lock,design,bench \
+        --out build/tests/function_ihp_spares_eco4
+}
+
 step model make -f mk/model.mk model-test
 # The patched copy, which ECO 1's checks and the 1.4 GHz grade read
 step eco_source make -f mk/eco.mk src
@@ -151,12 +171,17 @@ step ihp_spares_source make -f mk/ihp_spares.mk src
 for product in asap7 asap7_1400mhz asap7_compact ihp_spares; do
     step "eco3_source_$product" make -f mk/eco3.mk PRODUCT="$product" src
 done
+# ECO 4's copies, from ECO 3's
+for product in asap7 asap7_1400mhz asap7_compact ihp_spares; do
+    step "eco4_source_$product" make -f mk/eco4.mk PRODUCT="$product" src
+done
 kit_steps asap7 &
 kit_steps ihp &
 eco_steps &
 grade_function_steps &
 eco2_steps &
 eco3_steps &
+eco4_steps &
 step formal make -f mk/formal.mk mutant-proof
 step formal_bad make -f mk/formal.mk mutant-proof-bad
 step antenna_bad make -f mk/drc.mk antenna-strict-bad
