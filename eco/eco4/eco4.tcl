@@ -283,9 +283,10 @@ proc add_leaf {leaf reference} {
     if {$parent eq ""} {
         error "no net above the leaves of [$root getName] has room for another leaf"
     }
-    set index [llength $new_leaves]
-    set buffer [odb::dbInst_create $block [$driver getMaster] "eco4_clkbuf_leaf_$index"]
-    set net [odb::dbNet_create $block "eco4_clknet_leaf_$index"]
+    # Named as the tree builder names its leaves, after the clock's root
+    set suffix "[llength $new_leaves]_[$root getName]"
+    set buffer [odb::dbInst_create $block [$driver getMaster] "eco4_clkbuf_leaf_$suffix"]
+    set net [odb::dbNet_create $block "eco4_clknet_leaf_$suffix"]
     set name [$net getName]
     $net setSigType CLOCK
     foreach iterm [$buffer getITerms] {
