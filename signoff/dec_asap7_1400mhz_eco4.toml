@@ -97,5 +97,5 @@ mode = "func"
 [frozen]
 start = "build/eco3/asap7_1400mhz/final/raisin_dec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["crossings.bank_stage_*", "crossings.bank_staged$_DFF_P_", "crossings.bank_settled$_DFF_P_", "crossings.apb_reset_passed$_DFF_P_", "crossings.apb_reset_seen_sync.*", "crossings._482_", "crossings._467_", "crossings._484_", "crossings._483_", "crossings._470_", "crossings._469_", "crossings._485_", "crossings._472_", "crossings._487_", "crossings._486_", "crossings._474_", "crossings._473_", "crossings._488_", "crossings._476_", "crossings._543_", "crossings._501_", "crossings._503_", "crossings._502_", "crossings._545_", "crossings._544_", "crossings._505_", "crossings._504_", "crossings._546_", "crossings._506_", "crossings._508_", "crossings._507_", "crossings._547_", "crossings._511_", "crossings._510_", "crossings._509_", "crossings._548_", "crossings._514_", "crossings._513_", "crossings._512_", "crossings._549_", "crossings._515_", "crossings._517_", "crossings._516_", "crossings._551_", "crossings._550_", "crossings._519_", "crossings._518_", "crossings._552_", "crossings._520_", "crossings._522_", "crossings._521_", "crossings._553_", "crossings._523_", "crossings._525_", "crossings._524_", "crossings._554_", "crossings._528_", "rebuffer240", "crossings._527_", "crossings._526_", "crossings._555_", "crossings._529_", "crossings._531_", "crossings._530_", "crossings._556_", "crossings._534_", "crossings._533_", "crossings._557_", "crossings._536_", "crossings._558_", "crossings._538_", "crossings._559_", "crossings._540_", "crossings._560_", "rebuffer251", "rebuffer250", "crossings._542_", "crossings._497_", "crossings._490_", "crossings._498_", "crossings._492_", "crossings._499_", "crossings._494_", "crossings._493_", "crossings._500_", "crossings._496_", "crossings._585_", "crossings._582_", "rebuffer249", "crossings._466_", "crossings._463_", "crossings._569_", "crossings._481_", "crossings._480_", "crossings._571_", "crossings._568_", "crossings._567_", "crossings._479_", "crossings._477_", "crossings._565_", "crossings._468_"]
+except = ["crossings.bank_stage_*", "crossings.bank_staged$_DFF_P_", "crossings.bank_settled$_DFF_P_", "crossings.apb_reset_passed$_DFF_P_", "crossings.apb_reset_seen_sync.*", "crossings._482_", "crossings._467_", "crossings._484_", "crossings._470_", "crossings._469_", "crossings._485_", "crossings._472_", "crossings._487_", "crossings._486_", "crossings._474_", "crossings._473_", "crossings._488_", "crossings._476_", "crossings._543_", "crossings._501_", "crossings._503_", "crossings._502_", "crossings._545_", "crossings._544_", "crossings._505_", "crossings._504_", "crossings._546_", "crossings._506_", "crossings._508_", "crossings._507_", "crossings._547_", "crossings._511_", "crossings._510_", "crossings._509_", "crossings._548_", "crossings._514_", "crossings._512_", "crossings._549_", "crossings._515_", "crossings._517_", "crossings._516_", "crossings._551_", "crossings._550_", "crossings._519_", "crossings._518_", "crossings._552_", "crossings._520_", "crossings._522_", "crossings._521_", "crossings._553_", "crossings._525_", "crossings._524_", "crossings._554_", "crossings._528_", "rebuffer240", "crossings._527_", "crossings._526_", "crossings._555_", "crossings._529_", "crossings._531_", "crossings._530_", "crossings._556_", "crossings._534_", "crossings._533_", "crossings._557_", "crossings._536_", "crossings._558_", "crossings._538_", "crossings._559_", "crossings._540_", "crossings._560_", "rebuffer251", "rebuffer250", "crossings._542_", "crossings._497_", "crossings._490_", "crossings._498_", "crossings._492_", "crossings._499_", "crossings._494_", "crossings._493_", "crossings._500_", "crossings._496_", "crossings._585_", "crossings._582_", "rebuffer249", "crossings._466_", "crossings._463_", "crossings._569_", "crossings._481_", "crossings._480_", "crossings._571_", "crossings._568_", "crossings._567_", "crossings._479_", "crossings._477_", "crossings._565_", "crossings._468_"]
 reason = "the ports, the pin shapes and their order and the outline stay so that the chip's own layout is unchanged; every cell of ECO 3's layout keeps its place and the clock tree its cells, so that only the cells of the change are placed and only the nets that they touch are routed again"

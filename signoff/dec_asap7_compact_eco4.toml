@@ -94,5 +94,5 @@ mode = "func"
 [frozen]
 start = "build/eco3/asap7_compact/final/raisin_dec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["crossings.bank_stage_*", "crossings.bank_staged$_DFF_P_", "crossings.bank_settled$_DFF_P_", "crossings.apb_reset_passed$_DFF_P_", "crossings.apb_reset_seen_sync.*", "crossings._495_", "crossings._479_", "crossings._496_", "crossings._481_", "crossings._480_", "crossings._474_", "crossings._497_", "crossings._483_", "crossings._498_", "crossings._487_", "crossings._486_", "crossings._499_", "crossings._489_", "crossings._555_", "crossings._512_", "crossings._514_", "crossings._513_", "crossings._557_", "crossings._556_", "crossings._516_", "crossings._515_", "crossings._558_", "crossings._518_", "crossings._517_", "crossings._559_", "crossings._519_", "crossings._521_", "crossings._520_", "crossings._560_", "crossings._524_", "crossings._523_", "crossings._522_", "crossings._561_", "crossings._525_", "crossings._527_", "crossings._526_", "crossings._562_", "crossings._528_", "crossings._530_", "crossings._529_", "crossings._563_", "crossings._533_", "crossings._532_", "crossings._564_", "crossings._534_", "crossings._536_", "crossings._535_", "crossings._565_", "crossings._537_", "crossings._539_", "crossings._538_", "crossings._566_", "crossings._540_", "crossings._542_", "crossings._541_", "crossings._567_", "crossings._545_", "crossings._544_", "crossings._568_", "crossings._547_", "crossings._546_", "crossings._569_", "crossings._549_", "crossings._570_", "crossings._552_", "crossings._551_", "crossings._550_", "crossings._571_", "crossings._554_", "crossings._508_", "crossings._501_", "crossings._509_", "crossings._503_", "crossings._510_", "crossings._505_", "crossings._504_", "crossings._511_", "crossings._507_", "crossings._595_", "crossings._494_", "crossings._493_", "crossings._592_", "crossings._478_", "crossings._476_", "crossings._579_", "crossings._581_", "crossings._578_", "crossings._577_", "crossings._492_", "crossings._490_", "crossings._575_", "crossings._485_"]
+except = ["crossings.bank_stage_*", "crossings.bank_staged$_DFF_P_", "crossings.bank_settled$_DFF_P_", "crossings.apb_reset_passed$_DFF_P_", "crossings.apb_reset_seen_sync.*", "crossings._495_", "crossings._479_", "crossings._496_", "crossings._481_", "crossings._480_", "crossings._474_", "crossings._497_", "crossings._483_", "crossings._498_", "crossings._484_", "crossings._487_", "crossings._486_", "crossings._499_", "crossings._489_", "crossings._555_", "crossings._512_", "crossings._514_", "crossings._513_", "crossings._557_", "crossings._556_", "crossings._516_", "crossings._515_", "crossings._558_", "crossings._518_", "crossings._517_", "crossings._559_", "crossings._519_", "crossings._521_", "crossings._520_", "crossings._560_", "crossings._524_", "crossings._523_", "crossings._522_", "crossings._561_", "crossings._525_", "crossings._527_", "crossings._526_", "crossings._562_", "crossings._528_", "crossings._530_", "crossings._529_", "crossings._563_", "crossings._531_", "crossings._533_", "crossings._532_", "crossings._564_", "crossings._534_", "crossings._536_", "crossings._535_", "crossings._565_", "crossings._537_", "crossings._539_", "crossings._538_", "crossings._566_", "crossings._540_", "crossings._542_", "crossings._541_", "crossings._567_", "crossings._543_", "crossings._545_", "crossings._544_", "crossings._568_", "crossings._547_", "crossings._569_", "crossings._549_", "crossings._548_", "crossings._570_", "crossings._552_", "crossings._571_", "crossings._554_", "crossings._508_", "crossings._501_", "crossings._509_", "crossings._503_", "crossings._510_", "crossings._505_", "crossings._504_", "crossings._511_", "crossings._507_", "crossings._595_", "crossings._494_", "crossings._493_", "crossings._592_", "crossings._478_", "crossings._476_", "crossings._579_", "crossings._581_", "crossings._578_", "crossings._577_", "crossings._492_", "crossings._490_", "crossings._575_", "crossings._485_"]
 reason = "the ports, the pin shapes and their order and the outline stay so that the chip's own layout is unchanged; every cell of ECO 3's layout keeps its place and the clock tree its cells, so that only the cells of the change are placed and only the nets that they touch are routed again"

@@ -94,5 +94,5 @@ mode = "func"
 [frozen]
 start = "build/eco3/asap7/final/raisin_dec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["crossings.bank_stage_*", "crossings.bank_staged$_DFF_P_", "crossings.bank_settled$_DFF_P_", "crossings.apb_reset_passed$_DFF_P_", "crossings.apb_reset_seen_sync.*", "crossings._466_", "crossings._450_", "crossings._467_", "crossings._453_", "crossings._451_", "crossings._452_", "crossings._468_", "crossings._455_", "crossings._469_", "crossings._458_", "crossings._457_", "crossings._470_", "crossings._460_", "crossings._531_", "crossings._484_", "crossings._487_", "crossings._486_", "crossings._532_", "crossings._488_", "crossings._490_", "crossings._489_", "crossings._533_", "crossings._491_", "crossings._493_", "crossings._492_", "crossings._534_", "crossings._495_", "crossings._494_", "crossings._535_", "crossings._496_", "crossings._498_", "crossings._497_", "crossings._536_", "crossings._499_", "crossings._501_", "crossings._500_", "crossings._537_", "crossings._504_", "crossings._503_", "crossings._538_", "crossings._507_", "crossings._506_", "crossings._539_", "crossings._508_", "crossings._510_", "crossings._509_", "crossings._540_", "crossings._511_", "crossings._513_", "crossings._512_", "crossings._541_", "crossings._514_", "crossings._516_", "crossings._515_", "crossings._542_", "crossings._519_", "crossings._518_", "crossings._543_", "crossings._522_", "crossings._544_", "crossings._525_", "crossings._545_", "crossings._528_", "crossings._527_", "crossings._546_", "crossings._530_", "rebuffer801", "crossings._529_", "crossings._480_", "crossings._472_", "crossings._481_", "crossings._474_", "crossings._482_", "crossings._475_", "crossings._477_", "crossings._476_", "crossings._483_", "crossings._479_", "crossings._566_", "rebuffer802", "crossings._465_", "crossings._464_", "crossings._564_", "crossings._449_", "crossings._446_", "crossings._555_", "crossings._557_", "crossings._554_", "crossings._553_", "eco3_gate_1", "crossings._463_", "crossings._461_", "crossings._551_", "crossings._485_"]
+except = ["crossings.bank_stage_*", "crossings.bank_staged$_DFF_P_", "crossings.bank_settled$_DFF_P_", "crossings.apb_reset_passed$_DFF_P_", "crossings.apb_reset_seen_sync.*", "crossings._466_", "crossings._450_", "crossings._467_", "crossings._453_", "crossings._451_", "crossings._452_", "crossings._468_", "crossings._455_", "crossings._469_", "crossings._458_", "crossings._457_", "crossings._456_", "crossings._470_", "crossings._460_", "crossings._531_", "crossings._484_", "crossings._487_", "crossings._486_", "crossings._532_", "crossings._488_", "crossings._490_", "crossings._489_", "crossings._533_", "crossings._493_", "crossings._492_", "crossings._534_", "crossings._495_", "crossings._494_", "crossings._535_", "crossings._496_", "crossings._498_", "crossings._497_", "crossings._536_", "crossings._499_", "crossings._501_", "crossings._500_", "crossings._537_", "crossings._504_", "crossings._503_", "crossings._538_", "crossings._505_", "crossings._507_", "crossings._506_", "crossings._539_", "crossings._510_", "crossings._509_", "crossings._540_", "crossings._511_", "crossings._513_", "crossings._512_", "crossings._541_", "crossings._514_", "crossings._516_", "crossings._515_", "crossings._542_", "crossings._517_", "crossings._519_", "crossings._518_", "crossings._543_", "crossings._522_", "crossings._521_", "crossings._520_", "crossings._544_", "crossings._525_", "crossings._524_", "crossings._523_", "crossings._545_", "crossings._528_", "crossings._546_", "crossings._530_", "rebuffer801", "crossings._480_", "crossings._472_", "crossings._481_", "crossings._474_", "crossings._482_", "crossings._475_", "crossings._477_", "crossings._476_", "crossings._483_", "crossings._479_", "crossings._566_", "rebuffer802", "crossings._465_", "crossings._464_", "crossings._564_", "crossings._449_", "crossings._446_", "crossings._555_", "crossings._557_", "crossings._554_", "crossings._553_", "eco3_gate_1", "crossings._463_", "crossings._461_", "crossings._551_", "crossings._485_"]
 reason = "the ports, the pin shapes and their order and the outline stay so that the chip's own layout is unchanged; every cell of ECO 3's layout keeps its place and the clock tree its cells, so that only the cells of the change are placed and only the nets that they touch are routed again"

@@ -22,7 +22,7 @@
    logic cfg_settled;
    logic cfg_live;
    logic bank_request_seen;
-@@ -64,41 +62,90 @@
+@@ -64,41 +62,92 @@
  
    assign cfg_live = cfg_rst_n && cfg_settled;
  
@@ -31,6 +31,8 @@
 +  // of presetn an edge late, the pclk side is reset only after presetn has
 +  // risen, and a transfer that it starts just before that reset must not
 +  // load a bank that software never sees, however late its request arrives.
++  // Each reset of this side starts the wait afresh, so a late release of an
++  // earlier pulse is never taken for this one.
 +  logic apb_rst_seen_n;
 +  logic apb_reset_passed;
 +  logic bank_settled;
@@ -43,7 +45,7 @@
 +  );
 +
 +  always_ff @(posedge clk_adc) begin
-+    apb_reset_passed <= !apb_rst_seen_n || (apb_reset_passed && !bank_settled);
++    apb_reset_passed <= !apb_rst_seen_n || (apb_reset_passed && cfg_rst_n && !bank_settled);
 +    bank_settled <= cfg_rst_n && (bank_settled || (apb_reset_passed && apb_rst_seen_n));
 +  end
 +
@@ -126,7 +128,7 @@
      end
    end
  
-@@ -115,7 +162,7 @@
+@@ -115,7 +164,7 @@
    assign bank_arrived = bank_request_seen != bank_acknowledge;
  
    always_ff @(posedge clk_adc) begin
@@ -135,7 +137,7 @@
        bank_acknowledge <= 1'b0;
      else
        bank_acknowledge <= bank_request_seen;
-@@ -129,7 +176,7 @@
+@@ -129,7 +178,7 @@
    logic        bank_loaded;
  
    always_ff @(posedge clk_adc) begin
