@@ -23,7 +23,8 @@ late_run = $(SIMULATION) $(LATE_BENCH) $(call level_files,$(1)) tb/kit_cells.sv
 
 .PHONY: late-presetn late-presetn-eco3
 
-# Every point of the sweep must keep the reset bank
+# Every point of both sweeps must keep the reset bank, and the two-pulse
+# sweep must report each of its five clock pairs
 late-presetn:
 	@mkdir -p $(WORK)
 	@$(call late_run,$(ECO4_SRC)) > $(WORK)/late_presetn.log 2>&1; \
@@ -31,6 +32,8 @@ late-presetn:
 	grep -E '^LATE PRESETN' $(WORK)/late_presetn.log | head -n 20; \
 	test $$status -eq 0 && grep -qE '^LATE PRESETN PASS [0-9]+ points$$' $(WORK)/late_presetn.log \
 	  && ! grep -q '^LATE PRESETN FAIL' $(WORK)/late_presetn.log \
+	  && test $$(grep -cE '^LATE PRESETN two pulses [^:]+: [1-9][0-9]* points, [0-9]+ with .*, 0 failed$$' \
+	    $(WORK)/late_presetn.log) -eq 5 \
 	  || { echo "late-presetn failed on $(ECO4_SRC), see $(WORK)/late_presetn.log"; exit 1; }
 
 # ECO 3 loads the held bank of the DUMP write after the pulse, so the bench
@@ -39,7 +42,7 @@ late-presetn-eco3:
 	@mkdir -p $(WORK)
 	@$(call late_run,$(ECO3_SRC)) > $(WORK)/late_presetn_eco3.log 2>&1; \
 	status=$$?; \
-	grep -E '^LATE PRESETN (ihp|asap7|FAIL [0-9])' $(WORK)/late_presetn_eco3.log; \
+	grep -E '^LATE PRESETN (ihp|asap7|two pulses [^:]+:|FAIL [0-9])' $(WORK)/late_presetn_eco3.log; \
 	grep -m 1 '^LATE PRESETN FAIL .*: loaded bank' $(WORK)/late_presetn_eco3.log; \
 	test $$status -ne 0 \
 	  && grep -qE '^LATE PRESETN FAIL [0-9]+ of [0-9]+ points$$' $(WORK)/late_presetn_eco3.log \

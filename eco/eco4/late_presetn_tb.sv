@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// A presetn pulse that both synchronizers resolve an edge late, swept over the clock phase
+// presetn pulses that the synchronizers resolve an edge late, swept over the clock phase
 module late_presetn_tb;
 
   logic        clk_adc = 1'b0;
@@ -183,18 +183,13 @@ module late_presetn_tb;
     end
   endtask
 
-  task automatic run_point();
-    real e3_ns;
-    real first_adc_edge_ns;
-    real boundary_ns;
-    bit  answered;
+  task automatic start_point(string name);
     bank_t bank;
 
     points++;
     point_failed = 1'b0;
     reported.delete();
-    point_name = $sformatf("%s clk_adc phase %0.4f ns, rise %0.0f ps after E3", kit_name, adc_phase_ns,
-                           1000.0 * rise_delay_ns);
+    point_name = name;
     start_ns = $realtime + pclk_ns;
     rst_adc_n = 1'b0;
     presetn = 1'b0;
@@ -226,6 +221,17 @@ module late_presetn_tb;
     bank = active_bank();
     if (bank !== WRITTEN_BANK)
       fail("setup", $sformatf("before the pulse: active bank %s", bank_text(bank)));
+  endtask
+
+  task automatic run_point();
+    real e3_ns;
+    real first_adc_edge_ns;
+    real boundary_ns;
+    bit  answered;
+    bank_t bank;
+
+    start_point($sformatf("%s clk_adc phase %0.4f ns, rise %0.0f ps after E3", kit_name, adc_phase_ns,
+                          1000.0 * rise_delay_ns));
 
     // The setup phase of DUMP 1023 ends at E1, presetn falls FALL_LEAD
     // before E1, and the pclk synchronizer's first flop holds 1 over E1, so
@@ -308,9 +314,181 @@ module late_presetn_tb;
              points - before_points, hits - before_hits, failed_points - before_failed);
   endtask
 
+  // Second sweep, two pulses close together
+  //
+  // The first pulse rises RELEASE_LEAD periods before pclk edge P, and the
+  // pclk synchronizer's first flop keeps 0 over P. DUMP 2781 is set up after
+  // P, waits for the pclk side to leave reset, lands at P + 3 and ends its
+  // access phase at P + 4. The second pulse falls gap_periods pclk periods
+  // after the first rise and stays low over exactly three pclk edges. The
+  // pclk synchronizer resolves this fall an edge late as well, and so does
+  // the clk_adc side's synchronizer of the pclk reset.
+  localparam real RELEASE_LEAD = 0.577;
+  localparam real FIRST_GAP = 2.0;
+  localparam real GAP_STEP = 0.0625;
+  localparam int GAP_STEPS = 33;
+  localparam int TWO_PULSE_PHASE_STEPS = 20;
+  localparam bit [15:0] LATE_DUMP = 16'd2781;
+  localparam bank_t AFTER_BANK = '{5'd12, 16'd300, 4'd6, 1'b0};
+
+  real gap_periods;
+  bit  request_out;
+  bit  seen_held;
+  int  request_hits = 0;
+
+  // The clk_adc side's synchronizer of the pclk reset is the only clk_adc
+  // flop that samples prst_n, so we hold its first stage by holding prst_n
+  // at the crossing's input over one clk_adc edge. No pclk edge falls inside
+  // the hold, because clk_adc is at least twice as fast. Holding the input
+  // rather than the flop keeps the bench building on ECO 3's sources, which
+  // have no such synchronizer.
+  task automatic late_seen_reset();
+    @(negedge dut.apb_rst_n or negedge running);
+    if (!running)
+      return;
+    force dut.crossings.prst_n = 1'b1;
+    @(posedge clk_adc);
+    #0.001;
+    release dut.crossings.prst_n;
+    seen_held = 1'b1;
+  endtask
+
+  task automatic late_write();
+    bit answered = 1'b0;
+
+    #(0.1 * pclk_ns - 0.001);
+    setup_phase(ADDRESS_DUMP, LATE_DUMP);
+    after_edge();
+    apb_penable = 1'b1;
+    for (int waited = 0; waited < 8 && !answered; waited++) begin
+      answered = apb_pready === 1'b1;
+      if (!answered)
+        after_edge();
+    end
+    after_edge();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!answered)
+      fail("setup", $sformatf("DUMP %0d never answered", LATE_DUMP));
+  endtask
+
+  task automatic second_pulse(real fall_ns);
+    wait_until(fall_ns);
+    if (dut.apb_reset.meta !== 1'b1)
+      fail("setup", "the pclk synchronizer has not taken the first release when presetn falls again");
+    presetn = 1'b0;
+    fork
+      begin
+        watching = 1'b1;
+        watch_loaded();
+      end
+      late_seen_reset();
+    join_none
+    force dut.apb_reset.meta = 1'b1;
+    @(posedge pclk);
+    #0.001;
+    release dut.apb_reset.meta;
+    repeat (2) @(posedge pclk);
+    #0.001;
+    presetn = 1'b1;
+
+    // The pclk reset clears a transfer started at the third edge at the fourth
+    @(posedge pclk);
+    request_out = dut.crossings.bank_request === 1'b1;
+  endtask
+
+  task automatic run_two_pulses();
+    real rise_ns;
+    real boundary_ns;
+    bank_t bank;
+
+    start_point($sformatf("two pulses %s clk_adc phase %0.4f ns, gap %0.4f pclk periods", kit_name, adc_phase_ns,
+                          gap_periods));
+    request_out = 1'b0;
+    seen_held = 1'b0;
+
+    // First pulse, low over four pclk edges
+    after_edge();
+    presetn = 1'b0;
+    rise_ns = $realtime + (4.9 - RELEASE_LEAD) * pclk_ns;
+    wait_until(rise_ns);
+    if (dut.apb_reset.meta !== 1'b0)
+      fail("setup", "the pclk synchronizer has not taken the first fall");
+    presetn = 1'b1;
+    force dut.apb_reset.meta = 1'b0;
+    @(posedge pclk);
+    #0.001;
+    release dut.apb_reset.meta;
+
+    fork
+      late_write();
+      second_pulse(rise_ns + gap_periods * pclk_ns);
+    join
+
+    // The pclk side comes back with the reset values
+    repeat (3) @(posedge pclk);
+    #(0.1 * pclk_ns);
+    if (!seen_held)
+      fail("setup", "the pclk reset never fell in the second pulse");
+    if (dut.apb_rst_n !== 1'b1 || dut.cfg_dump !== 16'd4095)
+      fail("pclk", $sformatf("after the second pulse: pclk reset %b, pclk DUMP %0d, expected 1 and 4095",
+                     dut.apb_rst_n, dut.cfg_dump));
+
+    // The loaded bank keeps the reset values up to the next boundary, and
+    // the active bank takes them there
+    repeat (16) @(posedge clk_adc);
+    @(negedge clk_adc iff dut.lms.boundary);
+    @(posedge clk_adc);
+    boundary_ns = $realtime;
+    @(negedge clk_adc);
+    bank = active_bank();
+    if (bank !== RESET_BANK)
+      fail("active", $sformatf("active bank %s after the boundary at %0.3f ns, expected the reset values",
+                     bank_text(bank), boundary_ns));
+    watching = 1'b0;
+    if (request_out)
+      request_hits++;
+
+    // A write after the reset loads
+    write_burst('{ADDRESS_STEP, ADDRESS_DUMP, ADDRESS_DELAY}, '{12, 300, 6});
+    idle(12);
+    bank = loaded_bank();
+    if (bank !== AFTER_BANK)
+      fail("after", $sformatf("loaded bank %s after a write that follows the reset, expected %s", bank_text(bank),
+                    bank_text(AFTER_BANK)));
+
+    running = 1'b0;
+    #(2.0 * pclk_ns);
+    if (point_failed)
+      failed_points++;
+  endtask
+
+  task automatic sweep_two_pulses(string name, real adc_period_ns, real pclk_period_ns);
+    int before_points = points;
+    int before_failed = failed_points;
+    int before_hits = request_hits;
+    kit_name = name;
+    adc_ns = adc_period_ns;
+    pclk_ns = pclk_period_ns;
+    for (int gap = 0; gap < GAP_STEPS; gap++) begin
+      for (int step = 0; step < TWO_PULSE_PHASE_STEPS; step++) begin
+        adc_phase_ns = adc_ns * (step + 0.5) / TWO_PULSE_PHASE_STEPS;
+        gap_periods = FIRST_GAP + GAP_STEP * gap;
+        run_two_pulses();
+      end
+    end
+    $display("LATE PRESETN two pulses %s: %0d points, %0d with the transfer started before the pclk reset, %0d failed",
+             name, points - before_points, request_hits - before_hits, failed_points - before_failed);
+  endtask
+
   initial begin
     sweep("asap7", 0.8333, 5.0);
     sweep("ihp", 5.5555, 20.0);
+    sweep_two_pulses("ratio 2", 1.0, 2.0);
+    sweep_two_pulses("ratio 2.5", 1.0, 2.5);
+    sweep_two_pulses("ratio 3", 1.0, 3.0);
+    sweep_two_pulses("asap7", 0.8333, 5.0);
+    sweep_two_pulses("ihp", 5.5555, 20.0);
     if (failed_points == 0) begin
       $display("LATE PRESETN PASS %0d points", points);
       $finish;
