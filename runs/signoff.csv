@@ -59,6 +59,21 @@ dec_asap7_1400mhz_eco3,setup_slack_ns,0.010825
 dec_asap7_1400mhz_eco3,synth_cells,19504
 dec_asap7_1400mhz_eco3,timed_endpoints,21808
 dec_asap7_1400mhz_eco3,wire_length_um,88256.7
+dec_asap7_1400mhz_eco4,bench_clocks_per_sample,4
+dec_asap7_1400mhz_eco4,cell_area_um2,3860.1
+dec_asap7_1400mhz_eco4,core_area_um2,6089.92
+dec_asap7_1400mhz_eco4,die_area_um2,6554.73
+dec_asap7_1400mhz_eco4,die_aspect,5.00746
+dec_asap7_1400mhz_eco4,excepted_endpoints,5060
+dec_asap7_1400mhz_eco4,exceptions,12
+dec_asap7_1400mhz_eco4,hold_slack_ns,0.0085
+dec_asap7_1400mhz_eco4,max_delays_ns,10.7142
+dec_asap7_1400mhz_eco4,period_ns,0.7142
+dec_asap7_1400mhz_eco4,power_mw,14.5658
+dec_asap7_1400mhz_eco4,setup_slack_ns,0.010995
+dec_asap7_1400mhz_eco4,synth_cells,19718
+dec_asap7_1400mhz_eco4,timed_endpoints,21928
+dec_asap7_1400mhz_eco4,wire_length_um,90543.2
 dec_asap7_compact,bench_clocks_per_sample,4
 dec_asap7_compact,cell_area_um2,3780.36
 dec_asap7_compact,core_area_um2,4986.36
@@ -89,6 +104,21 @@ dec_asap7_compact_eco3,setup_slack_ns,0.011824
 dec_asap7_compact_eco3,synth_cells,19072
 dec_asap7_compact_eco3,timed_endpoints,21808
 dec_asap7_compact_eco3,wire_length_um,85377.2
+dec_asap7_compact_eco4,bench_clocks_per_sample,4
+dec_asap7_compact_eco4,cell_area_um2,3800.09
+dec_asap7_compact_eco4,core_area_um2,4986.36
+dec_asap7_compact_eco4,die_area_um2,5407.43
+dec_asap7_compact_eco4,die_aspect,4.98361
+dec_asap7_compact_eco4,excepted_endpoints,5060
+dec_asap7_compact_eco4,exceptions,12
+dec_asap7_compact_eco4,hold_slack_ns,0.008887
+dec_asap7_compact_eco4,max_delays_ns,10.8333
+dec_asap7_compact_eco4,period_ns,0.8333
+dec_asap7_compact_eco4,power_mw,12.2627
+dec_asap7_compact_eco4,setup_slack_ns,0.011824
+dec_asap7_compact_eco4,synth_cells,19166
+dec_asap7_compact_eco4,timed_endpoints,21928
+dec_asap7_compact_eco4,wire_length_um,87258.8
 dec_asap7_eco1,bench_clocks_per_sample,4
 dec_asap7_eco1,cell_area_um2,3703.6
 dec_asap7_eco1,core_area_um2,6089.92
@@ -119,6 +149,21 @@ dec_asap7_eco3,setup_slack_ns,0.014241
 dec_asap7_eco3,synth_cells,19127
 dec_asap7_eco3,timed_endpoints,21808
 dec_asap7_eco3,wire_length_um,83367.1
+dec_asap7_eco4,bench_clocks_per_sample,4
+dec_asap7_eco4,cell_area_um2,3723.29
+dec_asap7_eco4,core_area_um2,6089.92
+dec_asap7_eco4,die_area_um2,6554.73
+dec_asap7_eco4,die_aspect,5.00746
+dec_asap7_eco4,excepted_endpoints,5060
+dec_asap7_eco4,exceptions,12
+dec_asap7_eco4,hold_slack_ns,0.006387
+dec_asap7_eco4,max_delays_ns,10.8333
+dec_asap7_eco4,period_ns,0.8333
+dec_asap7_eco4,power_mw,12.1944
+dec_asap7_eco4,setup_slack_ns,0.014234
+dec_asap7_eco4,synth_cells,19318
+dec_asap7_eco4,timed_endpoints,21928
+dec_asap7_eco4,wire_length_um,85849.3
 dec_ihp,bench_clocks_per_sample,4
 dec_ihp,cell_area_um2,613322
 dec_ihp,core_area_um2,990945
@@ -194,3 +239,18 @@ dec_ihp_spares_eco3,setup_slack_ns,0.542772
 dec_ihp_spares_eco3,synth_cells,29553
 dec_ihp_spares_eco3,timed_endpoints,21808
 dec_ihp_spares_eco3,wire_length_um,1.25889e+06
+dec_ihp_spares_eco4,bench_clocks_per_sample,4
+dec_ihp_spares_eco4,cell_area_um2,628555
+dec_ihp_spares_eco4,core_area_um2,990945
+dec_ihp_spares_eco4,die_area_um2,1.0115e+06
+dec_ihp_spares_eco4,die_aspect,4.99907
+dec_ihp_spares_eco4,excepted_endpoints,5060
+dec_ihp_spares_eco4,exceptions,12
+dec_ihp_spares_eco4,hold_slack_ns,0.048909
+dec_ihp_spares_eco4,max_delays_ns,45.5555
+dec_ihp_spares_eco4,period_ns,5.5555
+dec_ihp_spares_eco4,power_mw,51.9849
+dec_ihp_spares_eco4,setup_slack_ns,0.542772
+dec_ihp_spares_eco4,synth_cells,29666
+dec_ihp_spares_eco4,timed_endpoints,21928
+dec_ihp_spares_eco4,wire_length_um,1.29605e+06
