@@ -1011,13 +1011,10 @@ from 2 to 12, and checked power-up from unknown states on a reduced top.
        synchronizer resolves an edge late can do the same at higher
        ratios).
      - high
-     - The specification now says that the window assumes an idle cycle
-       once the earlier transfer has returned, and that a burst held back
-       by unbroken traffic counts its window from the next idle edge. A
-       mend in the RTL needs a flop that records whether the current run
-       of accesses has written, which a metal-only change could not give;
-       it is listed in the release notes.
-     - the review's own runs; no project test
+     - Mended by ECO 4: a burst that ends while a transfer is out is staged
+       and crosses at the first edge where the handshake is idle, whatever
+       ``apb_psel`` is.
+     - ``test=align`` of every ECO 4 level, at ratio 2.4
    * - C2
      - A write set up in the ``pclk`` cycle in which ``presetn`` falls,
        with the ``pclk`` reset synchronizer resolving late, starts its
@@ -1027,13 +1024,10 @@ from 2 to 12, and checked power-up from unknown states on a reduced top.
        ``cfg_settled`` rises before the request reads 1, and the held bank
        loads twice: STEP reads 10 while the active bank holds the write.
      - high
-     - Not mended. Two zero reads of the request before ``cfg_settled``
-       rises close it (tried by the reviewer) at the cost of a flop and one
-       ``clk_adc`` edge more on every reset. The case needs three
-       coincidences within a setup window; it is listed in the release
-       notes, and the implementation notes no longer call it out of
-       contract.
-     - the review's own runs; no project test
+     - Mended by ECO 4: the bank's ``clk_adc`` side leaves reset only once
+       it has seen the ``pclk`` side's reset asserted and released.
+     - ``eco/eco4/late_presetn_tb.sv`` on every product's ECO 4 sources, and
+       failing on ECO 3's
    * - C3
      - The plan said that in the late case every handshake waits for the
        ``pclk`` reset; with an even number of earlier transfers the request
@@ -1084,3 +1078,74 @@ change, ``test_mode``, and power-up from unknown states (on a reduced top,
 with iverilog). By reasoning: a ``clk_adc`` reset alone cannot cut a
 transfer, a long ``apb_psel`` delays only bank transfers, and a late
 ``pclk`` reset loses no OVERFLOW or SATURATED request.
+
+ECO 4 review
+------------
+
+The plan of ECO 4 (see :doc:`implementation`, ECO 4: the staged bank) was
+given with the requirements, the specification, the interface, ECO 3's RTL
+and the RTL patch to a reviewer who had no part in it. The reviewer ran each
+case on a reduced top (the reset synchronizers, the register bus, the
+crossings and the dump logic) with synchronizer models that can resolve any
+transition one edge late, never, always, at random or at chosen edges, and
+checked power-up from unknown states in a four-state simulator. The layouts
+of run 29 were first made from the patch as reviewed, and made again after
+F1's mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two ``presetn`` pulses close together. The first release is taken
+       late by the ``pclk`` reset synchronizer, a write set up during that
+       reset lands when the second pulse's fall is taken late too and starts
+       its transfer at the second pulse's third edge. The bank side's own
+       synchronizer sees the first release only once the second pulse's
+       ``clk_adc`` reset has begun, and the second fall late, so
+       ``apb_reset_passed``, still set from the first pulse, lets the side
+       out while the stale request reads 1: DUMP reads 4095 and the loaded
+       bank holds the write (at ratios 2 to 6, with the second fall 2.6 to
+       3.1 ``Tpclk`` after the first rise).
+     - high
+     - ``apb_reset_passed`` is cleared while ``cfg_rst_n`` is low, unless
+       the ``pclk`` reset is seen at that edge, so each reset of the side
+       waits for a ``pclk`` reset of its own.
+     - the two-pulse sweep of ``eco/eco4/late_presetn_tb.sv``, which fails
+       on the patch as reviewed
+   * - F2
+     - The change was described as a wait in addition to ``cfg_settled``,
+       but ``bank_live`` does not include ``cfg_settled``.
+     - low
+     - Text: the wait for the ``pclk`` reset already implies that the
+       request reads zero, since the ``pclk`` side holds it at zero for at
+       least two cycles, and adding ``cfg_settled`` does not close F1. The
+       implementation notes describe ``bank_live`` as built.
+     - text
+   * - F3
+     - A burst that ends just before a boundary cannot apply at the next
+       one if that is less than the window away, and above a ratio of
+       about 60 the window is longer than a dump window of 256 clocks.
+     - low
+     - None in the design: the window's wording and the least DUMP are the
+       specification's. The products' ratios are 3.6 to 7.
+     - text
+
+The reviewer found sound, by simulation: the window at 15 ratios from 2 to
+20 with synchronizers never, always or randomly late, with one-cycle gaps,
+reads inside bursts and unbroken runs of up to 320 reads (the least margin
+from the load to the boundary was 7.4 ``Tadc``, and the same bench fails ECO
+3); staging, replacing, a staged start with ``apb_psel`` high and a staged
+start meeting a burst end (the newer bank goes, which includes the staged
+one); ``rst_adc_n`` alone at any time; single ``presetn`` pulses at any phase
+with writes set up as ``presetn`` falls and a staged bank waiting (48,000
+episodes, with a following write loading every time, so nothing hangs);
+``test_mode``; and power-up from unknown states. By reasoning: the mirror,
+OVERFLOW and SATURATED keep ECO 3's ``cfg_live``, staging and a start never
+fire together, and the staged and held banks are read only after they are
+written.

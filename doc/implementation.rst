@@ -2420,20 +2420,6 @@ ECO 2's sources alike):
   one more transfer of a held pair that stays still, or a set of a status
   bit that the ``pclk`` reset then clears.
 
-One case is left open. A write set up in the ``pclk`` cycle in which
-``presetn`` falls, with the ``pclk`` reset synchronizer resolving late,
-starts its transfer at the third edge, since the start waits for
-``apb_psel`` low. If ``presetn`` rises within a setup window of that edge
-and the request synchronizer resolves late as well, ``cfg_settled`` rises
-before the request reads 1, and the held bank loads. Two zero reads of the
-request before ``cfg_settled`` rises would close it, for a flop and one
-``clk_adc`` edge more on every reset. It needs three coincidences within a
-setup window, and we left it, as the release notes say. The same holds for a
-burst that ends while the transfer before it is out and is followed by
-unbroken traffic: it waits for the next idle edge (see :doc:`specification`,
-Configuration), and a mend needs a flop that records whether the current run
-of accesses has written.
-
 Why an ECO on each layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2502,3 +2488,102 @@ buffered output, which ``cfg_settled``'s D leaves, runs on M5, so there the
 change redraws M5 and V4 too. Equivalence (``equiv`` and ``rtl`` against the
 patched RTL) proves each result, and the ``frozen`` check and the mask
 compare hold each layout to its layers.
+
+ECO 4: the staged bank
+----------------------
+
+ECO 4 mends the two cases that ECO 3's crossing still got wrong, on every
+product.
+
+- A burst whose bank was ready while the transfer before it was still out
+  waited for the next edge with ``apb_psel`` low. After unbroken traffic
+  that could be any time later, so the window did not hold. This needs a
+  slow ``clk_adc`` against ``pclk`` (the RTL shows it at ratios 2.0 to 2.7)
+  or, at the products' own ratios, an acknowledge synchronizer that takes its
+  edge more.
+- A write set up as ``presetn`` fell could still load its bank after a
+  minimum pulse. With the ``pclk`` reset synchronizer late, the write starts
+  its transfer at the third edge, just before ``presetn`` rises. When the
+  request arrived at the ``clk_adc`` side one edge after ``cfg_settled`` had
+  checked it, the side took it, loaded the held bank, and loaded it again
+  when the ``pclk`` reset pulled the request back.
+
+The RTL change is in ``eco/eco4/rtl.patch``, the same on every product.
+
+- The ``pclk`` side takes the bank at the first edge with ``apb_psel`` low
+  after a change, as before. If the handshake is busy it copies the bank
+  into a staged register (``bank_stage_*``, 26 bits, flag ``bank_staged``)
+  instead of leaving it pending. The staged bank moves into the held
+  register and toggles the request at the first edge where the handshake is
+  idle, whatever ``apb_psel`` is then, so writes made in the meantime stay
+  out of it and cross with their own burst. A bank taken while another is
+  staged replaces it.
+- The bank's ``clk_adc`` side (its acknowledge and the loaded bank) is held
+  in reset by ``bank_live`` instead of ``cfg_live``. ``bank_live`` rises
+  only after a two-flop synchronizer of the ``pclk`` side's own reset
+  (``apb_reset_seen_sync``) has read it asserted and then released, both
+  since the side's own reset began: ``apb_reset_passed`` is cleared while
+  ``cfg_rst_n`` is low, unless the ``pclk`` reset is seen at that edge. The
+  ``pclk`` side pulls the request to zero in its reset, so from then on the
+  request that the side reads is one made after the reset. The other
+  handshakes keep ECO 3's ``cfg_live``, so the status and mirror figures
+  after a reset are unchanged.
+
+Two zero reads of the request before ``cfg_settled`` rises would close the
+case above, but not one where ``presetn`` rises just before the request
+toggles with a ``clk_adc`` edge between the two, and on every handshake they
+would delay the status restarts by one edge. Waiting for the ``pclk`` reset
+itself does not depend on where the edges fall.
+
+The window of ``4 * Tpclk + 16 * Tadc`` still holds with both changes, with
+every synchronizer taking its edge more. The earlier transfer started at or
+before the burst's last access phase ended. It returns, and the staged bank
+starts, at most ``4 * Tadc + 4 * Tpclk`` after it started: up to three
+``clk_adc`` edges for the request, one for the acknowledge, and three
+``pclk`` edges for the acknowledge's synchronizer and one more for the start.
+The staged bank then loads within four ``clk_adc`` edges and its strobe
+reaches the dump logic one edge later, ``4 * Tpclk + 9 * Tadc`` after the
+burst in all. Before ECO 4 the same bound held only when the bus was idle
+once the earlier transfer had returned. The bank's wait after a reset ends
+at the latest four ``clk_adc`` edges after the ``pclk`` side's release (one
+``pclk`` edge later with a late synchronizer), and the first write after
+the reset starts its transfer at release edge 5 at the earliest, after the
+wait.
+
+Why placed cells on every product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change needs 31 registers. The three products with spares have one
+spare flop in each of their 45 or 46 clusters along the whole strip, and
+only a few clusters lie near the register bus, so a metal-only change would
+have run most of the staged bank's wires and its clock across the strip.
+On every product the cells are therefore placed among the ECO 3 layout's,
+as ECO 1's and ECO 3's were on the 1.2 GHz block, and every cell of the
+start layout keeps its place and master. A new run from synthesis would
+have given four layouts to close again at 1.2 and 1.4 GHz with about 10 ps
+of setup slack, for a change at the west end of the strip.
+
+The gate-level patch is the fan-in cones of the new registers and of the
+56 registers whose inputs change (the held bank and the request and pending
+flags on the ``pclk`` side, the loaded bank, its strobe and the acknowledge
+on the ``clk_adc`` side), taken from the patched RTL's synthesis by ECO 1's
+cone script, which reuses a gate of the start layout wherever one has the
+same function and inputs. ``eco/eco4/eco4.tcl`` is ECO 1's placement script
+with three additions:
+
+- Where every leaf of the clock root is full and none lies within a
+  hundredth of the period of the reference's edge, a register takes the
+  nearest leaf that the ECO has added, or else a new one: a buffer of the
+  full leaf's master on the nearest net of the level above with room. On
+  IHP, whose ``pclk`` leaves held the Liberty fanout limit of eight, three
+  leaves are added for the staged bank. On ASAP7 every new register finds
+  room on an existing leaf.
+- A spare that ECO 2 or ECO 3 wired into the logic that the patch replaces
+  is tied back to its cluster's tie net and keeps its place.
+- Every start cell is locked in place while the repairs run, since the
+  repair's legalization otherwise moved one held gate by a site on IHP.
+
+Equivalence (``equiv`` and ``rtl`` against the patched RTL) proves each
+result, and the ``frozen`` check holds every start cell to its place and
+the clock tree to its cells and sinks, with the new registers, the three
+IHP leaf buffers and the swept gates listed.

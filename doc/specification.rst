@@ -382,10 +382,11 @@ after the first ``pclk`` edge that follows the rise of ``presetn``. The
 rise of ``presetn`` then come later by that wait.
 
 The side of the bank handshake that loads the bank and acknowledges it waits
-longer. It leaves reset only once it has seen the ``pclk`` side's reset
-asserted and released, through a synchronizer of its own, at the latest at
-the fourth ``clk_adc`` edge after release edge 2 (one ``pclk`` edge later
-where a synchronizer takes its edge more). A transfer that the ``pclk`` side
+longer. It leaves reset only once it has seen, through a synchronizer of its
+own, the ``pclk`` side's reset asserted and released again since its own
+reset began, so a late release of an earlier pulse does not count. It
+leaves reset at the latest at the fourth ``clk_adc`` edge after release
+edge 2 (one ``pclk`` edge later where a synchronizer takes its edge more). A transfer that the ``pclk`` side
 starts before its own reset therefore never loads, however late its request
 arrives, and the loaded bank keeps the reset values until the first write
 after the reset. That write starts its transfer at release edge 5 at the

@@ -148,6 +148,68 @@ with the first word after the boundary (DELAY 9 active a window early) and in
 active), at ASAP7's, the 1.4 GHz grade's and IHP's clock ratios, and all
 twelve runs pass with ECO 3 (run 27).
 
+ECO 4 (levels ``dec_asap7_eco4``, ``dec_asap7_1400mhz_eco4``,
+``dec_asap7_compact_eco4`` and ``dec_ihp_spares_eco4``) applies
+``eco/eco4/tb.patch`` and ``eco/eco4/model.patch`` on ECO 3's copy (``make
+-f mk/eco4.mk PRODUCT=... src``). An ``I`` line in the APB file keeps
+``apb_psel`` low over the next ``pclk`` edge, so that a case can hold exactly
+one idle cycle between bursts at every clock ratio. The ``align`` run of
+every ECO 4 level runs at ``pclk`` 2.4 times the ``clk_adc`` period instead
+of the product's own ``pclk``, and the generator computes and checks that
+case at this third ratio as well as at both kits'. At 2.4 the acknowledge of
+one transfer is still out at the idle edge after the next single write, as
+the products' ratios give only with a late synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ECO 4 adds
+   * - ``test=align``
+     - a write of 0 to FREEZE, one idle cycle, a write of 4 to DELAY, one idle cycle, then 72 back-to-back reads of STATUS, STEP, DUMP and DELAY over two boundaries; the generator places the DELAY write so that the FREEZE transfer is still out at the second idle edge at ratio 2.4, and DELAY 4 applies from the first boundary after its window. ECO 3's four-write burst gains four reads of DELAY after its first write so that it still spans a boundary at the new ratio
+
+The run fails on ECO 3's RTL of every product, where DELAY 9 stays active
+past the boundary at cycle 9122 (``got 00b8, expected 00b9`` at cycle 9164),
+and passes on ECO 4's. At ratios 6 and 3.6 the same case passes on both, so only the 2.4
+run catches the fault.
+
+A write set up as ``presetn`` falls, with both the ``pclk`` reset
+synchronizer and the bank request's synchronizer one edge late, cannot be
+made at the ports, since no port timing delays the request against the
+``clk_adc`` side's release. ``eco/eco4/late_presetn_tb.sv`` is a directed
+bench of its own that instantiates ``raisin_dec`` and holds chosen first
+stages at their old value over one edge (``force`` and ``release``). It has
+two sweeps.
+
+- One pulse. After STEP 14, DUMP 255 and DELAY 9 in two transfers, the setup
+  phase of a write of 1023 to DUMP ends at ``pclk`` edge E1; ``presetn``
+  falls 20 ps before E1 and rises 20, 40 or 80 ps after E3. The ``pclk``
+  reset synchronizer takes the fall late, and the request synchronizer the
+  write's toggle. 40 ``clk_adc`` phases per period at both kits' clocks
+  (240 points).
+- Two pulses close together (the ECO 4 review's finding F1). A first pulse
+  rises 0.577 ``Tpclk`` before a ``pclk`` edge whose synchronizer takes the
+  release late, a write of 2781 to DUMP is set up while the domain is still
+  in reset, and a minimum second pulse falls 2.0 to 4.0 ``Tpclk`` after the
+  first rise (33 gaps); the ``pclk`` synchronizer takes that fall late and
+  the ``clk_adc`` side's synchronizer of the ``pclk`` reset its fall. 20
+  phases at ratios 2, 2.5 and 3 and at both kits' clocks (3,300 points).
+
+At every point the bench checks that the case's synchronizer states
+happened, that the loaded bank holds the reset values at every ``clk_adc``
+edge up to the next boundary and the active bank after it, and, in the
+second sweep, that a later write loads. ``make -f mk/eco4_tests.mk
+PRODUCT=... late-presetn`` runs it on a product's ECO 4 sources, where every
+point of both sweeps must pass, and ``late-presetn-eco3`` on its ECO 3
+sources, where the first sweep must fail with the stale bank (STEP 14, DUMP
+1023, DELAY 9) loaded. On ECO 3 it fails at the 233 points of the first
+sweep where no ``clk_adc`` edge falls between E3 and the rise, on every
+product. The patch as first reviewed failed 248 points of the second sweep
+with DUMP 2781 loaded, on every product, and the mended one passes all
+3,540. ``cfg_reset`` is never made late in the sweeps, and a staged bank
+that a later burst replaces is covered by the review's runs, not by a
+project test.
+
 Case files
 ----------
 
@@ -178,6 +240,9 @@ next line, cycle and data, and every line must be used by the end of the run.
 
 - ``L`` and ``H`` drive ``presetn`` low or high at the first falling edge of
   ``pclk`` after edge ``c``. They are taken by their cycle alone.
+- ``I`` (from ECO 4) keeps ``apb_psel`` low over the first rising edge of
+  ``pclk`` after edge ``c`` at which the previous access has ended, and is
+  taken in order with the accesses.
 - ``W`` (write), ``R`` (read, ``data`` is the expected value), ``G`` (GAIN read)
   and ``C`` (COUPLING read) are accesses, taken in order. Each starts its setup
   phase right after the first rising edge of ``pclk`` that comes after edge
