@@ -331,13 +331,14 @@ two cases change, both toward what the specification already stated:
 
 The views are built by ``make eco4`` in ``build/eco4/<product>/final/`` and
 read back by ``make eco4-checks``. Each product's LEF equals its start
-layout's. The change adds 31 registers and about 150 gates next to the
-register bus on every product, more than the spares near it hold, so its
-cells are placed among the start layout's, every one of which keeps its
-place. On IHP the pclk leaves were full at the fanout limit, and three leaf
-buffers are added for the new registers. The spares are left as they were,
-but for the one to three that ECO 2 and ECO 3 had wired into the logic that
-ECO 4 replaces, which are tied off again.
+layout's. The change adds 31 registers and about 180 gates next to the
+register bus on every product and removes about 100, more than the spares
+near it hold, so its cells are placed among the start layout's, every one of
+which keeps its place. On IHP the ``pclk`` leaves were full at the fanout
+limit, and three leaf buffers are added for the new registers. The spares
+are left as they were, but for the two on each product with spares that
+ECO 2 and ECO 3 had wired into the logic that ECO 4 replaces, which are tied
+off again.
 
 Hand-off
 --------
