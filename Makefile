@@ -175,7 +175,7 @@ eco4: eco3
 eco4-checks:
 	for product in $(ECO3_PRODUCTS); do \
 	  $(MAKE) -f mk/eco4.mk PRODUCT=$$product THREADS=$(THREADS) checks || exit 1; \
-	  $(MAKE) -f mk/eco4_tests.mk PRODUCT=$$product late-presetn late-presetn-eco3 || exit 1; \
+	  $(MAKE) -f mk/eco4_tests.mk PRODUCT=$$product late-presetn late-presetn-eco3 late-presetn-mutant || exit 1; \
 	done
 
 eco4-pictures:

@@ -178,8 +178,7 @@ synchronizer and the bank request's synchronizer one edge late, cannot be
 made at the ports, since no port timing delays the request against the
 ``clk_adc`` side's release. ``eco/eco4/late_presetn_tb.sv`` is a directed
 bench of its own that instantiates ``raisin_dec`` and holds chosen first
-stages at their old value over one edge (``force`` and ``release``). It has
-two sweeps.
+stages at their old value (``force`` and ``release``). It has three sweeps.
 
 - One pulse. After STEP 14, DUMP 255 and DELAY 9 in two transfers, the setup
   phase of a write of 1023 to DUMP ends at ``pclk`` edge E1; ``presetn``
@@ -194,21 +193,43 @@ two sweeps.
   first rise (33 gaps); the ``pclk`` synchronizer takes that fall late and
   the ``clk_adc`` side's synchronizer of the ``pclk`` reset its fall. 20
   phases at ratios 2, 2.5 and 3 and at both kits' clocks (3,300 points).
+- A staged bank and the burst after it. A write of 12 to STEP, one idle
+  cycle, a single write of 6 to DELAY that ends while the STEP transfer is
+  out, so that it is staged, then at once a burst of a write of 383 to DUMP
+  and eight reads of DUMP. The request and acknowledge synchronizers of the
+  STEP transfer are held one edge late, and in a second pass two, so that
+  the staged start comes after DUMP 383 has landed. The staged load must
+  hold DELAY 6 with the old DUMP, and DUMP 383 must load by its own
+  transfer. 40 phases at ratios 2, 2.5 and 3 and at both kits' clocks, each
+  at both latenesses (400 points).
 
-At every point the bench checks that the case's synchronizer states
-happened, that the loaded bank holds the reset values at every ``clk_adc``
-edge up to the next boundary and the active bank after it, and, in the
-second sweep, that a later write loads. ``make -f mk/eco4_tests.mk
+At every point of the first two sweeps the bench checks that the case's
+synchronizer states happened, that the loaded bank holds the reset values at
+every ``clk_adc`` edge up to the next boundary and the active bank after it,
+and, in the second sweep, that a later write loads. In the third it checks
+each load and the active bank after both boundaries. ``make -f mk/eco4_tests.mk
 PRODUCT=... late-presetn`` runs it on a product's ECO 4 sources, where every
 point of both sweeps must pass, and ``late-presetn-eco3`` on its ECO 3
 sources, where the first sweep must fail with the stale bank (STEP 14, DUMP
-1023, DELAY 9) loaded. On ECO 3 it fails at the 233 points of the first
-sweep where no ``clk_adc`` edge falls between E3 and the rise, on every
-product. The patch as first reviewed failed 248 points of the second sweep
-with DUMP 2781 loaded, on every product, and the mended one passes all
-3,540. ``cfg_reset`` is never made late in the sweeps, and a staged bank
-that a later burst replaces is covered by the review's runs, not by a
-project test.
+1023, DELAY 9) loaded, and ``late-presetn-mutant`` on a copy of the ECO 4
+sources with ``tests/cases/eco4_stage_mutant.patch`` applied, where the
+third sweep must fail with DUMP 383 in the staged load. On ECO 3 it fails
+at the 233 points of the first sweep where no ``clk_adc`` edge falls between
+E3 and the rise and at all 400 of the third, which ECO 3 cannot stage, on
+every product. The patch as first reviewed failed 248 points of the second
+sweep with DUMP 2781 loaded, and the mended one passes all 3,940 points.
+
+The mutant inverts the staged bank's load enable, so that the staged
+registers follow the ``pclk`` bank on every edge but the staging edge. It
+is the one control mutant that survives the testbench on the ECO 4 levels
+(18 of 20 caught, the other survivor being the one that the LMS proof
+covers): with on-time synchronizers the staged start always comes before a
+later write can land, so no run of the testbench can tell the two apart.
+The bench catches it at the 160 points with both synchronizers two edges
+late at ratios 2 to 3 and at IHP's clocks, which is beyond one edge of
+lateness, and at none with one edge or at ASAP7's ratio of 6. ``cfg_reset``
+is never made late in the sweeps, and a staged bank that a later burst
+replaces is covered by the review's runs, not by a project test.
 
 Case files
 ----------

@@ -142,13 +142,14 @@ eco3_steps() {
 
 # ECO 4 on each product: its patched copy's model and the function checks
 # on it, as for ECO 3, and the late presetn test on every product's sources,
-# which must also fail on ECO 3's
+# which must also fail on ECO 3's and on a copy with the staged-bank mutant
 eco4_steps() {
     local product
     for product in asap7 asap7_1400mhz asap7_compact ihp_spares; do
         step "eco4_model_$product" make -f mk/eco4.mk PRODUCT="$product" model-test
         step "eco4_late_presetn_$product" make -f mk/eco4_tests.mk PRODUCT="$product" late-presetn
         step "eco4_late_presetn_eco3_$product" make -f mk/eco4_tests.mk PRODUCT="$product" late-presetn-eco3
+        step "eco4_late_presetn_mutant_$product" make -f mk/eco4_tests.mk PRODUCT="$product" late-presetn-mutant
     done
     step function_asap7_eco4 signoff run signoff/dec_asap7_eco4.toml --only lock,design,bench,mutants,coverage \
         --out build/tests/function_asap7_eco4

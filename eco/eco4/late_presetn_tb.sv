@@ -74,6 +74,7 @@ module late_presetn_tb;
   bit    running = 1'b0;
   bit    point_failed;
   bit    watching;
+  bit    request_held;
   int    points = 0;
   int    failed_points = 0;
   int    hits = 0;
@@ -159,15 +160,16 @@ module late_presetn_tb;
   endtask
 
   // The request synchronizer's first flop keeps its old value over the
-  // first clk_adc edge after the request toggles
-  task automatic late_request();
+  // first clk_adc edge, or the first few, after the request toggles
+  task automatic late_request(int edges = 1);
     @(posedge dut.crossings.bank_request or negedge running);
     if (!running)
       return;
     force dut.crossings.bank_request_sync.meta = 1'b0;
-    @(posedge clk_adc);
+    repeat (edges) @(posedge clk_adc);
     #0.001;
     release dut.crossings.bank_request_sync.meta;
+    request_held = 1'b1;
   endtask
 
   // The loaded bank keeps the reset values from the third clk_adc edge after
@@ -481,6 +483,228 @@ module late_presetn_tb;
              name, points - before_points, request_hits - before_hits, failed_points - before_failed);
   endtask
 
+  // Third sweep, a staged bank with the next burst close behind
+  //
+  // STEP 12, one idle cycle, then DELAY 6, which ends while the STEP transfer
+  // is still out and is staged. The next burst starts at once with DUMP 383
+  // and goes on with reads of DUMP, so that apb_psel is still high when the
+  // staged bank starts. The STEP transfer's request synchronizer keeps its
+  // old value over one or two clk_adc edges and its acknowledge synchronizer
+  // over as many pclk edges. The staged load must hold DELAY 6 without DUMP
+  // 383, DUMP 383 must follow in a load of its own, and each burst must
+  // become active at the first boundary after its window.
+  //
+  // A staged copy that kept following the pclk bank after its staging edge
+  // would only take DUMP 383 if the staged start came two pclk edges or more
+  // after DUMP 383 lands. With one edge late on each synchronizer, as silicon
+  // allows, the staged start comes at most one edge after it, so we also run
+  // every point with both synchronizers two edges late, beyond that model.
+  // Two edges reach the case at ratios up to 3.6 but not at ASAP7's 6.
+  localparam int LATE_EDGES[2] = '{1, 2};
+  localparam int STAGED_PHASE_STEPS = 40;
+  localparam int NEXT_READS = 8;
+  localparam bit [15:0] NEXT_DUMP = 16'd383;
+  localparam bank_t STEP_BANK = '{5'd12, 16'd255, 4'd9, 1'b0};
+  localparam bank_t STAGED_BANK = '{5'd12, 16'd255, 4'd6, 1'b0};
+  localparam bank_t NEXT_BANK = '{5'd12, 16'd383, 4'd6, 1'b0};
+
+  int    late_edges;
+  bit    acknowledge_held;
+  bit    tracing;
+  int    pclk_edge_count;
+  int    landed_edge;
+  int    start_edges[$];
+  bank_t loads[$];
+  real   load_times[$];
+  int    staged_hits = 0;
+
+  function automatic string late_text();
+    return late_edges == 1 ? "1 edge" : $sformatf("%0d edges", late_edges);
+  endfunction
+
+  task automatic late_acknowledge(int edges);
+    @(posedge dut.crossings.bank_acknowledge or negedge running);
+    if (!running)
+      return;
+    force dut.crossings.bank_acknowledge_sync.meta = 1'b0;
+    repeat (edges) @(posedge pclk);
+    #0.001;
+    release dut.crossings.bank_acknowledge_sync.meta;
+    acknowledge_held = 1'b1;
+  endtask
+
+  // pclk edges that start a transfer, and the edge where DUMP 383 lands
+  task automatic trace_pclk();
+    bit request = dut.crossings.bank_request;
+    while (tracing) begin
+      @(posedge pclk);
+      pclk_edge_count++;
+      @(negedge pclk);
+      if (dut.crossings.bank_request !== request) begin
+        request = dut.crossings.bank_request;
+        start_edges.push_back(pclk_edge_count);
+      end
+      if (landed_edge < 0 && dut.cfg_dump === NEXT_DUMP)
+        landed_edge = pclk_edge_count;
+    end
+  endtask
+
+  task automatic trace_loads();
+    while (tracing) begin
+      @(negedge clk_adc);
+      if (dut.crossings.loaded_strobe === 1'b1) begin
+        loads.push_back(loaded_bank());
+        load_times.push_back($realtime);
+      end
+    end
+  endtask
+
+  // A write, then reads of the same register, in one burst
+  task automatic write_and_read(bit [7:0] address, bit [31:0] value, int reads);
+    after_edge();
+    setup_phase(address, value);
+    after_edge();
+    apb_penable = 1'b1;
+    after_edge();
+    repeat (reads) begin
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      after_edge();
+      apb_penable = 1'b1;
+      if (apb_pready !== 1'b1 || apb_prdata !== value)
+        fail("read", $sformatf("read of %02h returns %0d, ready %b, expected %0d", address, apb_prdata,
+                      apb_pready, value));
+      after_edge();
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic next_boundary(output real boundary_ns, output bank_t bank);
+    @(negedge clk_adc iff dut.lms.boundary);
+    @(posedge clk_adc);
+    boundary_ns = $realtime;
+    @(negedge clk_adc);
+    bank = active_bank();
+  endtask
+
+  task automatic run_staged();
+    real   window_ns = 4.0 * pclk_ns + 16.0 * adc_ns;
+    real   first_ns;
+    real   zero_ns;
+    real   boundary_ns;
+    real   staged_end_ns;
+    real   next_end_ns;
+    int    staged_take_edge;
+    bank_t bank;
+
+    start_point($sformatf("staged %s clk_adc phase %0.4f ns, %s late", kit_name, adc_phase_ns, late_text()));
+    request_held = 1'b0;
+    acknowledge_held = 1'b0;
+    pclk_edge_count = 0;
+    landed_edge = -1;
+    start_edges.delete();
+    loads.delete();
+    load_times.delete();
+
+    // Two boundaries give the dump period, and the bursts are placed so
+    // that DELAY 6 ends between window_ns + 2 and window_ns + 3 pclk periods
+    // before the next one
+    next_boundary(first_ns, bank);
+    next_boundary(zero_ns, bank);
+    if (bank !== WRITTEN_BANK)
+      fail("setup", $sformatf("active bank %s before the writes", bank_text(bank)));
+    wait_until(2.0 * zero_ns - first_ns - window_ns - 8.1 * pclk_ns);
+
+    tracing = 1'b1;
+    fork
+      late_request(late_edges);
+      late_acknowledge(late_edges);
+      trace_pclk();
+      trace_loads();
+    join_none
+    fork
+      begin
+        write_burst('{ADDRESS_STEP}, '{12});
+        write_burst('{ADDRESS_DELAY}, '{6});
+        staged_end_ns = $realtime;
+        staged_take_edge = pclk_edge_count + 1;
+        write_and_read(ADDRESS_DUMP, NEXT_DUMP, NEXT_READS);
+        next_end_ns = $realtime;
+      end
+      next_boundary(boundary_ns, bank);
+    join
+
+    // DELAY 6 applies at the first boundary after it, DUMP 383 at the next
+    if (boundary_ns < staged_end_ns + window_ns || boundary_ns > next_end_ns)
+      fail("setup", $sformatf("boundary at %0.3f ns, DELAY 6 ends at %0.3f ns and DUMP %0d at %0.3f ns",
+                     boundary_ns, staged_end_ns, NEXT_DUMP, next_end_ns));
+    if (bank !== STAGED_BANK)
+      fail("active", $sformatf("active bank %s after the boundary at %0.3f ns, expected %s", bank_text(bank),
+                     boundary_ns, bank_text(STAGED_BANK)));
+    next_boundary(boundary_ns, bank);
+    if (boundary_ns < next_end_ns + window_ns)
+      fail("setup", $sformatf("boundary at %0.3f ns, DUMP %0d ends at %0.3f ns", boundary_ns, NEXT_DUMP,
+                     next_end_ns));
+    if (bank !== NEXT_BANK)
+      fail("active", $sformatf("active bank %s after the boundary at %0.3f ns, expected %s", bank_text(bank),
+                     boundary_ns, bank_text(NEXT_BANK)));
+    tracing = 1'b0;
+    repeat (2) @(negedge pclk);
+
+    if (!request_held || !acknowledge_held)
+      fail("setup", $sformatf("STEP transfer: request held %b, acknowledge held %b", request_held,
+                     acknowledge_held));
+    if (start_edges.size() != 3 || landed_edge < 0)
+      fail("setup", $sformatf("%0d transfers, DUMP %0d landed %b", start_edges.size(), NEXT_DUMP,
+                     landed_edge >= 0));
+    else if (start_edges[1] <= staged_take_edge)
+      fail("setup", $sformatf("DELAY 6 started at its own take edge %0d, not staged", start_edges[1]));
+    else if (start_edges[1] >= landed_edge + 2)
+      staged_hits++;
+
+    if (loads.size() != 3) begin
+      string text = "";
+      foreach (loads[index])
+        text = {text, $sformatf(", %s at %0.3f ns", bank_text(loads[index]), load_times[index])};
+      fail("loads", $sformatf("%0d loads%s, expected 3", loads.size(), text));
+    end else begin
+      if (loads[0] !== STEP_BANK)
+        fail("step", $sformatf("first load: loaded bank %s at %0.3f ns, expected %s", bank_text(loads[0]),
+                     load_times[0], bank_text(STEP_BANK)));
+      if (loads[1] !== STAGED_BANK || load_times[1] > next_end_ns)
+        fail("staged", $sformatf("staged load: loaded bank %s at %0.3f ns, expected %s before %0.3f ns",
+                       bank_text(loads[1]), load_times[1], bank_text(STAGED_BANK), next_end_ns));
+      if (loads[2] !== NEXT_BANK || load_times[2] < next_end_ns)
+        fail("next", $sformatf("own load of DUMP %0d: loaded bank %s at %0.3f ns, expected %s after %0.3f ns",
+                     NEXT_DUMP, bank_text(loads[2]), load_times[2], bank_text(NEXT_BANK), next_end_ns));
+    end
+
+    running = 1'b0;
+    #(2.0 * pclk_ns);
+    if (point_failed)
+      failed_points++;
+  endtask
+
+  task automatic sweep_staged(string name, real adc_period_ns, real pclk_period_ns);
+    kit_name = name;
+    adc_ns = adc_period_ns;
+    pclk_ns = pclk_period_ns;
+    foreach (LATE_EDGES[late]) begin
+      int before_points = points;
+      int before_failed = failed_points;
+      int before_hits = staged_hits;
+      late_edges = LATE_EDGES[late];
+      for (int step = 0; step < STAGED_PHASE_STEPS; step++) begin
+        adc_phase_ns = adc_ns * (step + 0.5) / STAGED_PHASE_STEPS;
+        run_staged();
+      end
+      $display("LATE PRESETN staged %s, %s late: %0d points, %0d with the staged start two edges after DUMP %0d lands, %0d failed",
+               name, late_text(), points - before_points, staged_hits - before_hits, NEXT_DUMP,
+               failed_points - before_failed);
+    end
+  endtask
+
   initial begin
     sweep("asap7", 0.8333, 5.0);
     sweep("ihp", 5.5555, 20.0);
@@ -489,6 +713,11 @@ module late_presetn_tb;
     sweep_two_pulses("ratio 3", 1.0, 3.0);
     sweep_two_pulses("asap7", 0.8333, 5.0);
     sweep_two_pulses("ihp", 5.5555, 20.0);
+    sweep_staged("ratio 2", 1.0, 2.0);
+    sweep_staged("ratio 2.5", 1.0, 2.5);
+    sweep_staged("ratio 3", 1.0, 3.0);
+    sweep_staged("asap7", 0.8333, 5.0);
+    sweep_staged("ihp", 5.5555, 20.0);
     if (failed_points == 0) begin
       $display("LATE PRESETN PASS %0d points", points);
       $finish;
