@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 is commit 049067e. It makes ECO 4 on each product's
+ECO 3 layout and mends the two cases of the configuration crossing that ECO
+3 left. A burst that ends while the transfer before it is still out is
+staged and crosses as soon as that transfer returns, whatever ``apb_psel``
+does next, so the specification's window holds after any traffic. The bank
+side on ``clk_adc`` leaves a ``presetn`` reset only once it has seen the
+``pclk`` side's own reset asserted and released since its reset began, so a
+write set up as ``presetn`` falls can no longer load its bank after a
+minimum pulse, whichever synchronizers resolve late, and neither can a
+write between two pulses close together (the ECO 4 review's F1). Ports,
+pins, LEFs, IDs and every figure that the specification gives after a reset
+are unchanged. The specification's qualification of the window and the
+integration notes' advice to leave ``apb_psel`` low after writes are gone.
+
+.. list-table:: The products' levels
+   :header-rows: 1
+
+   * - product
+     - level
+     - made on
+     - how
+   * - ASAP7 1.2 GHz block
+     - ``dec_asap7_eco4``
+     - ``dec_asap7_eco3``
+     - 214 cells placed, 97 removed, every cell of ECO 3 held
+   * - ASAP7 1.4 GHz grade
+     - ``dec_asap7_1400mhz_eco4``
+     - ``dec_asap7_1400mhz_eco3``
+     - 213 placed, 93 removed, 2 spares tied off again
+   * - ASAP7 compact derivative
+     - ``dec_asap7_compact_eco4``
+     - ``dec_asap7_compact_eco3``
+     - 216 placed, 93 removed, 2 spares tied off again
+   * - IHP satellite product
+     - ``dec_ihp_spares_eco4``
+     - ``dec_ihp_spares_eco3``
+     - 284 placed (3 ``pclk`` leaf buffers among them), 135 removed, 2 spares tied off again
+
+The change needs 31 registers, and the spare flops lie one to a cluster
+along the whole strip, so on every product its cells are placed next to the
+register bus (see the implementation notes). Setup slack is that of the
+ECO 3 layout on every level, within 0.2 ps. Hold at the fast corner falls
+by 2.0 ps on the 1.2 GHz block and 1.0 ps on the grade, on APB input ports
+whose capture leaf took new registers, rises by 1.0 ps on the compact
+derivative and falls by 1.1 ps on IHP, all of it met: +6.4, +8.5, +8.9 and
++48.9 ps. Sign-off power rises by 0.02 to 0.13 mW and wire by 2.2 to 3.0%
+(run 29).
+
+``align`` of every ECO 4 level now runs at ``pclk`` 2.4 times the ``clk_adc``
+period with a single write that ends while the transfer before it is out
+and is followed by 72 back-to-back reads over two boundaries, and a
+directed bench of its own holds the synchronizers' first stages late over
+3,940 points in three sweeps (one pulse, two pulses close together, and a
+staged bank with a write of the next burst). ECO 3 fails the first and the
+third, the draft of ECO 4 failed the second, and ECO 4 passes all three.
+
+The release run (run 30 in ``runs/``) rebuilt the thirteen earlier levels
+from synthesis in a fresh clone of ec7e768 beside the working checkout and
+ran the sign-off command and the project's own checks on each, and signed
+off the four ECO 4 levels whole at 3672ffa. Every level is SIGNOFF PASS with
+``lock`` and ``record``, and the ECO levels with ``frozen``, ``equiv`` and
+``rtl``. Between 3672ffa and 049067e only the late ``presetn`` bench, its
+mutant, CI and documents changed, none of which the sign-off command reads.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Every row of ``signoff/pending`` stands as in release 1.8 and holds for the
+ECO 4 level of the same product, with the figures that the rows now give:
+``clock_insertion`` and ``clock_power`` on the 1.2 GHz block,
+``compact_workload_power`` and ``compact_route_overflow`` on the compact
+derivative, ``ihp_spares_clock_power`` (8.328 mW) on the IHP product, the
+rows of release 1.2's and 1.3's IHP layouts, and ``eco1_scan``, which now
+counts ECO 4's two new synchronizer stages.
+
+- The window with a staged bank that a later burst replaces, and at a ratio
+  of exactly 2, rests on the review's runs and on reasoning, not on a
+  project test. The late ``presetn`` bench never makes ``cfg_reset`` late.
+- One control mutant of the staged bank (its load enable inverted) survives
+  the testbench on every ECO 4 level, since with on-time synchronizers no
+  write can land before a staged start. The late ``presetn`` bench catches
+  it only with two synchronizers two edges late, beyond the one edge that
+  the specification allows for, at ratios 2 to 3 and IHP's clocks.
+- Above a ratio of about 60 the window is longer than the shortest dump
+  window, so a burst can miss two boundaries (the review's F3); the
+  products' ratios are 3.6 to 7.
+- The ``pclk`` skew on IHP is 26.6 ps with the three new leaves, against
+  14.3 ps on ECO 3; no target names it.
+
 Release 1.8
 -----------
 
@@ -67,23 +159,6 @@ the ECO 3 level of the same product, whose figures are its start's:
 derivative, ``ihp_spares_clock_power`` (8.297 mW) on the IHP product, and
 the rows of release 1.2's and 1.3's IHP layouts.
 
-Other limitations, from the review of ECO 3 (findings C1 and C2):
-
-- A burst that ends while the transfer before it is still out, and is
-  followed by other accesses with ``apb_psel`` high throughout, waits for
-  the next idle ``pclk`` cycle. In the RTL this happens at clock ratios
-  below about 3.2, and in silicon a late acknowledge synchronizer can make
-  it happen at IHP's 3.6. The specification states it. A flop that records
-  whether the current run of accesses has written would let such a burst
-  go at once; the metal-only changes had none to give.
-- A write set up in the ``pclk`` cycle in which ``presetn`` falls can still
-  load its bank after a minimum pulse, when the ``pclk`` reset synchronizer
-  resolves late, ``presetn`` rises within a setup window of the third
-  ``pclk`` edge and the request synchronizer resolves late too. Two zero
-  reads of the request before ``cfg_settled`` rises would close it, for a
-  flop and one ``clk_adc`` edge on every reset.
-- Neither case has a project test: the bench cannot hold a synchronizer's
-  stage, and the first needs a ratio that no product has.
 - The four-state run covers each ECO 3 level's final netlist; the review's
   power-up check from unknown states ran on a reduced top only.
 

@@ -75,3 +75,9 @@ run,kit,change,stage_reached,setup_wns_slow_ns,setup_tns_ns,hold_worst_fast_ns,g
 27,ihp,"ECO 3 on ECO 2 of the second IHP base in metal alone: 5 spares, 13 nets, Metal1 to Metal3 (fill redrawn), Via1 and Via2 changed",GDS,0.542772,0,0.049974,,0,990945,625572,"SIGNOFF PARTIAL: partial runs of every check but lock, levels, goals, faults and rebuilt, all passing",27_eco3.rst
 28,all,"release run of release 1.8: make signoff in a fresh clone of 10862a5 beside the working checkout, all thirteen levels rebuilt, final DEFs and netlists equal to the working checkout's",GDS,,,,,,,,SIGNOFF PASS on the nine earlier levels; the four ECO 3 levels failed record alone (die_aspect not recorded),28_release_1_8.rst
 28,all,same clone at 77df2e8 (the record completed): the four ECO 3 levels signed off again whole,GDS,,,,,0,,,"SIGNOFF PASS on all four (lock, record, frozen, equiv and rtl passing); the own checks passed on all thirteen layouts",28_release_1_8.rst
+29,asap7,"ECO 4 on the 1.2 GHz block's ECO 3 layout, first from the patch as reviewed, then from the mended one: 31 registers and their cones placed and routed, 214 cells added, 97 removed, every start cell held",GDS,0.014234,0,0.006387,,0,6089.92,3723.29,"SIGNOFF PARTIAL: every check but drc and lvs, all passing, --record",29_eco4.rst
+29,asap7,"ECO 4 on the 1.4 GHz grade's ECO 3 layout: 213 cells added, 93 removed, 2 spares tied off again",GDS,0.010995,0,0.008505,,0,6089.92,3860.1,"SIGNOFF PARTIAL: every check but drc and lvs, all passing, --record",29_eco4.rst
+29,asap7,"ECO 4 on the compact derivative's ECO 3 layout: 216 cells added, 93 removed, 2 spares tied off again",GDS,0.011824,0,0.008887,,0,4986.36,3800.09,"SIGNOFF PARTIAL: every check but drc and lvs, all passing, --record",29_eco4.rst
+29,ihp,"ECO 4 on the second IHP base's ECO 3 layout: 284 cells added (3 pclk leaf buffers), 135 removed, 2 spares tied off again",GDS,0.542772,0,0.048909,,0,990945,628555,"SIGNOFF PARTIAL: every check but drc and lvs, all passing, --record",29_eco4.rst
+30,all,"release run of release 1.9: make signoff in a fresh clone of ec7e768 beside the working checkout, the thirteen earlier levels rebuilt, final DEFs and netlists equal to the working checkout's",GDS,,,,,,,,SIGNOFF PASS on all thirteen,30_release_1_9.rst
+30,all,the four ECO 4 levels signed off whole at 3672ffa on run 29's layouts,GDS,,,,,0,,,"SIGNOFF PASS on all four (lock, record, frozen, equiv, rtl, drc and lvs passing)",30_release_1_9.rst
