@@ -55,7 +55,8 @@ patch at 248 of its 3,300 points on every product:
 
 The mend clears that record while ``cfg_rst_n`` is low (commit dd1909d),
 and every point of both sweeps passes with it on every product (``LATE
-PRESETN PASS 3540 points``). The gate-level patch and the four layouts were
+PRESETN PASS 3540 points``; the bench's third sweep, added after this run, makes
+it 3,940). The gate-level patch and the four layouts were
 made again from the mended RTL, and all figures below are from them.
 
 Layouts

@@ -47,7 +47,7 @@ scripts, where the sign-off command does not measure the target.
 | Vt mix: SLVT at most 32%, RVT at least 30% (own) | 1.0% and 95.8% | one flavour | 1.3% and 94.1% | 1.5% and 94.8% |
 | leakage before and after recovery, workload, TT (own) | 10.53 (base) and 5.66 uW | 7.85 uW | 12.24 (base) and 6.90 uW | 10.46 (base) and 6.90 uW |
 | throughput, clocks per sample (at most 4.0) | 4.0 (300 MS/s) | 4.0 (45 MS/s) | 4.0 (350 MS/s) | 4.0 (300 MS/s) |
-| bench bit-exact on RTL, synthesized and final netlists | 12 runs, `align` at `pclk` 2.4 times `clk_adc` with ECO 4's burst scenario; late `presetn` bench, 3,540 points (own) | 12 runs, the same | 12 runs, the same | 12 runs, the same |
+| bench bit-exact on RTL, synthesized and final netlists | 12 runs, `align` at `pclk` 2.4 times `clk_adc` with ECO 4's burst scenario; late `presetn` bench, 3,940 points in three sweeps (own) | 12 runs, the same | 12 runs, the same | 12 runs, the same |
 | coverage (90%), mutants (85% and 70%) | 99.6% lines; 30 of 30, 18 of 20 | 99.6% lines; 30 of 30, 18 of 20 | 99.6% lines; 30 of 30, 18 of 20 | 99.6% lines; 30 of 30, 18 of 20 |
 | DRC, LVS | 0 judged markers, every window judged; pins and wires traced | clean, no waiver, density rules included | 0 judged markers, every window judged; pins and wires traced | 0 judged markers, every window judged; pins and wires traced |
 | `clk_adc` insertion, skew, clock power at the slow corner (own) | 177.4 ps, 17.8 ps, 2.304 mW: insertion and power missed (pending) | 1.202 ns mean (1.214 release 1.3), 121.6 ps (at most 130.1), 8.328 mW: power missed (pending) | 195.9 ps, 19.3 ps (at most 21), 2.809 mW | 171.4 ps (at most 186.1), 16.3 / 17.6 / 19.2 ps at SS / TT / FF (at most 21), 2.281 mW (at most 2.300) |
