@@ -1132,8 +1132,8 @@ F1's mend.
        one if that is less than the window away, and above a ratio of
        about 60 the window is longer than a dump window of 256 clocks.
      - low
-     - None in the design: the window's wording and the least DUMP are the
-       specification's. The products' ratios are 3.6 to 7.
+     - Text: the specification bounds the window rule at a ratio of 60.
+       The products' ratios are 3.6 to 7.
      - text
 
 The reviewer found sound, by simulation: the window at 15 ratios from 2 to

@@ -297,11 +297,11 @@ What software sees change:
   next, with no idle ``pclk`` cycle) take effect together at one dump
   boundary. A driver that writes STEP, DUMP, DELAY and FREEZE back to back
   gets them applied as one bank.
-- The bank crosses only at a ``pclk`` edge where ``apb_psel`` is low. A
-  master that keeps ``apb_psel`` high for a long run of accesses, such as
-  back-to-back polling of STATUS, holds the settings back until it pauses
-  for one cycle. The window of ``4 * Tpclk + 16 * Tadc`` counts from the end
-  of the run.
+- A burst's bank is taken at the first ``pclk`` edge where ``apb_psel`` is
+  low. A master that keeps ``apb_psel`` high for a long run of accesses,
+  such as back-to-back polling of STATUS, holds the settings back until it
+  pauses for one cycle. The window of ``4 * Tpclk + 16 * Tadc`` counts
+  from the end of the run.
 - After a ``presetn`` pulse, the loaded bank returns to the reset values,
   also when the ``pclk`` synchronizer takes its edge more.
 

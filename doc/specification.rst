@@ -329,9 +329,9 @@ and the active bank, which the datapath uses.
   boundary. A burst of writes takes effect at a given boundary if its last
   access phase ends at least ``4 * Tpclk + 16 * Tadc`` before that boundary,
   and at the next boundary if it ends after it. In between the outcome is one
-  of the two. A single write is a burst of one. The window holds at every
-  clock ratio the handshakes allow, whatever traffic follows the burst. The
-  testbench keeps every burst out of that window.
+  of the two. A single write is a burst of one. The window holds whatever
+  traffic follows the burst. The testbench keeps every burst out of that
+  window.
 
 Coefficients cross back by free-running transfers of the same kind, each
 started as soon as the last is acknowledged, so the ``pclk`` mirror of ``g``
@@ -342,9 +342,10 @@ so a read registered from release edge 6 on returns the current values. In
 silicon a synchronizer may take one edge more, and the transfer then lands
 one edge later.
 
-The handshakes need ``clk_adc`` at least twice as fast as ``pclk``. Both
-products have more (a ratio of 6 on ASAP7, 7 on its 1.4 GHz grade and 3.6 on
-IHP). Every
+The handshakes need ``clk_adc`` at least twice as fast as ``pclk``, and the
+window rule needs it at most 60 times as fast. At 60 the window is 256
+``clk_adc`` cycles, as long as the dump window at DUMP 255. The products run
+at a ratio of 6 on ASAP7, 7 on its 1.4 GHz grade and 3.6 on IHP. Every
 handshake register is reset by ``presetn``, on each side through its own
 synchronizer, so a ``clk_adc`` reset alone never cuts a transfer in half. A
 GAIN read returns the mirrored ``g`` and copies the mirrored ``c`` into a
